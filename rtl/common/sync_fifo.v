@@ -1,0 +1,55 @@
+// Synchronous first-in first-out buffer in flip-flops.
+module sync_fifo #(
+    parameter WIDTH = 32,
+    parameter DEPTH = 4,
+    parameter COUNT_WIDTH = $clog2(DEPTH + 1)
+) (
+    input  wire                   clk,
+    input  wire                   rst,
+    input  wire                   in_valid,
+    output wire                   in_ready,
+    input  wire [WIDTH-1:0]       in_data,
+    output wire                   out_valid,
+    input  wire                   out_ready,
+    output wire [WIDTH-1:0]       out_data,
+    output wire [COUNT_WIDTH-1:0] count
+);
+
+    localparam POINTER_WIDTH = (DEPTH > 1) ? $clog2(DEPTH) : 1;
+
+    reg [WIDTH-1:0]         store [0:DEPTH-1];
+    reg [POINTER_WIDTH-1:0] read_pointer;
+    reg [POINTER_WIDTH-1:0] write_pointer;
+    reg [COUNT_WIDTH-1:0]   fill;
+
+    wire push = in_valid & in_ready;
+    wire pop  = out_valid & out_ready;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            read_pointer  <= {POINTER_WIDTH{1'b0}};
+            write_pointer <= {POINTER_WIDTH{1'b0}};
+            fill          <= {COUNT_WIDTH{1'b0}};
+        end else begin
+            if (push) begin
+                write_pointer <= (write_pointer == DEPTH - 1) ? {POINTER_WIDTH{1'b0}} : write_pointer + 1'b1;
+            end
+            if (pop) begin
+                read_pointer <= (read_pointer == DEPTH - 1) ? {POINTER_WIDTH{1'b0}} : read_pointer + 1'b1;
+            end
+            fill <= fill + push - pop;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (push) begin
+            store[write_pointer] <= in_data;
+        end
+    end
+
+    assign in_ready  = (fill != DEPTH);
+    assign out_valid = (fill != 0);
+    assign out_data  = store[read_pointer];
+    assign count     = fill;
+
+endmodule
