@@ -206,7 +206,7 @@ S is 2, 10, 42 and 170 for QPSK, 16QAM, 64QAM and 256QAM.
    * - 6
      - 2528, 7584, 12641, 17697
    * - 8
-     - 1257, 3770, 6283, 8796, 11309, 13822, 16335, 18848
+     - 1257, 3770, 6283, 8796, 11309, 13823, 16336, 18849
 
 Rates
 ~~~~~

@@ -1,8 +1,45 @@
 Balsam-LDPC plan
 ================
 
-.. This draft holds the unit boundaries first. The sections on the schedule, budgets,
-   floorplan, clocks, scan and power are filled in as the units are built.
+Balsam-LDPC encodes NR downlink transport blocks that arrive segmented, with their CRC, on a
+256-bit stream. It encodes each code block with base graph 1 or 2, rate matches it, concatenates
+the blocks of each codeword, scrambles and maps them, and drives two streams of 16 symbols per
+cycle. The port-level behaviour is in the interface document; this plan covers how the design
+meets it.
+
+The design has two hardened levels in ASAP7 at 1.4 GHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - SRAMs
+   * - partition
+     - ``balsam_part``
+     - ``u_part0`` to ``u_part3``
+     - 12 ``fakeram_256x128`` and 4 ``fakeram_256x64``
+   * - top
+     - ``balsam_cluster``
+     - one
+     - none
+
+Data flow
+---------
+
+Blocks move from south to north. The input enters the spine at its south end, ``tb_params``
+derives the block parameters from the header beat, and the dispatcher sends each block with a
+descriptor beat to a partition of the pair that serves the codeword's output: ``u_part0`` and
+``u_part1`` serve ``m0_axis``, ``u_part2`` and ``u_part3`` serve ``m1_axis``. Within a pair the
+dispatcher alternates, skipping a partition that has no free slot. The returned blocks are
+collected at the north end in dispatch order, joined across block boundaries, scrambled, mapped
+and sent.
+
+Inside a partition the column packer writes the information columns of a block into a free
+circular-buffer slot, the encoder computes the parity columns into the same slot, and the rate
+matcher reads the slot from k0, skips the fillers, interleaves across Qm rows and returns 128 bits
+per cycle. The three stages work on different slots at once.
 
 Units and internal interfaces
 -----------------------------
@@ -146,3 +183,195 @@ plan. Each output has an ``output_path``, which groups two ``ret_buffer``, the `
 
 ``cluster_regs`` holds the cluster registers in ``clk_core`` behind the same four-phase
 handshake as a partition, and ``ctl_master`` forwards each access in ``clk_ctl`` to its target.
+
+Memories
+--------
+
+A partition's circular buffer has 15 slots of 17 rows in each of four banks. A bank row is one
+column of up to 384 bits across three ``cb_sram`` side by side, and a column of Z bits uses
+``ceil(Z/128)`` of them. Base graph 1 has 68 columns (22 information, 4 core parity and 42
+extension parity), placed 17 to a bank by the schedule generator's column-to-bank map. Base graph
+2 has 52 columns, 13 to a bank. Column ``c`` of slot ``s`` is at row ``17s + index(c)`` of bank
+``bank(c)``, so 255 of the 256 rows are used. Slots are taken in turn and freed by the rate
+matcher once it has read the block, so the dispatcher's credit of 15 blocks per partition can
+never overrun them.
+
+The four ``tbl_sram`` hold the schedule, one per lane. Only the 3,320 circulants that the lanes
+read are stored (265 per set of base graph 1 and 150 per set of base graph 2, over eight sets),
+each a 5-bit column and the 9-bit shift of TS 38.212 tables 5.3.2-2 and 5.3.2-3, four to a
+64-bit word. The tables are loaded over the control port at boot, and the generator that writes
+them reads the base graphs from the installed py3gpp package, so no table is committed.
+
+Encoding schedule
+-----------------
+
+Each lane owns one row of the base graph at a time, with its own accumulator, and adds one
+rotated column per step. A step issues one entry per lane, and the four entries of a step lie in
+four different banks, so the lanes never contend. The four core rows go one to a lane first.
+``core_solve`` then forms the core parity columns through the double-diagonal structure, and the
+extension rows, which start with their information columns, add the core parity columns once they
+are written. Each extension row ends in a parity write to its own column's bank, in a cycle that
+the schedule keeps free of lane reads on that bank.
+
+Step counts, encode cycles and the table occupancy come from ``model/schedule.py --report`` and
+are listed in the results section.
+
+Bank budget
+-----------
+
+For a maximum base-graph-1 block the banks see 265 lane reads, 46 parity writes, 22 column writes
+of the packer and ``E/128`` word reads of the rate matcher, each taking one bank for one cycle.
+At E = 11,280 that is 421 bank cycles of the 512 that four banks give in 128 cycles. The lanes
+and parity writes have the banks first, the rate matcher next and the packer last. The rate
+matcher's output FIFO rides over the cycles that the lanes take, and the packer, which writes the
+next block, has the rest.
+
+Throughput
+----------
+
+Each output needs 16 symbols, or 128 bits at 256QAM, per cycle. At E = 11,280 that is one block
+every 88 cycles per output. The two partitions of a pair each return a block at 128 bits per
+cycle, so each is busy returning half of the time and encodes its next block meanwhile, well
+inside its 128-cycle budget. The collector switches between the pair's return buffers without a
+lost cycle, handing the gearbox the partial last beat of one block and the first beat of the next
+together.
+
+The input must supply 192 bits per cycle for both outputs. A packet of six maximum blocks is one
+header beat and 198 data beats, and the header costs at most 40 cycles, so 8 blocks arrive in
+about 2 x 239 = 478 cycles while both outputs together need 12 blocks in 529 cycles. The staging
+buffers let two dispatch ports drain at once, so the 256-bit input is not throttled by a single
+128-bit bus.
+
+The 128-cycle encode and 16-symbol rates hold for base graph 1 at Z = 384. A bank row holds one
+column, so the lanes read at most 4Z bits a cycle and the encode time in cycles is the same for
+every Z. The rate matcher returns at most one 128-bit word per word read, so at Z of 128 and
+below it is limited by the number of column words it can fetch and delivers about Z / 8 symbols
+per cycle.
+
+Bus plan
+--------
+
+Every dispatch and return bus has two register hops between the top's port register and the
+partition's port register, for all four partitions, so the near and far partitions see the same
+latency. Each hop passes one skid-buffer station that registers data, valid, last and ready.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bus
+     - first hop
+     - station
+     - second hop
+     - layers
+   * - dispatch to ``u_part0``, ``u_part2``
+     - top register, south spine
+     - spine station, south spine
+     - partition ``dsp`` register
+     - M2 to M7 in the spine, M4 at the pins
+   * - dispatch to ``u_part1``, ``u_part3``
+     - top register, south spine
+     - ``ft_station`` of ``u_part0``, ``u_part2``
+     - partition ``dsp`` register
+     - M4 and M5 in the feedthrough strip
+   * - return from ``u_part1``, ``u_part3``
+     - partition ``ret`` register
+     - spine station, north spine
+     - top register, north spine
+     - M2 to M7 in the spine
+   * - return from ``u_part0``, ``u_part2``
+     - partition ``ret`` register
+     - ``ft_station`` of ``u_part1``, ``u_part3``
+     - top register, north spine
+     - M4 and M5 in the feedthrough strip
+
+The longest hop runs from a feedthrough station, about 115 um inside its partition, to the pin,
+and about 170 um on to the next partition's port register. Allowing 70 ps for the station's
+clock-to-output, 60 ps per 100 um of buffered wire on M4 and M5, 30 ps of setup and 20 ps of
+uncertainty, the hop needs about 290 ps of the 714 ps. We give each partition 264 ps between a
+pin and its port register and leave 450 ps outside, which covers the station, the wire in the
+channel and the other side's register. These are the partition's port budgets in
+``signoff/balsam_part.toml``.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The partition outline is square and sized from 58% utilization of standard cells and SRAMs over
+the core. The SRAMs take 19,663 um2 (twelve of 16.72 x 84 um and four of 16.72 x 42 um); with the
+planned 10,500 um2 of cells the core is about 52,000 um2, or 228 um on a side. The outline is
+frozen from the synthesized area at RTL freeze.
+
+- The twelve circular-buffer SRAMs sit in a north row and a south row of six, each row three
+  face-to-face pairs, because a fakeram has all its pins on one side edge. The north row holds
+  banks 0 and 1, the south row banks 2 and 3, and the SRAMs holding the same third of a column
+  are at the same x, so each third's 4:1 select is local.
+- The south row is flipped so that its pins face the central band.
+- The channels between facing SRAMs carry 534 nets each and are about 15 um wide.
+- The central band between the rows, about 60 um tall, holds only the lanes and the bank
+  selects. M1 to M4 are blocked over the SRAMs and the partition stops at M5, so every horizontal
+  wire between the lanes and the channels runs in the band: about 1,670 M2 and 1,250 M4 tracks.
+- The four table SRAMs sit in the east part as two stacked face-to-face pairs beside
+  ``sched_seq``, with the packer, the rate matcher and the port logic around them.
+- The pins are on the east edge, south to north ``fti_*``, ``dsp_*``, ``ctl_*`` and ``scan_*``,
+  ``ret_*``, ``fto_*``, on M4 (about 640 pins over 228 um). A strip along the east edge is kept
+  for the feedthrough station.
+
+Cluster
+~~~~~~~
+
+The cluster is a vertical spine between two pairs of partitions. ``u_part0`` (south-west) and
+``u_part1`` (north-west) are placed R0, ``u_part2`` (south-east) and ``u_part3`` (north-east) MY,
+so every partition's pins face the spine. The channel between the north and south partitions is
+at most 10 um. The top's planned 35,000 cells, with 17,000 flip-flops in the staging buffers,
+take about 12,000 um2, which at 65% density over the spine's 466 um height gives a spine about
+40 um wide. The die is then about 500 x 470 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+   * - south, within the spine
+     - ``s_axis_*``, ``clk_core``, ``rst_core_n``, ``scan_*``, ``test_mode``
+   * - north, the spine and up to 60 um into ``u_part1`` and ``u_part3``, on M6 and M7
+     - ``m0_axis_*``, ``m1_axis_*``
+   * - west, at the height of the west channel
+     - ``ctl_*``, ``clk_ctl``, ``rst_ctl_n``
+
+Partitions route on M1 to M5. The top routes up to M7, and M8 and M9 carry power.
+
+Clocks and resets
+-----------------
+
+``clk_core`` enters at the south end of the spine and runs a trunk up the spine to the top's
+registers and to each partition's clock pin, where the partition's own tree starts. ``clk_ctl``
+drives only ``ctl_master``. Port budgets count from the mean clock arrival at the registers, so
+insertion delay comes out of the output budgets. The symbol outputs have 409 ps for insertion,
+clock-to-output and driver, and ``s_axis_tready`` 374 ps, so the clock-tree plan bounds the trunk
+and the partition trees before the outline freeze.
+
+Each reset pin is sampled by a three-stage ``reset_sync`` in its own clock, in the top and in
+every partition. The reset asserts and releases at a clock edge. Port ready and valid are forced
+low from the second stage and the logic is reset from the third, one cycle later. The clock-gate
+wrapper forces its enable during reset so gated registers take their reset. In ``test_mode`` the
+synchronizer is bypassed so the chains control reset directly.
+
+Scan
+----
+
+Every flop is a scan flop except the synchronizer stages. Each partition has 16 chains and the
+top 8, stitched by location after the first global placement. No chain mixes ``clk_ctl`` and
+``clk_core`` flops, so the top's control flops form a chain of their own, and no chain ends on a
+synchronizer's first stage. ``scan_en`` drives the test enable of every clock gate and has its
+own buffer tree. In ``shift`` mode both clocks run at 10 ns.
+
+Power
+-----
+
+Partitions have M1 and M2 rails and M3 and M5 straps, with their supply pins on M5; the M5
+straps cross the SRAMs' M4 stripes. The top joins the partitions' pins from M6 and M7 and
+carries a mesh on M8 and M9, fed at bump sites. The 3% static drop per rail is shared as 1.0%
+inside a partition and 2.0% at the top, because the two drops add. SRAM power is taken as 5 mW
+for each 256 x 128 and 3 mW for each 256 x 64, 72 mW per partition.

@@ -1,0 +1,54 @@
+# CLOCK
+create_clock -name clk_core -period 714 [get_ports clk_core]
+set_clock_uncertainty -setup 20 [get_clocks clk_core]
+set_clock_uncertainty -hold 8 [get_clocks clk_core]
+
+# MODE
+# Functional mode holds scan off and the reset synchronizer in use.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The SRAM views are typical only, so their delays carry 10% each way.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
+
+# PORT ELECTRICAL
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# BUS PORTS
+# Each bus hop gives the partition 264 ps of its 714 ps between the pin and the port
+# register, and 450 ps to the station and the wire outside.
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk_core]
+set bus_inputs [get_ports {dsp_valid dsp_data* dsp_last fti_valid fti_data* fti_last ret_ready fto_ready}]
+set bus_outputs [get_ports {dsp_ready fti_ready ret_valid ret_data* ret_last fto_valid fto_data* fto_last}]
+set_input_delay {*}$core -max 450 $bus_inputs
+set_input_delay {*}$core -min 0 $bus_inputs
+set_output_delay {*}$core -max 450 $bus_outputs
+set_output_delay {*}$core -min 0 $bus_outputs
+
+# CONTROL HANDSHAKE
+# The control request comes from clk_ctl in the cluster and is synchronized here. The
+# address, write and data inputs are steady while the request is high and are sampled
+# only after the synchronized request, so each is bounded by one core period.
+set_max_delay 714 -ignore_clock_latency -from [get_ports {ctl_req ctl_we ctl_addr* ctl_wdata*}]
+set_false_path -hold -from [get_ports {ctl_req ctl_we ctl_addr* ctl_wdata*}]
+# The acknowledge and read data are synchronized by the cluster in clk_ctl.
+set_max_delay 714 -ignore_clock_latency -to [get_ports {ctl_ack ctl_rdata*}]
+set_false_path -hold -to [get_ports {ctl_ack ctl_rdata*}]
+
+# RESET
+# The reset pin is asynchronous and enters only the three-stage synchronizer.
+set_max_delay 714 -ignore_clock_latency -from [get_ports rst_core_n]
+set_false_path -hold -from [get_ports rst_core_n]
+
+# SCAN PORTS
+# The chains carry data only in shift mode, which has its own constraints.
+set_false_path -from [get_ports scan_in*]
+set_false_path -to [get_ports scan_out*]

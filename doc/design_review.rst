@@ -1,0 +1,125 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and were given only
+the requirements and the plan. Each finding below came with a concrete failing case, was checked
+against the base-graph tables and the SRAM views, and changed the plan. A second reading of the
+plan added the cases R10 to R12. No requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - One 128-bit dispatch bus at a time cannot feed both outputs. Base graph 1, Z = 384,
+       256QAM and E = 11,264 on both outputs needs a block every 44 cycles (192 input bits a
+       cycle), while one bus delivers a block every 67 cycles, about 10.5 symbols per cycle on
+       each output.
+     - high
+     - Each dispatch port has a staging buffer of at least half a maximum block, so two ports
+       drain at once and the input runs at 256 bits a cycle.
+     - testbench run ``workload`` (``symbols_per_cycle`` on both outputs)
+   * - R2
+     - Dispatching round-robin over all four partitions can make both outputs wait on one
+       partition's return bus, which carries exactly one output's rate, so the loss is never
+       recovered (9.5 to 14.2 symbols per cycle).
+     - high
+     - Output 0 is served by the west pair and output 1 by the east pair, so a return bus
+       serves one output, in order.
+     - ``workload`` with transport blocks alternating between the outputs
+   * - R3
+     - A partial last beat costs an output cycle at each block boundary when E is not a
+       multiple of 128. E = 11,272 returns 89 beats for 88.06 cycles of output, at most 15.83
+       symbols per cycle.
+     - high
+     - The collector gives the gearbox the partial last beat and the next block's first beat in
+       one cycle (256-bit gearbox input).
+     - ``workload`` (E = 11,280 and 11,288 in one transport block)
+   * - R4
+     - With column c in bank c mod 4 and four lanes on one row, base graph 1 row 3 has 6 of its
+       17 entries in bank 0, so a schedule needs 117 steps (74 for base graph 2) and leaves about
+       5 of the 128 cycles.
+     - high
+     - A balanced column-to-bank map per base graph, and one row per lane with its own
+       accumulator, so a step takes any four entries in four banks (bank-load bound about 68).
+     - step counts from the schedule generator; ``encode_cycles`` at most 128 in ``workload``
+   * - R5
+     - The schedule does not fit the four 256 x 64 SRAMs when every lane has a 17-bit slot per
+       step for eight sets: 1,032 to 1,528 slots per SRAM against 768.
+     - high
+     - Only the 3,320 real entries are stored, a 5-bit column and a 9-bit shift, four to a
+       word; row ends and idle steps take no slot; the sequencer prefetches.
+     - the generator's capacity check, seen to fail on an over-full input; run ``table`` (full
+       load and a block of every base graph and set)
+   * - R6
+     - A single 9-level shifter over 384 bits does not rotate within Z when Z does not divide
+       384: with Z = 352 and a shift of 1, padding bit 352 lands in output bit 351. 36 of the 51
+       lifting sizes fail.
+     - high
+     - Two shifters and a merge in each lane.
+     - a block at every one of the 51 lifting sizes in the model tests and across the
+       testbench's ``limits`` runs
+   * - R7
+     - Table SRAMs in the central band cover 8 of the 12 pin channels, and the 60 um band is the
+       partition's only horizontal routing: about 2,900 tracks against about 2,700 wires of bank
+       fan-in and about 1,000 per rotator.
+     - high
+     - Table SRAMs moved to the east part; channels sized for their 534 nets; SRAMs holding the
+       same third of a column aligned north and south; the south row flipped so its pins face
+       the band. The floorplan is confirmed by a global route of the full partition before the
+       outline is frozen.
+     - partition placement and global route with overflow and congestion map in runs/
+   * - R8
+     - Synchronous reset behind a synchronizer that asserts asynchronously: a registered
+       ``s_axis_tready`` stays high on the edge that resets ``in_port``, so a beat is taken and
+       lost; flops behind a closed clock gate never see the reset; ``ret_valid`` can be unknown
+       after reset.
+     - medium
+     - Port ready and valid are forced low by the synchronized reset one cycle ahead of the
+       logic reset; the clock-gate wrapper forces its enable during reset.
+     - testbench runs ``reset_core`` and ``reset_ctl``; the four-state simulation after reset
+   * - R9
+     - A header whose G gives E = 0 for a block, or a packet that ends early, would leak a slot
+       credit and an order entry, and the dispatcher deadlocks after 60 of them.
+     - medium
+     - Such headers are rejected and their packets dropped; a short packet is completed with
+       zeros and flagged.
+     - testbench run ``errors``
+   * - R10
+     - The reset pin reaches ready, valid and the clock-gate enables through asynchronously
+       clearing synchronizer stages, so they fall at any time in the cycle. A neighbour with
+       320 ps or 285 ps of path past the pin can sample the old value or go metastable, and a
+       forced clock-gate enable can cut a clock pulse short.
+     - high
+     - The reset synchronizer samples the pin and asserts at a clock edge as well as releasing
+       there. Ready and valid are forced low from its second stage and the logic is reset from
+       its third, and these paths are timed as ordinary clk_core paths.
+     - ``reset_core`` (ready and valid low on the cycle before the logic reset); constraints
+       time the synchronizer outputs
+   * - R11
+     - No clock insertion budget: port flops of the symbol outputs sit at the far end of the
+       cluster from the clock pin, so insertion delay, clock-to-output and driver must fit in
+       409 ps (symbol ports) and 374 ps (``s_axis_tready``).
+     - medium
+     - Not built yet: the clock-tree plan sets insertion limits for the trunk and for the
+       partition trees before the outline is frozen, and clocks the output port flops from an
+       early tap.
+     - clock-tree stage of the flow (open)
+   * - R12
+     - After a core reset in mid-packet the source, which was not reset, continues the packet
+       and its payload is parsed as a header. A payload that happens to be in range becomes a
+       false transport block.
+     - medium
+     - Header beats are marked with ``s_axis_tuser``; after reset, and wherever a header is
+       expected, beats without the mark are discarded and counted.
+     - ``reset_core`` (interrupted packet continued by the source) and ``errors`` (stray beats)
+
+Notes from the same review that went into the plan rather than the table: no scan chain mixes
+``clk_ctl`` and ``clk_core`` flops; ``rst_ctl_n`` has its own synchronizer; the header cost of
+``tb_params`` and the rates at small lifting sizes are stated in the interface document; and the
+far dispatch hop is taken as 170 um rather than 140 um in the partition port budgets.

@@ -1,0 +1,52 @@
+#!/usr/bin/env bash
+# Runs every check that a landing needs and prints a pass/fail summary.
+set -u
+cd "$(dirname "$0")/.."
+
+threads=${THREADS:-8}
+passed=0
+failed=0
+failures=()
+mkdir -p build/logs
+
+step() {
+    local name=$1
+    shift
+    local log=build/logs/$name.log
+    local start=$SECONDS
+    if "$@" >"$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS $name ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
+        tail -n 25 "$log" | sed 's/^/    /'
+    fi
+}
+
+# SOURCES
+step model-test make model-test
+step tables make tables
+step designs make designs-check
+step lint make lint
+step vectors make vectors
+
+# SIGN-OFF FUNCTION GROUPS
+for level in balsam_part balsam_cluster; do
+    step "signoff-bench-$level" signoff run "signoff/$level.toml" -j "$threads" --only lock,design,bench --out "build/signoff/$level.bench"
+done
+
+# FLOW AT FULL SIZE
+step part-flow make balsam_part-groute NUM_CORES="$threads"
+step part-early signoff run signoff/balsam_part.toml -j "$threads" --early build/balsam_part/placed/balsam_part.def --out build/signoff/balsam_part.early
+step cluster-flow make balsam_cluster-place NUM_CORES="$threads"
+step cluster-early signoff run signoff/balsam_cluster.toml -j "$threads" --early build/balsam_cluster/placed/balsam_cluster.def --out build/signoff/balsam_cluster.early
+step floorplan make check-floorplan
+
+echo
+if [ "$failed" -ne 0 ]; then
+    echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

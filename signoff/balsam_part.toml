@@ -1,0 +1,93 @@
+include = "signoff/balsam_part.limits.toml"
+design = "designs/balsam_part.json"
+patience = 3
+
+[files]
+synth = "build/balsam_part/synth/balsam_part.v"
+def = "build/balsam_part/final/balsam_part.def"
+gds = "build/balsam_part/final/balsam_part.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/balsam_part.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/balsam_part.shift.sdc"]
+
+# BUS PORT BUDGETS
+# Each hop of the bus plan leaves 450 ps outside the partition (station, wire and the
+# other side's register) and 264 ps between the pin and the partition's port register.
+[[timing.port]]
+name = "dsp_*"
+modes = ["func"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "fti_*"
+modes = ["func"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "ret_*"
+modes = ["func"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "fto_*"
+modes = ["func"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# MACROS
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["ctl_req"]
+reason = "control request from clk_ctl in the cluster"
+
+[[crossing]]
+scheme = "qualified"
+from = ["ctl_we", "ctl_addr", "ctl_wdata"]
+reason = "held steady while the request is high and sampled only after the synchronized request"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+modes = ["func"]
+reason = "asynchronous reset pin into its synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n"]
+modes = ["shift"]
+reason = "test mode bypasses the reset synchronizer so that the chains control reset directly"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added after synthesis"
