@@ -27,11 +27,13 @@ Clocks and resets
    * - ``rst_ctl_n``
      - control reset, active low, asynchronous at the pin, at least four ``clk_ctl`` cycles.
 
-Each reset pin is sampled by a three-stage synchronizer in its own clock, in the top and again
-in each partition. Reset is asserted and released at a clock edge. The port-facing ready and
-valid outputs are forced low from the second stage, one cycle before the logic behind them is
-reset from the third. So no transfer completes on the edge that resets the logic behind a port,
-and every port shows ready and valid low while that logic is in reset and for the cycle before.
+Each reset pin is sampled by a two-stage synchronizer in its own clock, in the top and again
+in each partition, so reset is asserted and released at a clock edge. Two more stages follow: a
+port hold that forces the port-facing ready and valid outputs low, and the logic reset one cycle
+after it. So no transfer completes on the edge that resets the logic behind a port, and every
+port shows ready and valid low while that logic is in reset and for the cycle before. The logic
+reset reaches the registers four ``clk_core`` edges after the pin falls, and ends four edges after
+it rises.
 
 A core reset alone (``rst_core_n`` low, ``rst_ctl_n`` high):
 
@@ -154,8 +156,9 @@ Other bits are ignored. The cluster derives, per TS 38.212:
 
 A header is rejected when A, R, rv, Qm or NL is out of range, G is 0 or not a multiple of
 NL * Qm, C is above 255, a block's E is 0 (G / (NL * Qm) below C) or above 2^20 - 1, or
-I_LBRM is 1 with TBS_LBRM 0. The whole packet is then discarded, STATUS.BAD_HEADER is set and
-BAD_HEADER_COUNT counts it.
+I_LBRM is 1 with N_ref of 0 (3 * TBS_LBRM below 2C). G is 32 bits wide in the header, so a
+value above 2^24 - 1 is rejected too. The whole packet is then discarded, STATUS.BAD_HEADER is set
+and BAD_HEADER_COUNT counts it. The beats of a rejected packet are not counted in DISCARD_COUNT.
 
 Timing of the input
 ~~~~~~~~~~~~~~~~~~~
@@ -174,6 +177,7 @@ and sent, STATUS.SHORT_PACKET is set and SHORT_PACKET_COUNT counts it. The input
 while the padding is generated. A packet whose expected last beat has ``s_axis_tlast`` low is
 cut there: its own blocks are sent, the following beats are discarded up to and including the
 next beat with ``s_axis_tlast``, and STATUS.LONG_PACKET is set and LONG_PACKET_COUNT counts it.
+The beats cut from a long packet are not counted in DISCARD_COUNT.
 
 Where a header is expected, a beat with ``s_axis_tuser`` = 0 is discarded and counted in
 DISCARD_COUNT, with STATUS.DISCARDED set.
@@ -186,7 +190,8 @@ the order the headers were accepted. The bits of the codeword are the concatenat
 blocks ``f`` of section 5.4.2.2 and 5.5, scrambled by TS 38.211 section 7.3.1.1 with bit 0 of
 the codeword first, and mapped per TS 38.211 section 5.1 to G / Qm symbols. Symbol ``n`` of the
 codeword uses bits ``n*Qm`` to ``n*Qm+Qm-1``. Each beat carries 16 symbols, and the last beat
-of a codeword may carry fewer, with ``tkeep`` showing which and ``tlast`` set. The two outputs
+of a codeword may carry fewer, with ``tkeep`` showing which and ``tlast`` set. The data of
+symbols that ``tkeep`` leaves out is not defined. The two outputs
 are independent: one held back with ``tready`` low never stops the other, once the input has
 moved past the blocks of the held output that the staging buffers and slots can take.
 

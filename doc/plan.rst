@@ -59,7 +59,7 @@ Shared modules (``rtl/common``)
    * - module
      - use
    * - ``reset_sync``
-     - three-stage synchronizer of a reset pin, outputs ``port_hold`` and ``rst``
+     - synchronizer of a reset pin, outputs ``port_hold`` and ``rst``
    * - ``bit_sync``
      - two-stage synchronizer of a level
    * - ``clock_gate``
@@ -352,9 +352,11 @@ insertion delay comes out of the output budgets. The symbol outputs have 409 ps 
 clock-to-output and driver, and ``s_axis_tready`` 374 ps, so the clock-tree plan bounds the trunk
 and the partition trees before the outline freeze.
 
-Each reset pin is sampled by a three-stage ``reset_sync`` in its own clock, in the top and in
-every partition. The reset asserts and releases at a clock edge. Port ready and valid are forced
-low from the second stage and the logic is reset from the third, one cycle later. The clock-gate
+Each reset pin is sampled by ``reset_sync`` in its own clock, in the top and in every
+partition: a two-stage synchronizer, then a port-hold flop and a reset flop. The reset asserts
+and releases at a clock edge. Port ready and valid are forced low from the port-hold flop, one
+cycle before the logic is reset, and the port-hold flop feeds only the port skid buffers so that
+its path to the pins stays short. The clock-gate
 wrapper forces its enable during reset so gated registers take their reset. In ``test_mode`` the
 synchronizer is bypassed so the chains control reset directly.
 
