@@ -16,6 +16,10 @@ module sync_fifo #(
 );
 
     localparam POINTER_WIDTH = (DEPTH > 1) ? $clog2(DEPTH) : 1;
+    localparam integer LAST_INDEX = DEPTH - 1;
+    localparam [POINTER_WIDTH-1:0] LAST = LAST_INDEX[POINTER_WIDTH-1:0];
+    localparam integer DEPTH_VALUE = DEPTH;
+    localparam [COUNT_WIDTH-1:0] FULL = DEPTH_VALUE[COUNT_WIDTH-1:0];
 
     reg [WIDTH-1:0]         store [0:DEPTH-1];
     reg [POINTER_WIDTH-1:0] read_pointer;
@@ -32,10 +36,10 @@ module sync_fifo #(
             fill          <= {COUNT_WIDTH{1'b0}};
         end else begin
             if (push) begin
-                write_pointer <= (write_pointer == DEPTH - 1) ? {POINTER_WIDTH{1'b0}} : write_pointer + 1'b1;
+                write_pointer <= (write_pointer == LAST) ? {POINTER_WIDTH{1'b0}} : write_pointer + 1'b1;
             end
             if (pop) begin
-                read_pointer <= (read_pointer == DEPTH - 1) ? {POINTER_WIDTH{1'b0}} : read_pointer + 1'b1;
+                read_pointer <= (read_pointer == LAST) ? {POINTER_WIDTH{1'b0}} : read_pointer + 1'b1;
             end
             fill <= fill + push - pop;
         end
@@ -47,7 +51,7 @@ module sync_fifo #(
         end
     end
 
-    assign in_ready  = (fill != DEPTH);
+    assign in_ready  = (fill != FULL);
     assign out_valid = (fill != 0);
     assign out_data  = store[read_pointer];
     assign count     = fill;
