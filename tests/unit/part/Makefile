@@ -1,0 +1,44 @@
+RTL := ../../../rtl
+MODELS := ../../../tb/models
+KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+BUILD ?= $(abspath ../../../build)/part_rtl/unit
+COLUMN_MAP ?= $(RTL)/part/column_map.v
+SPACING ?= 0
+RATE_BLOCKS ?= 12
+
+VERILATOR_FLAGS := --binary --timing --assert -j 2 -Wno-fatal -Wno-SPECIFYIGN -Wno-TIMESCALEMOD
+
+.PHONY: all col_packer ctl_slave smoke rate reset
+
+all: col_packer ctl_slave smoke reset
+
+col_packer:
+	mkdir -p $(BUILD)/col_packer
+	verilator $(VERILATOR_FLAGS) --Mdir $(BUILD)/col_packer --top-module tb_col_packer \
+		tb_col_packer.sv $(RTL)/part/col_packer.v $(COLUMN_MAP) $(RTL)/common/clock_gate.v $(KIT_CELLS)
+	$(BUILD)/col_packer/Vtb_col_packer
+
+ctl_slave:
+	mkdir -p $(BUILD)/ctl_slave
+	verilator $(VERILATOR_FLAGS) --Mdir $(BUILD)/ctl_slave --top-module tb_ctl_slave \
+		tb_ctl_slave.sv $(RTL)/part/ctl_slave.v $(RTL)/common/bit_sync.v
+	$(BUILD)/ctl_slave/Vtb_ctl_slave
+
+smoke:
+	mkdir -p $(BUILD)/smoke/obj
+	python3 make_smoke.py --out $(BUILD)/smoke
+	verilator $(VERILATOR_FLAGS) --Mdir $(BUILD)/smoke/obj -I$(BUILD)/smoke --top-module tb_part_smoke \
+		tb_part_smoke.sv $(wildcard $(RTL)/common/*.v) $(wildcard $(RTL)/part/*.v) $(wildcard $(MODELS)/*.v) $(KIT_CELLS)
+	$(BUILD)/smoke/obj/Vtb_part_smoke +smoke=$(BUILD)/smoke
+
+# maximum blocks with the return always ready, SPACING cycles apart (0 for back to back)
+rate:
+	mkdir -p $(BUILD)/rate/obj
+	python3 make_smoke.py --rate $(RATE_BLOCKS) --out $(BUILD)/rate
+	verilator $(VERILATOR_FLAGS) --Mdir $(BUILD)/rate/obj -I$(BUILD)/rate --top-module tb_part_smoke \
+		tb_part_smoke.sv $(wildcard $(RTL)/common/*.v) $(wildcard $(RTL)/part/*.v) $(wildcard $(MODELS)/*.v) $(KIT_CELLS)
+	$(BUILD)/rate/obj/Vtb_part_smoke +smoke=$(BUILD)/rate +ready=100 +spacing=$(SPACING)
+
+# the smoke blocks again after a core reset in the middle of traffic
+reset: smoke
+	$(BUILD)/smoke/obj/Vtb_part_smoke +smoke=$(BUILD)/smoke +reset_mid
