@@ -35,10 +35,10 @@ module mapper (
                         3'b001: magnitude = 16'd8796;
                         3'b010: magnitude = 16'd3770;
                         3'b011: magnitude = 16'd1257;
-                        3'b100: magnitude = 16'd13822;
+                        3'b100: magnitude = 16'd13823;
                         3'b101: magnitude = 16'd11309;
-                        3'b110: magnitude = 16'd16335;
-                        default: magnitude = 16'd18848;
+                        3'b110: magnitude = 16'd16336;
+                        default: magnitude = 16'd18849;
                     endcase
                 end
             endcase
