@@ -1,0 +1,302 @@
+// Packet parser that splits transport blocks into code blocks and stages them for the partitions.
+module dispatcher (
+    input  wire         clk,
+    input  wire         rst,
+    input  wire         scan_en,
+
+    // INPUT BEATS
+    input  wire         beat_valid,
+    output wire         beat_ready,
+    input  wire [255:0] beat_data,
+    input  wire         beat_user,
+    input  wire         beat_last,
+    output wire         header_release,
+
+    // BLOCK PARAMETERS
+    output wire         param_start,
+    input  wire         param_done,
+    input  wire         param_reject,
+    input  wire         param_bg2,
+    input  wire [8:0]   param_z,
+    input  wire [2:0]   param_set,
+    input  wire [13:0]  param_kprime,
+    input  wire [13:0]  param_fillers,
+    input  wire [14:0]  param_ncb,
+    input  wire [14:0]  param_k0,
+    input  wire [3:0]   param_qm,
+    input  wire [7:0]   param_blocks,
+    input  wire [7:0]   param_small_blocks,
+    input  wire [19:0]  param_e_small,
+    input  wire [19:0]  param_e_large,
+    input  wire [5:0]   param_input_beats,
+    input  wire [30:0]  param_cinit,
+    input  wire         param_output,
+
+    // SLOT CREDITS
+    input  wire [3:0]   credit_restore,
+
+    // ORDER ENTRIES
+    output wire [1:0]   ord_valid,
+    input  wire [1:0]   ord_ready,
+    output wire         ord_part,
+    output wire [19:0]  ord_e,
+    output wire [3:0]   ord_qm,
+    output wire         ord_first,
+    output wire         ord_last,
+    output wire [30:0]  ord_cinit,
+
+    // DISPATCH PORTS
+    output wire [3:0]   dsp_valid,
+    input  wire [3:0]   dsp_ready,
+    output wire [511:0] dsp_data,
+    output wire [3:0]   dsp_last,
+
+    // EVENTS
+    output reg          event_bad_header,
+    output reg          event_short_packet,
+    output reg          event_long_packet,
+    output reg          event_discard,
+    output reg          event_header,
+    output reg          event_block
+);
+
+    localparam S_HEADER = 3'd0;
+    localparam S_PARAMS = 3'd1;
+    localparam S_BLOCK  = 3'd2;
+    localparam S_DATA   = 3'd3;
+    localparam S_DROP   = 3'd4;
+
+    reg [2:0] state;
+    reg       padding;        // short packet, rest of the packet is zeros
+    reg       header_last;
+    reg [7:0] block_index;
+    reg       first_block;
+    reg       final_block;
+    reg       small_block;    // block takes e_small
+    reg [5:0] rows_left;
+    reg [1:0] target;
+    reg [1:0] prefer;         // next partition within each pair
+    reg [7:0] sequence_number;
+    reg [3:0] credit [0:3];   // free slots of each partition
+
+    wire [3:0] desc_free;
+    wire [3:0] row_space;
+
+    // PARTITION CHOICE
+    wire [3:0] credit_ok;
+
+    assign credit_ok[0] = (credit[0] != 4'd0);
+    assign credit_ok[1] = (credit[1] != 4'd0);
+    assign credit_ok[2] = (credit[2] != 4'd0);
+    assign credit_ok[3] = (credit[3] != 4'd0);
+
+    wire       pair       = param_output;
+    wire       first_pick = prefer[pair];
+    wire       pick       = credit_ok[{pair, first_pick}] ? first_pick : ~first_pick;
+    wire [1:0] candidate  = {pair, pick};
+    wire       commit     = (state == S_BLOCK) & credit_ok[candidate] & desc_free[candidate] & ord_ready[pair];
+
+    // BLOCK POSITION
+    wire        last_row   = (rows_left == 6'd1);
+    wire        end_packet = last_row & final_block;
+    wire [19:0] block_e    = small_block ? param_e_small : param_e_large;
+    wire [7:0]  next_index = block_index + 8'd1;
+
+    // ROW RESERVE
+    wire row_reserve = (state == S_DATA) & row_space[target] & (padding | beat_valid);
+    wire take_beat   = (state == S_HEADER) | (state == S_DROP) | ((state == S_DATA) & ~padding & row_space[target]);
+    wire beat_fire   = beat_valid & take_beat;
+
+    // Bits past K' in the last beat of a block are cleared so that the partition sees zeros there.
+    reg [255:0] last_mask;
+    integer     bit_index;
+
+    always @(*) begin
+        for (bit_index = 0; bit_index < 256; bit_index = bit_index + 1) begin
+            last_mask[bit_index] = (param_kprime[7:0] == 8'd0) | (bit_index < param_kprime[7:0]);
+        end
+    end
+
+    // Row data is registered once here, because every row of the four buffers loads it.
+    reg [255:0] row_data;
+
+    always @(posedge clk) begin
+        if (row_reserve) begin
+            row_data <= padding ? 256'd0 : (last_row ? (beat_data & last_mask) : beat_data);
+        end
+    end
+
+    // DESCRIPTOR
+    wire [127:0] descriptor = {1'b0, param_k0,
+                               1'b0, param_ncb,
+                               12'd0, block_e,
+                               2'b00, param_fillers,
+                               2'b00, param_kprime,
+                               sequence_number,
+                               4'd0, param_qm,
+                               3'd0, param_bg2, param_set, param_z};
+
+    // PACKET SEQUENCE
+    always @(posedge clk) begin
+        if (rst) begin
+            state              <= S_HEADER;
+            padding            <= 1'b0;
+            header_last        <= 1'b0;
+            block_index        <= 8'd0;
+            first_block        <= 1'b0;
+            final_block        <= 1'b0;
+            small_block        <= 1'b0;
+            rows_left          <= 6'd0;
+            target             <= 2'd0;
+            prefer             <= 2'b00;
+            sequence_number    <= 8'd0;
+            event_bad_header   <= 1'b0;
+            event_short_packet <= 1'b0;
+            event_long_packet  <= 1'b0;
+            event_discard      <= 1'b0;
+            event_header       <= 1'b0;
+            event_block        <= 1'b0;
+        end else begin
+            event_bad_header   <= 1'b0;
+            event_short_packet <= 1'b0;
+            event_long_packet  <= 1'b0;
+            event_discard      <= 1'b0;
+            event_header       <= 1'b0;
+            event_block        <= 1'b0;
+
+            case (state)
+            S_HEADER: begin
+                if (beat_fire & beat_user) begin
+                    state       <= S_PARAMS;
+                    header_last <= beat_last;
+                end else if (beat_fire) begin
+                    event_discard <= 1'b1;
+                end
+            end
+
+            S_PARAMS: begin
+                if (param_done & param_reject) begin
+                    state            <= header_last ? S_HEADER : S_DROP;
+                    event_bad_header <= 1'b1;
+                end else if (param_done) begin
+                    state              <= S_BLOCK;
+                    event_header       <= 1'b1;
+                    padding            <= header_last;
+                    event_short_packet <= header_last;
+                    block_index        <= 8'd0;
+                    first_block        <= 1'b1;
+                    final_block        <= (param_blocks == 8'd1);
+                    small_block        <= (param_small_blocks != 8'd0);
+                    rows_left          <= param_input_beats;
+                end
+            end
+
+            S_BLOCK: begin
+                if (commit) begin
+                    state           <= S_DATA;
+                    target          <= candidate;
+                    prefer[pair]    <= ~pick;
+                    sequence_number <= sequence_number + 8'd1;
+                    event_block     <= 1'b1;
+                end
+            end
+
+            S_DATA: begin
+                if (row_reserve) begin
+                    if (last_row) begin
+                        rows_left   <= param_input_beats;
+                        block_index <= next_index;
+                        first_block <= 1'b0;
+                        final_block <= (next_index == param_blocks - 8'd1);
+                        small_block <= (next_index < param_small_blocks);
+                    end else begin
+                        rows_left <= rows_left - 6'd1;
+                    end
+
+                    if (end_packet) begin
+                        padding <= 1'b0;
+                        if (padding | beat_last) begin
+                            state <= S_HEADER;
+                        end else begin
+                            state             <= S_DROP;
+                            event_long_packet <= 1'b1;
+                        end
+                    end else begin
+                        if (last_row) begin
+                            state <= S_BLOCK;
+                        end
+                        if (~padding & beat_last) begin
+                            padding            <= 1'b1;
+                            event_short_packet <= 1'b1;
+                        end
+                    end
+                end
+            end
+
+            S_DROP: begin
+                if (beat_fire & beat_last) begin
+                    state <= S_HEADER;
+                end
+            end
+
+            default: begin
+                state <= S_HEADER;
+            end
+            endcase
+        end
+    end
+
+    // SLOT CREDITS
+    integer slot;
+
+    always @(posedge clk) begin
+        for (slot = 0; slot < 4; slot = slot + 1) begin
+            if (rst) begin
+                credit[slot] <= 4'd15;
+            end else begin
+                credit[slot] <= credit[slot] - {3'd0, commit & (candidate == slot[1:0])} + {3'd0, credit_restore[slot]};
+            end
+        end
+    end
+
+    // STAGING BUFFERS
+    genvar part;
+
+    generate
+        for (part = 0; part < 4; part = part + 1) begin : g_stage
+            staging_buffer #(
+                .ROWS (17)
+            ) u_staging (
+                .clk         (clk),
+                .rst         (rst),
+                .scan_en     (scan_en),
+                .desc_write  (commit & (candidate == part)),
+                .desc_data   (descriptor),
+                .desc_free   (desc_free[part]),
+                .row_reserve (row_reserve & (target == part)),
+                .row_data    (row_data),
+                .row_space   (row_space[part]),
+                .out_valid   (dsp_valid[part]),
+                .out_ready   (dsp_ready[part]),
+                .out_data    (dsp_data[part * 128 +: 128]),
+                .out_last    (dsp_last[part])
+            );
+        end
+    endgenerate
+
+    // ORDER ENTRY
+    assign ord_valid[0] = commit & ~pair;
+    assign ord_valid[1] = commit & pair;
+    assign ord_part     = pick;
+    assign ord_e        = block_e;
+    assign ord_qm       = param_qm;
+    assign ord_first    = first_block;
+    assign ord_last     = final_block;
+    assign ord_cinit    = param_cinit;
+
+    assign beat_ready     = take_beat;
+    assign param_start    = (state == S_HEADER) & beat_fire & beat_user;
+    assign header_release = ((state == S_PARAMS) & param_done)
+                          | (((state == S_DATA) | (state == S_DROP)) & beat_fire & beat_user);
+
+endmodule
