@@ -1,0 +1,355 @@
+// Unit testbench of the encoder against reference codewords.
+`timescale 1ns / 1ps
+
+module tb_encoder #(
+    parameter LANES = 4
+);
+
+    localparam MAX_CASES = 128;
+
+    reg clk = 1'b0;
+    reg rst = 1'b1;
+
+    always #0.357 clk = ~clk;
+
+    // STIMULUS FILES
+    reg [383:0] case_mem  [0:69*MAX_CASES];
+    reg [63:0]  table_mem [0:1023];
+    reg [0:0]   load_mem  [0:1023];
+    reg [7:0]   map_mem   [0:255];
+
+    // DUT
+    reg           enable;
+    reg           start_valid;
+    wire          start_ready;
+    reg  [3:0]    start_slot;
+    reg           start_bg;
+    reg  [2:0]    start_set;
+    reg  [8:0]    start_z;
+    wire          done_valid;
+    wire [15:0]   done_cycles;
+    wire          busy;
+    wire [3:0]    bank_req;
+    wire [3:0]    bank_we;
+    wire [31:0]   bank_row;
+    wire [1535:0] bank_wdata;
+    reg  [1535:0] bank_rdata;
+    reg           tbl_valid;
+    reg           tbl_we;
+    reg  [1:0]    tbl_lane;
+    reg  [7:0]    tbl_addr;
+    reg  [63:0]   tbl_wdata;
+    wire [63:0]   tbl_rdata;
+
+    encoder #(
+        .LANES (LANES)
+    ) u_encoder (
+        .clk         (clk),
+        .rst         (rst),
+        .enable      (enable),
+        .start_valid (start_valid),
+        .start_ready (start_ready),
+        .start_slot  (start_slot),
+        .start_bg    (start_bg),
+        .start_set   (start_set),
+        .start_z     (start_z),
+        .done_valid  (done_valid),
+        .done_cycles (done_cycles),
+        .busy        (busy),
+        .bank_req    (bank_req),
+        .bank_we     (bank_we),
+        .bank_row    (bank_row),
+        .bank_wdata  (bank_wdata),
+        .bank_rdata  (bank_rdata),
+        .tbl_valid   (tbl_valid),
+        .tbl_we      (tbl_we),
+        .tbl_lane    (tbl_lane),
+        .tbl_addr    (tbl_addr),
+        .tbl_wdata   (tbl_wdata),
+        .tbl_rdata   (tbl_rdata)
+    );
+
+    // BANK MODEL
+    // Read data is valid only in the cycle after a read. Otherwise, and above
+    // Z in the information columns, it holds filler that must never reach a
+    // parity column: unknowns with +xfill, random bits without.
+    reg [383:0] bank_mem [0:1023];
+    reg         written  [0:1023];
+    bit         xfill;
+    integer     errors;
+    integer     b;
+    integer     address;
+
+    function automatic [383:0] filler;
+        integer w;
+        begin
+            for (w = 0; w < 12; w = w + 1) begin
+                filler[32*w +: 32] = xfill ? 32'hxxxxxxxx : $urandom;
+            end
+        end
+    endfunction
+
+    // STEP TIMES
+    integer cycle = 0;
+    integer first_step;
+    integer last_write;
+    integer done_cycle;
+
+    always @(posedge clk) begin
+        cycle <= cycle + 1;
+        if (bank_req != 4'd0 && first_step < 0) begin
+            first_step <= cycle;
+        end
+        if ((bank_req & bank_we) != 4'd0) begin
+            last_write <= cycle;
+        end
+        if (done_valid) begin
+            done_cycle <= cycle;
+        end
+    end
+
+    always @(posedge clk) begin
+        for (b = 0; b < 4; b = b + 1) begin
+            address = 256 * b + bank_row[8*b +: 8];
+            if (bank_req[b] && bank_we[b]) begin
+                bank_mem[address] <= bank_wdata[384*b +: 384];
+                written[address] <= 1'b1;
+                bank_rdata[384*b +: 384] <= filler();
+            end else if (bank_req[b]) begin
+                if (!written[address]) begin
+                    $display("ERROR: bank %0d row %0d read before it was written", b, bank_row[8*b +: 8]);
+                    errors = errors + 1;
+                end
+                bank_rdata[384*b +: 384] <= bank_mem[address];
+            end else begin
+                bank_rdata[384*b +: 384] <= filler();
+            end
+        end
+    end
+
+    // TABLE LOAD
+    task automatic load_table;
+        integer lane;
+        integer word;
+        begin
+            for (lane = 0; lane < 4; lane = lane + 1) begin
+                for (word = 0; word < 256; word = word + 1) begin
+                    if (load_mem[256 * lane + word] == 1'b1) begin
+                        tbl_valid = 1'b1;
+                        tbl_we = 1'b1;
+                        tbl_lane = lane[1:0];
+                        tbl_addr = word[7:0];
+                        tbl_wdata = table_mem[256 * lane + word];
+                        @(negedge clk);
+                    end
+                end
+            end
+            tbl_valid = 1'b0;
+            tbl_we = 1'b0;
+
+            // read one word back
+            tbl_valid = 1'b1;
+            tbl_lane = 2'd1;
+            tbl_addr = 8'd0;
+            @(negedge clk);
+            tbl_valid = 1'b0;
+            if (tbl_rdata !== table_mem[256]) begin
+                $display("ERROR: table read back %h, expected %h", tbl_rdata, table_mem[256]);
+                errors = errors + 1;
+            end
+        end
+    endtask
+
+    // ONE BLOCK
+    integer max_cycles [0:1];
+
+    task automatic run_case(input integer n);
+        reg [383:0] header;
+        reg [383:0] expected;
+        reg [383:0] got;
+        reg [383:0] mask;
+        integer     z;
+        integer     set_index;
+        integer     bg;
+        integer     slot;
+        integer     cycles;
+        integer     info;
+        integer     total;
+        integer     col;
+        integer     row;
+        integer     bank;
+        integer     bad;
+        integer     start_time;
+        integer     latency;
+        integer     first_latency;
+        integer     wait_cycles;
+        begin
+            header = case_mem[1 + 69 * n];
+            z = header[8:0];
+            set_index = header[11:9];
+            bg = header[12];
+            slot = header[19:16];
+            cycles = header[35:20];
+            info = bg ? 10 : 22;
+            total = bg ? 52 : 68;
+            mask = (384'd1 << z) - 384'd1;
+
+            // information columns in, parity rows stale
+            for (col = 0; col < total; col = col + 1) begin
+                bank = map_mem[128 * bg + col][6:5];
+                row = 17 * slot + map_mem[128 * bg + col][4:0];
+                if (col < info) begin
+                    bank_mem[256 * bank + row] = (case_mem[2 + 69 * n + col] & mask) | (filler() & ~mask);
+                    written[256 * bank + row] = 1'b1;
+                end else begin
+                    bank_mem[256 * bank + row] = filler();
+                    written[256 * bank + row] = 1'b0;
+                end
+            end
+
+            start_valid = 1'b1;
+            start_slot = slot[3:0];
+            start_bg = bg[0];
+            start_set = set_index[2:0];
+            start_z = z[8:0];
+            first_step = -1;
+            // ready is looked at once the inputs have settled
+            wait_cycles = 0;
+            #0.05;
+            while (!start_ready && wait_cycles < 1000) begin
+                @(negedge clk);
+                #0.05;
+                wait_cycles = wait_cycles + 1;
+            end
+            @(negedge clk);
+            start_valid = 1'b0;
+            start_time = $time;
+            latency = 1;
+            while (bank_req == 4'd0 && latency < 100) begin
+                @(negedge clk);
+                latency = latency + 1;
+            end
+            first_latency = latency;
+
+            // a table write in mid-block must be ignored
+            while (!done_valid && $time - start_time < 2000) begin
+                tbl_valid = (latency >= 12 && latency < 44);
+                tbl_we = tbl_valid;
+                tbl_lane = latency[1:0];
+                tbl_addr = latency[7:0];
+                tbl_wdata = {64{1'b1}};
+                @(negedge clk);
+                latency = latency + 1;
+            end
+            tbl_valid = 1'b0;
+            tbl_we = 1'b0;
+
+            bad = 0;
+            if (wait_cycles == 1000) begin
+                $display("ERROR: base graph %0d Z %0d: start not taken", bg + 1, z);
+                bad = bad + 1;
+            end
+            if (!done_valid) begin
+                $display("ERROR: base graph %0d Z %0d: no done", bg + 1, z);
+                bad = bad + 1;
+            end
+            @(negedge clk);
+            if (done_cycle != last_write + 1 || done_cycles != last_write - first_step + 1) begin
+                $display("ERROR: base graph %0d Z %0d: steps %0d to %0d, done at %0d with %0d cycles",
+                         bg + 1, z, first_step, last_write, done_cycle, done_cycles);
+                bad = bad + 1;
+            end
+            if (done_cycles != cycles[15:0]) begin
+                $display("ERROR: base graph %0d Z %0d: %0d encode cycles, schedule gives %0d",
+                         bg + 1, z, done_cycles, cycles);
+                bad = bad + 1;
+            end
+            for (col = info; col < total; col = col + 1) begin
+                bank = map_mem[128 * bg + col][6:5];
+                row = 17 * slot + map_mem[128 * bg + col][4:0];
+                expected = case_mem[2 + 69 * n + col];
+                got = bank_mem[256 * bank + row];
+                if (got !== expected) begin
+                    if (bad < 4) begin
+                        $display("ERROR: base graph %0d set %0d Z %0d column %0d differs", bg + 1, set_index, z, col);
+                    end
+                    bad = bad + 1;
+                end
+            end
+            if (bad != 0) begin
+                errors = errors + 1;
+            end
+            if (z == 384 && done_cycles > max_cycles[bg]) begin
+                max_cycles[bg] = done_cycles;
+            end
+            $display("block base graph %0d set %0d Z %0d slot %0d: first step %0d cycles after start, %0d encode cycles, %s",
+                     bg + 1, set_index, z, slot, first_latency, done_cycles, bad == 0 ? "pass" : "FAIL");
+        end
+    endtask
+
+    // SEQUENCE
+    integer count;
+    integer n;
+    string  folder;
+
+    initial begin
+        if (!$value$plusargs("cases=%s", folder)) begin
+            folder = ".";
+        end
+        xfill = $test$plusargs("xfill");
+        $readmemh({folder, "/cases.hex"}, case_mem);
+        $readmemh({folder, "/table.hex"}, table_mem);
+        $readmemh({folder, "/load.hex"}, load_mem);
+        $readmemh({folder, "/map.hex"}, map_mem);
+        count = case_mem[0][31:0];
+        errors = 0;
+        max_cycles[0] = 0;
+        max_cycles[1] = 0;
+
+        enable = 1'b0;
+        start_valid = 1'b0;
+        tbl_valid = 1'b0;
+        tbl_we = 1'b0;
+        repeat (4) @(negedge clk);
+        rst = 1'b0;
+        @(negedge clk);
+
+        if ($isunknown({start_ready, busy, done_valid, done_cycles, bank_req, bank_we})) begin
+            $display("ERROR: a control output is unknown after reset");
+            errors = errors + 1;
+        end
+
+        load_table();
+        enable = 1'b1;
+        for (n = 0; n < count; n = n + 1) begin
+            run_case(n);
+        end
+
+        // core reset in mid-block, then a start in the first cycle after it
+        start_slot = 4'd3;
+        start_bg = 1'b0;
+        start_set = 3'd1;
+        start_z = 9'd384;
+        start_valid = 1'b1;
+        @(negedge clk);
+        start_valid = 1'b0;
+        repeat (40) @(negedge clk);
+        rst = 1'b1;
+        repeat (3) @(negedge clk);
+        rst = 1'b0;
+        if (bank_req != 4'd0 || busy || done_valid) begin
+            $display("ERROR: encoder active after reset");
+            errors = errors + 1;
+        end
+        run_case(count - 1);
+
+        $display("encode cycles at Z = 384: base graph 1 %0d, base graph 2 %0d", max_cycles[0], max_cycles[1]);
+        if (errors == 0 && count > 0) begin
+            $display("encoder: %0d blocks passed", count + 1);
+        end else begin
+            $display("encoder: %0d errors in %0d blocks", errors, count + 1);
+        end
+        $finish;
+    end
+
+endmodule
