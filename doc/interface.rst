@@ -146,7 +146,8 @@ Other bits are ignored. The cluster derives, per TS 38.212:
 
 - the base graph from A and R (section 7.2.2): base graph 2 if A is at most 292, or A is at most
   3824 and R at most 686 (0.67 * 1024, truncated), or R at most 256; base graph 1 otherwise;
-- B = A + 24 for A above 3824, else A + 16; the number of code blocks C and K' (section 5.2.2);
+- B = A + 24 for A above 3824, else A + 16; the number of code blocks C and K' (section 5.2.2),
+  with K' = floor(B'/C) where a non-standard A leaves B' not a multiple of C;
 - Kb, the lifting size Z as the smallest of the 51 sizes with Kb * Z at least K', its set index,
   K (22Z or 10Z) and the filler count F = K - K';
 - N_cb (section 5.4.2.1), with N_ref = floor(3 * TBS_LBRM / (2C)) when I_LBRM is 1;

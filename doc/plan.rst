@@ -213,8 +213,90 @@ extension rows, which start with their information columns, add the core parity 
 are written. Each extension row ends in a parity write to its own column's bank, in a cycle that
 the schedule keeps free of lane reads on that bank.
 
-Step counts, encode cycles and the table occupancy come from ``model/schedule.py --report`` and
-are listed in the results section.
+The generator (``model/schedule.py``) and ``sched_seq`` apply the same issue rules, so a table
+can only slow the encoder, never cause a bank conflict:
+
+- lanes take priority in lane order for base graph 1 and in reverse order for base graph 2;
+- a lane that ends a row takes the next row at once, in row order;
+- an entry waits while its bank is being written or taken by a lane of higher priority in that
+  step, while it reads a core parity column that is not yet written, and while the write slot of
+  its row, five steps later, is taken.
+
+The column-to-bank map puts core parity column ``kb + k`` in bank ``k``, so the four core parity
+columns are written in one cycle. The bank loads, reads and writes together, are 79, 77, 79 and
+76 for base graph 1 and 47, 50, 46 and 49 for base graph 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lanes
+     - base graph
+     - steps
+     - core parity written at step
+     - encode cycles
+   * - 4
+     - 1
+     - 85
+     - 26
+     - 90
+   * - 4
+     - 2
+     - 62
+     - 15
+     - 67
+   * - 2
+     - 1
+     - 136
+     -
+     - 141
+
+The figures are the same for every set and every Z, and the unit testbench measures the same
+counts at the bank ports. Two lanes miss the 128-cycle target, and three lanes cannot hold their
+tables in the four SRAMs, so the partition has four lanes.
+
+Lane pipeline
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - work
+   * - t
+     - bank read issued by ``sched_seq``
+   * - t + 1
+     - 4:1 bank select into the lane input register, masked to Z; V mod Z in two stages over t and t + 1
+   * - t + 2, t + 3
+     - the two shifters and their merge
+   * - t + 4
+     - accumulate
+
+The first step comes 8 cycles after a block is started. An extension row's parity is written 5
+steps after its last read, and the core parity columns 8 steps after the last core-row read.
+``done_valid`` follows the last write by one cycle.
+
+Table format
+~~~~~~~~~~~~
+
+Words 0 and 1 of each table SRAM index base graphs 1 and 2: byte ``s`` holds the first word of set
+``s``. The entries start at word 2, one stream per base graph and set, each on a new word, four
+16-bit entries to a word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - entry field
+   * - 8:0
+     - shift V as tabulated (reduced modulo Z in the lane)
+   * - 13:9
+     - column
+   * - 14
+     - last entry of its row
+   * - 15
+     - 0
+
+With four lanes the SRAMs hold 210, 210, 226 and 210 of their 256 words.
 
 Bank budget
 -----------
@@ -225,6 +307,24 @@ At E = 11,280 that is 421 bank cycles of the 512 that four banks give in 128 cyc
 and parity writes have the banks first, the rate matcher next and the packer last. The rate
 matcher's output FIFO rides over the cycles that the lanes take, and the packer, which writes the
 next block, has the rest.
+
+Column packer and rate matcher
+------------------------------
+
+The packer keeps a window of four dispatch beats and extracts each column in two register stages
+(a whole-beat rotate with a byte shift, then a bit shift with the Z mask) ahead of the column
+register that requests the bank. Past K' the window fills with zero beats, so fillers come out of
+the same path. At Z = 384 a block takes 70 cycles from its descriptor to the encoder start when
+no write is refused.
+
+The rate matcher derives each block's row lengths, buffer boundaries and the start of each of
+the Qm rows with two dividers of two quotient bits a cycle, in 53 cycles, while the rows of the
+previous block finish. A shared planner issues one 128-bit word read per cycle, and each row keeps
+a 384-bit bit queue from which 16 bits are taken per step. The steps are interleaved and packed
+into 128-bit beats, into a 16-beat output FIFO. The first beat of a block leaves 17 cycles after
+its start. With every bank free it returns 0.929 beats per cycle at Qm = 8, because the word
+shared by two adjacent rows is read twice, so a partition needs the other partition's turn to
+refill its FIFO and the return buffers.
 
 Throughput
 ----------
