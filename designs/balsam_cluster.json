@@ -7,7 +7,44 @@
     "rtl/common/reset_sync.v",
     "rtl/common/skid_buffer.v",
     "rtl/common/sync_fifo.v",
-    "rtl/common/tbl_sram.v"
+    "rtl/common/tbl_sram.v",
+    "rtl/part/balsam_part.v",
+    "rtl/part/bank_arbiter.v",
+    "rtl/part/cb_bank.v",
+    "rtl/part/col_packer.v",
+    "rtl/part/column_map.v",
+    "rtl/part/core_solve.v",
+    "rtl/part/ctl_slave.v",
+    "rtl/part/dsp_port.v",
+    "rtl/part/encoder.v",
+    "rtl/part/ft_station.v",
+    "rtl/part/rate_matcher.v",
+    "rtl/part/ret_port.v",
+    "rtl/part/rm_divider.v",
+    "rtl/part/rm_fetch.v",
+    "rtl/part/rm_out_fifo.v",
+    "rtl/part/rm_packer.v",
+    "rtl/part/rm_row.v",
+    "rtl/part/rm_setup.v",
+    "rtl/part/rm_walker.v",
+    "rtl/part/sched_seq.v",
+    "rtl/part/shift_lane.v",
+    "rtl/top/balsam_cluster.v",
+    "rtl/top/cluster_regs.v",
+    "rtl/top/collector.v",
+    "rtl/top/ctl_master.v",
+    "rtl/top/dispatcher.v",
+    "rtl/top/in_port.v",
+    "rtl/top/mapper.v",
+    "rtl/top/order_queue.v",
+    "rtl/top/out_port.v",
+    "rtl/top/output_path.v",
+    "rtl/top/param_divider.v",
+    "rtl/top/ret_buffer.v",
+    "rtl/top/scrambler.v",
+    "rtl/top/staging_buffer.v",
+    "rtl/top/symbol_gearbox.v",
+    "rtl/top/tb_params.v"
   ],
   "inc": [],
   "clocks": [
@@ -29,13 +66,23 @@
   },
   "bench": {
     "top": "balsam_tb",
-    "files": [],
+    "files": [
+      "tb/balsam_tb.sv"
+    ],
     "inc": [],
     "data": [
       "build/bench"
     ],
     "seconds": 40,
     "plusargs": [
+      "+test=errors",
+      "+test=limits_bg1",
+      "+test=limits_bg2",
+      "+test=limits_blocks",
+      "+test=limits_hold",
+      "+test=reset_core",
+      "+test=reset_ctl",
+      "+test=table",
       "+test=workload"
     ]
   },
@@ -43,7 +90,8 @@
   "model": "model/balsam_model.py",
   "macros": [
     "fakeram_256x128",
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "balsam_part"
   ],
   "platform": "asap7",
   "flow": {

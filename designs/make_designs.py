@@ -46,7 +46,7 @@ def design(top, files, bench_files, instance=None):
         "bench": bench,
         "spec": "doc/interface.rst",
         "model": "model/balsam_model.py",
-        "macros": ["fakeram_256x128", "fakeram_256x64"],
+        "macros": ["fakeram_256x128", "fakeram_256x64"] + (["balsam_part"] if top == "balsam_cluster" else []),
         "platform": "asap7",
         "flow": {"config": f"flow/{top}/config.mk", "sdc": [f"constraints/{top}.func.sdc"]},
         "goal": {"figure": "bench_symbols_per_cycle" if top == "balsam_cluster" else "bench_encode_cycles", "claimed": None},

@@ -164,10 +164,12 @@ and BAD_HEADER_COUNT counts it. The beats of a rejected packet are not counted i
 Timing of the input
 ~~~~~~~~~~~~~~~~~~~
 
-A header beat is taken and the input is then held not ready for at most 40 cycles while the
-parameters are derived. Data beats are then taken at up to one per cycle. ``s_axis_tready`` is
-low while the cluster's ENABLE bit is 0, while the destination partitions have no free slot, and
-while the staging buffers are full.
+The parameters of a header take 29 cycles to derive. Meanwhile the cluster already takes up to
+min(floor(A/256), 16) beats of the first block (7 when R is at most 256), so ``s_axis_tready`` is
+low for at most 28 cycles per header on that account. Data beats are taken at up to one per
+cycle. ``s_axis_tready`` is also low while the cluster's ENABLE bit is 0, while the destination
+partition has no free slot, and while its staging buffer is full. The beats taken during the
+decode of a header that is then rejected are discarded with the rest of its packet.
 
 Short and long packets
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -137,7 +137,6 @@ module balsam_cluster (
     wire [255:0] beat_data;
     wire         beat_user;
     wire         beat_last;
-    wire         header_release;
 
     in_port u_in_port (
         .clk            (clk),
@@ -153,8 +152,7 @@ module balsam_cluster (
         .beat_ready     (beat_ready),
         .beat_data      (beat_data),
         .beat_user      (beat_user),
-        .beat_last      (beat_last),
-        .header_release (header_release)
+        .beat_last      (beat_last)
     );
 
     // BLOCK PARAMETERS
@@ -225,7 +223,6 @@ module balsam_cluster (
         .beat_data          (beat_data),
         .beat_user          (beat_user),
         .beat_last          (beat_last),
-        .header_release     (header_release),
         .param_start        (param_start),
         .param_done         (param_done),
         .param_reject       (param_reject),

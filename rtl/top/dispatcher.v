@@ -10,7 +10,6 @@ module dispatcher (
     input  wire [255:0] beat_data,
     input  wire         beat_user,
     input  wire         beat_last,
-    output wire         header_release,
 
     // BLOCK PARAMETERS
     output wire         param_start,
@@ -69,10 +68,18 @@ module dispatcher (
     reg [2:0] state;
     reg       padding;        // short packet, rest of the packet is zeros
     reg       header_last;
+    reg       packet_pair;
+    reg [4:0] early_limit;    // rows of block 0 that may be staged before its parameters
+    reg [4:0] early_rows;
+    reg       early_end;      // tlast taken while the header was decoded
+    reg       early_bound;    // block 0 has rows in target before it is committed
+    reg       cancel;
     reg [7:0] block_index;
     reg       first_block;
     reg       final_block;
     reg       small_block;    // block takes e_small
+    reg       later_final;    // the same two flags for the block after this one
+    reg       later_small;
     reg [5:0] rows_left;
     reg [1:0] target;
     reg [1:0] prefer;         // next partition within each pair
@@ -90,22 +97,68 @@ module dispatcher (
     assign credit_ok[2] = (credit[2] != 4'd0);
     assign credit_ok[3] = (credit[3] != 4'd0);
 
-    wire       pair       = param_output;
+    wire       in_params  = (state == S_PARAMS);
+    wire       pair       = in_params ? packet_pair : param_output;
     wire       first_pick = prefer[pair];
     wire       pick       = credit_ok[{pair, first_pick}] ? first_pick : ~first_pick;
     wire [1:0] candidate  = {pair, pick};
-    wire       commit     = (state == S_BLOCK) & credit_ok[candidate] & desc_free[candidate] & ord_ready[pair];
 
     // BLOCK POSITION
-    wire        last_row   = (rows_left == 6'd1);
-    wire        end_packet = last_row & final_block;
-    wire [19:0] block_e    = small_block ? param_e_small : param_e_large;
-    wire [7:0]  next_index = block_index + 8'd1;
+    wire       last_row   = (state == S_DATA) & (rows_left == 6'd1);
+    wire       end_packet = last_row & final_block;
+    wire [7:0] next_index = block_index + 8'd1;
+    wire [7:0] after_next = block_index + 8'd2;
 
     // ROW RESERVE
-    wire row_reserve = (state == S_DATA) & row_space[target] & (padding | beat_valid);
-    wire take_beat   = (state == S_HEADER) | (state == S_DROP) | ((state == S_DATA) & ~padding & row_space[target]);
-    wire beat_fire   = beat_valid & take_beat;
+    // While the header is decoded, the first rows of block 0 go to the partition that the block
+    // will take. They stop one row short of the block, because its last row needs K' for the mask.
+    wire [1:0] stage_port  = (in_params & ~early_bound) ? candidate : target;
+    wire       early_open  = in_params & ~param_done & ~header_last & ~early_end
+                           & (early_rows != early_limit) & credit_ok[stage_port];
+    wire       data_open   = (state == S_DATA) & ~padding;
+    wire       row_open    = (early_open | data_open) & row_space[stage_port];
+    wire       row_reserve = (early_open | (state == S_DATA)) & row_space[stage_port] & (padding | beat_valid);
+    wire       take_beat   = (state == S_HEADER) | (state == S_DROP) | row_open;
+    wire       beat_fire   = beat_valid & take_beat;
+
+    // EARLY ROW LIMIT
+    // Rows of block 0 less one, bounded from A and R alone. K' equals B when the block is not
+    // segmented. A segmented block has at least 17 rows in base graph 1 and 8 in base graph 2,
+    // and a segmented base graph 2 block needs R of 256 or less.
+    wire [12:0] header_rows = beat_data[20:8];
+    wire [4:0]  segment_cap = (beat_data[41:32] <= 10'd256) ? 5'd7 : 5'd16;
+    wire [4:0]  first_limit = (header_rows < {8'd0, segment_cap}) ? header_rows[4:0] : segment_cap;
+
+    // BLOCK COMMIT
+    // A block is committed in the cycle that its parameters arrive or that the last row of the
+    // block before it is reserved, so that no input cycle is lost between blocks.
+    wire params_ready = in_params & param_done & ~param_reject;
+    wire block_turn   = row_reserve & last_row & ~final_block;
+    wire commit_try   = (state == S_BLOCK) | params_ready | block_turn;
+
+    reg commit_first;
+    reg commit_final;
+    reg commit_small;
+
+    always @(*) begin
+        if (params_ready) begin
+            commit_first = 1'b1;
+            commit_final = (param_blocks == 8'd1);
+            commit_small = (param_small_blocks != 8'd0);
+        end else if (state == S_DATA) begin
+            commit_first = 1'b0;
+            commit_final = later_final;
+            commit_small = later_small;
+        end else begin
+            commit_first = first_block;
+            commit_final = final_block;
+            commit_small = small_block;
+        end
+    end
+
+    wire [1:0]  commit_port = early_bound ? target : candidate;
+    wire        commit      = commit_try & credit_ok[commit_port] & desc_free[commit_port] & ord_ready[pair];
+    wire [19:0] block_e     = commit_small ? param_e_small : param_e_large;
 
     // Bits past K' in the last beat of a block are cleared so that the partition sees zeros there.
     reg [255:0] last_mask;
@@ -142,10 +195,18 @@ module dispatcher (
             state              <= S_HEADER;
             padding            <= 1'b0;
             header_last        <= 1'b0;
+            packet_pair        <= 1'b0;
+            early_limit        <= 5'd0;
+            early_rows         <= 5'd0;
+            early_end          <= 1'b0;
+            early_bound        <= 1'b0;
+            cancel             <= 1'b0;
             block_index        <= 8'd0;
             first_block        <= 1'b0;
             final_block        <= 1'b0;
             small_block        <= 1'b0;
+            later_final        <= 1'b0;
+            later_small        <= 1'b0;
             rows_left          <= 6'd0;
             target             <= 2'd0;
             prefer             <= 2'b00;
@@ -163,41 +224,68 @@ module dispatcher (
             event_discard      <= 1'b0;
             event_header       <= 1'b0;
             event_block        <= 1'b0;
+            cancel             <= 1'b0;
+
+            if (commit) begin
+                target          <= commit_port;
+                prefer[pair]    <= ~commit_port[0];
+                sequence_number <= sequence_number + 8'd1;
+                event_block     <= 1'b1;
+                early_bound     <= 1'b0;
+                first_block     <= commit_first;
+                final_block     <= commit_final;
+                small_block     <= commit_small;
+            end
 
             case (state)
             S_HEADER: begin
                 if (beat_fire & beat_user) begin
                     state       <= S_PARAMS;
                     header_last <= beat_last;
+                    packet_pair <= beat_data[100];
+                    early_limit <= first_limit;
+                    early_rows  <= 5'd0;
+                    early_end   <= 1'b0;
                 end else if (beat_fire) begin
                     event_discard <= 1'b1;
                 end
             end
 
             S_PARAMS: begin
+                if (row_reserve) begin
+                    early_rows  <= early_rows + 5'd1;
+                    early_end   <= beat_last;
+                    early_bound <= 1'b1;
+                    target      <= stage_port;
+                end
+
+                // Early rows of a rejected header are taken back out of the staging buffer in
+                // the next cycle, after the last of them has been written.
                 if (param_done & param_reject) begin
-                    state            <= header_last ? S_HEADER : S_DROP;
+                    state            <= (header_last | early_end) ? S_HEADER : S_DROP;
                     event_bad_header <= 1'b1;
+                    cancel           <= early_bound;
+                    early_bound      <= 1'b0;
                 end else if (param_done) begin
-                    state              <= S_BLOCK;
+                    state              <= commit ? S_DATA : S_BLOCK;
                     event_header       <= 1'b1;
-                    padding            <= header_last;
-                    event_short_packet <= header_last;
+                    padding            <= header_last | early_end;
+                    event_short_packet <= header_last | early_end;
                     block_index        <= 8'd0;
-                    first_block        <= 1'b1;
-                    final_block        <= (param_blocks == 8'd1);
-                    small_block        <= (param_small_blocks != 8'd0);
-                    rows_left          <= param_input_beats;
+                    later_final        <= (param_blocks == 8'd2);
+                    later_small        <= (param_small_blocks > 8'd1);
+                    rows_left          <= param_input_beats - {1'b0, early_rows};
+                    if (~commit) begin
+                        first_block <= 1'b1;
+                        final_block <= (param_blocks == 8'd1);
+                        small_block <= (param_small_blocks != 8'd0);
+                    end
                 end
             end
 
             S_BLOCK: begin
                 if (commit) begin
-                    state           <= S_DATA;
-                    target          <= candidate;
-                    prefer[pair]    <= ~pick;
-                    sequence_number <= sequence_number + 8'd1;
-                    event_block     <= 1'b1;
+                    state <= S_DATA;
                 end
             end
 
@@ -206,9 +294,13 @@ module dispatcher (
                     if (last_row) begin
                         rows_left   <= param_input_beats;
                         block_index <= next_index;
-                        first_block <= 1'b0;
-                        final_block <= (next_index == param_blocks - 8'd1);
-                        small_block <= (next_index < param_small_blocks);
+                        later_final <= (after_next == param_blocks - 8'd1);
+                        later_small <= (after_next < param_small_blocks);
+                        if (~commit) begin
+                            first_block <= 1'b0;
+                            final_block <= later_final;
+                            small_block <= later_small;
+                        end
                     end else begin
                         rows_left <= rows_left - 6'd1;
                     end
@@ -222,7 +314,7 @@ module dispatcher (
                             event_long_packet <= 1'b1;
                         end
                     end else begin
-                        if (last_row) begin
+                        if (last_row & ~commit) begin
                             state <= S_BLOCK;
                         end
                         if (~padding & beat_last) begin
@@ -254,7 +346,7 @@ module dispatcher (
             if (rst) begin
                 credit[slot] <= 4'd15;
             end else begin
-                credit[slot] <= credit[slot] - {3'd0, commit & (candidate == slot[1:0])} + {3'd0, credit_restore[slot]};
+                credit[slot] <= credit[slot] - {3'd0, commit & (commit_port == slot[1:0])} + {3'd0, credit_restore[slot]};
             end
         end
     end
@@ -270,11 +362,13 @@ module dispatcher (
                 .clk         (clk),
                 .rst         (rst),
                 .scan_en     (scan_en),
-                .desc_write  (commit & (candidate == part)),
+                .desc_write  (commit & (commit_port == part)),
                 .desc_data   (descriptor),
                 .desc_free   (desc_free[part]),
-                .row_reserve (row_reserve & (target == part)),
+                .row_reserve (row_reserve & (stage_port == part)),
                 .row_data    (row_data),
+                .row_cancel  (cancel & (target == part)),
+                .cancel_rows (early_rows),
                 .row_space   (row_space[part]),
                 .out_valid   (dsp_valid[part]),
                 .out_ready   (dsp_ready[part]),
@@ -287,16 +381,14 @@ module dispatcher (
     // ORDER ENTRY
     assign ord_valid[0] = commit & ~pair;
     assign ord_valid[1] = commit & pair;
-    assign ord_part     = pick;
+    assign ord_part     = commit_port[0];
     assign ord_e        = block_e;
     assign ord_qm       = param_qm;
-    assign ord_first    = first_block;
-    assign ord_last     = final_block;
+    assign ord_first    = commit_first;
+    assign ord_last     = commit_final;
     assign ord_cinit    = param_cinit;
 
     assign beat_ready     = take_beat;
     assign param_start    = (state == S_HEADER) & beat_fire & beat_user;
-    assign header_release = ((state == S_PARAMS) & param_done)
-                          | (((state == S_DATA) | (state == S_DROP)) & beat_fire & beat_user);
 
 endmodule

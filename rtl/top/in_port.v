@@ -1,4 +1,4 @@
-// Input stream port with a two-entry skid buffer and the header hold.
+// Input stream port with a two-entry skid buffer.
 module in_port (
     input  wire         clk,
     input  wire         rst,
@@ -15,15 +15,13 @@ module in_port (
     input  wire         beat_ready,
     output wire [255:0] beat_data,
     output wire         beat_user,
-    output wire         beat_last,
-    input  wire         header_release
+    output wire         beat_last
 );
 
     reg         main_valid;
     reg [257:0] main_data;
     reg         skid_valid;
     reg [257:0] skid_data;
-    reg         header_hold;   // a beat with tuser is inside until the dispatcher releases it
     reg         ready;
 
     wire [257:0] in_data  = {s_axis_tlast, s_axis_tuser, s_axis_tdata};
@@ -33,23 +31,20 @@ module in_port (
     // NEXT OCCUPANCY
     wire main_free       = out_fire | ~main_valid;
     wire next_skid_valid = (in_fire & main_valid & ~out_fire) | (skid_valid & ~main_free);
-    wire next_hold       = (in_fire & s_axis_tuser) | (header_hold & ~header_release);
 
     // The ready output comes straight from a register, gated only by the reset hold, to
     // leave the source most of the cycle.
     always @(posedge clk) begin
         if (rst) begin
-            main_valid  <= 1'b0;
-            skid_valid  <= 1'b0;
-            header_hold <= 1'b0;
-            ready       <= 1'b0;
+            main_valid <= 1'b0;
+            skid_valid <= 1'b0;
+            ready      <= 1'b0;
         end else begin
             if (main_free) begin
                 main_valid <= skid_valid | in_fire;
             end
-            skid_valid  <= next_skid_valid;
-            header_hold <= next_hold;
-            ready       <= ~next_skid_valid & ~next_hold & enable;
+            skid_valid <= next_skid_valid;
+            ready      <= ~next_skid_valid & enable;
         end
     end
 

@@ -12,6 +12,8 @@ module staging_buffer #(
 
     input  wire         row_reserve,   // the row's data follows a cycle later
     input  wire [255:0] row_data,
+    input  wire         row_cancel,    // drop the newest rows, which have no descriptor yet
+    input  wire [4:0]   cancel_rows,
     output wire         row_space,
 
     output wire         out_valid,
@@ -93,6 +95,20 @@ module staging_buffer #(
     endgenerate
 
     // POINTERS
+    reg [ROWS-1:0]        rewound_select;
+    reg [COUNT_WIDTH-1:0] dropped;
+    integer               shift;
+
+    always @(*) begin
+        rewound_select = write_select;
+        for (shift = 1; shift < ROWS; shift = shift + 1) begin
+            if (cancel_rows == shift[4:0]) begin
+                rewound_select = (write_select >> shift) | (write_select << (ROWS - shift));
+            end
+        end
+        dropped = row_cancel ? cancel_rows[COUNT_WIDTH-1:0] : {COUNT_WIDTH{1'b0}};
+    end
+
     always @(posedge clk) begin
         if (rst) begin
             write_pending <= 1'b0;
@@ -101,13 +117,15 @@ module staging_buffer #(
             rows_held     <= {COUNT_WIDTH{1'b0}};
         end else begin
             write_pending <= row_reserve;
-            if (row_push) begin
+            if (row_cancel) begin
+                write_select <= rewound_select;
+            end else if (row_push) begin
                 write_select <= {write_select[ROWS-2:0], write_select[ROWS-1]};
             end
             if (row_pop) begin
                 read_select <= {read_select[ROWS-2:0], read_select[ROWS-1]};
             end
-            rows_held <= rows_held + row_push - row_pop;
+            rows_held <= rows_held + row_push - row_pop - dropped;
         end
     end
 

@@ -27,18 +27,15 @@ module tb_params (
 
     localparam S_IDLE     = 4'd0;
     localparam S_DECODE   = 4'd1;
-    localparam S_SEG_SET  = 4'd2;
-    localparam S_SEGMENT  = 4'd3;
-    localparam S_KPRIME   = 4'd4;
-    localparam S_FITS     = 4'd5;
-    localparam S_Z_PICK   = 4'd6;
-    localparam S_SIZES    = 4'd7;
-    localparam S_NCB      = 4'd8;
-    localparam S_K0_PART  = 4'd9;
-    localparam S_K0_SET   = 4'd10;
-    localparam S_K0       = 4'd11;
-    localparam S_PRODUCTS = 4'd12;
-    localparam S_CHECK    = 4'd13;
+    localparam S_SEGMENT  = 4'd2;
+    localparam S_KPRIME   = 4'd3;
+    localparam S_Z_PICK   = 4'd4;
+    localparam S_NCB      = 4'd5;
+    localparam S_K0_PART  = 4'd6;
+    localparam S_K0_SET   = 4'd7;
+    localparam S_K0       = 4'd8;
+    localparam S_PRODUCTS = 4'd9;
+    localparam S_CHECK    = 4'd10;
 
     reg [3:0] state;
 
@@ -188,7 +185,7 @@ module tb_params (
     reg e_pending;
     reg k0_started;
 
-    wire start_g      = (state == S_SEG_SET);
+    wire start_g      = (state == S_DECODE);
     wire start_c      = (state == S_SEGMENT) & ~segment_started;
     wire start_kprime = (state == S_KPRIME) & ~kprime_started;
     wire start_e      = e_pending & g_done;
@@ -297,15 +294,31 @@ module tb_params (
     );
 
     // SELECTED LIFTING SIZE
+    // The multiples of Z are selected as constants beside Z itself, so that no adder follows
+    // the selection.
     wire [51:0] fits_below = {size_fits, 1'b0};
     reg  [11:0] picked;
+    reg  [14:0] picked_n66;
+    reg  [14:0] picked_n50;
+    reg  [13:0] picked_k22;
+    reg  [13:0] picked_k10;
+    reg  [11:0] entry_size;
     integer     index;
 
     always @(*) begin
-        picked = 12'd0;
+        picked     = 12'd0;
+        picked_n66 = 15'd0;
+        picked_n50 = 15'd0;
+        picked_k22 = 14'd0;
+        picked_k10 = 14'd0;
         for (index = 0; index < 51; index = index + 1) begin
+            entry_size = lift_size(index[5:0]);
             if (size_fits[index] & ~fits_below[index]) begin
-                picked = picked | lift_size(index[5:0]);
+                picked     = picked | entry_size;
+                picked_n66 = picked_n66 | (15'd66 * {6'd0, entry_size[8:0]});
+                picked_n50 = picked_n50 | (15'd50 * {6'd0, entry_size[8:0]});
+                picked_k22 = picked_k22 | (14'd22 * {5'd0, entry_size[8:0]});
+                picked_k10 = picked_k10 | (14'd10 * {5'd0, entry_size[8:0]});
             end
         end
     end
@@ -332,6 +345,17 @@ module tb_params (
     wire [20:0] b_prime    = segmented ? (size_b + {7'd0, c_quotient, 4'b0000} + {8'd0, c_quotient, 3'b000}) : size_b;
     wire [24:0] e_large_wide = e_small_wide + (e_uneven ? {19'd0, symbol_bits} : 25'd0);
 
+    reg  [20:0] segment_offset;   // CRC bits plus Kcb - 25, for the rounded-up division
+
+    always @(*) begin
+        case ({use_bg2, size_a > 21'd3824})
+        2'b00:   segment_offset = 21'd8439;
+        2'b01:   segment_offset = 21'd8447;
+        2'b10:   segment_offset = 21'd3831;
+        default: segment_offset = 21'd3839;
+        endcase
+    end
+
     // SEQUENCE
     always @(posedge clk) begin
         if (rst) begin
@@ -350,9 +374,6 @@ module tb_params (
                 end
             end
             S_DECODE: begin
-                state <= S_SEG_SET;
-            end
-            S_SEG_SET: begin
                 state           <= S_SEGMENT;
                 segment_started <= 1'b0;
             end
@@ -367,16 +388,10 @@ module tb_params (
             S_KPRIME: begin
                 kprime_started <= 1'b1;
                 if (kprime_started & kprime_done) begin
-                    state <= S_FITS;
+                    state <= S_Z_PICK;
                 end
             end
-            S_FITS: begin
-                state <= S_Z_PICK;
-            end
             S_Z_PICK: begin
-                state <= S_SIZES;
-            end
-            S_SIZES: begin
                 state <= S_NCB;
             end
             S_NCB: begin
@@ -427,31 +442,32 @@ module tb_params (
                 lbrm          <= header[96];
                 output_select <= header[100];
                 tbs_lbrm      <= header[159:128];
+                symbol_bits   <= header[62:60] * header[59:56];
                 cinit         <= {header[175:160], header[188], 4'b0000, header[185:176]};
             end
         end
         S_DECODE: begin
             base_graph_2 <= use_bg2;
             size_b       <= a_plus_crc;
-            symbol_bits  <= layers * qm;
             tbs_triple   <= {2'b00, tbs_lbrm} + {1'b0, tbs_lbrm, 1'b0};
             range_bad    <= (size_a < 21'd24) | (size_a > 21'd1277992)
                           | (rate < 10'd30) | (rate > 10'd948)
                           | qm_bad | (layers == 3'd0) | (layers > 3'd4)
                           | (coded_bits == 32'd0) | (coded_bits[31:24] != 8'd0)
                           | (lbrm & (tbs_lbrm == 32'd0));
-        end
-        S_SEG_SET: begin
-            segment_numerator <= size_b + (base_graph_2 ? 21'd3815 : 21'd8423);
-            segment_divisor   <= base_graph_2 ? 14'd3816 : 14'd8424;
-            segmented         <= size_b > (base_graph_2 ? 21'd3840 : 21'd8448);
-            if (!base_graph_2) begin
+
+            // B is A + 16 up to 3824 and A + 24 above, so the segmentation limits and the Kb
+            // thresholds on B are applied to A directly.
+            segment_numerator <= size_a + segment_offset;
+            segment_divisor   <= use_bg2 ? 14'd3816 : 14'd8424;
+            segmented         <= size_a > (use_bg2 ? 21'd3824 : 21'd8424);
+            if (!use_bg2) begin
                 kb <= 5'd22;
-            end else if (size_b > 21'd640) begin
+            end else if (size_a > 21'd624) begin
                 kb <= 5'd10;
-            end else if (size_b > 21'd560) begin
+            end else if (size_a > 21'd544) begin
                 kb <= 5'd9;
-            end else if (size_b > 21'd192) begin
+            end else if (size_a > 21'd176) begin
                 kb <= 5'd8;
             end else begin
                 kb <= 5'd6;
@@ -467,26 +483,17 @@ module tb_params (
         S_KPRIME: begin
             if (kprime_started & kprime_done) begin
                 kprime <= kprime_quotient;
-            end
-        end
-        S_FITS: begin
-            for (index = 0; index < 51; index = index + 1) begin
-                size_fits[index] <= kb_times_size(kb, index[5:0]) >= kprime;
+                for (index = 0; index < 51; index = index + 1) begin
+                    size_fits[index] <= kb_times_size(kb, index[5:0]) >= kprime_quotient;
+                end
             end
         end
         S_Z_PICK: begin
             lift_z    <= picked[8:0];
             set_index <= picked[11:9];
             none_fits <= ~size_fits[50];
-        end
-        S_SIZES: begin
-            if (base_graph_2) begin
-                n_full <= {lift_z, 5'b00000} + {1'b0, lift_z, 4'b0000} + {5'd0, lift_z, 1'b0};
-                k_info <= {2'b00, lift_z, 3'b000} + {4'd0, lift_z, 1'b0};
-            end else begin
-                n_full <= {lift_z, 6'b000000} + {5'd0, lift_z, 1'b0};
-                k_info <= {1'b0, lift_z, 4'b0000} + {3'd0, lift_z, 2'b00} + {4'd0, lift_z, 1'b0};
-            end
+            n_full    <= base_graph_2 ? picked_n50 : picked_n66;
+            k_info    <= base_graph_2 ? picked_k10 : picked_k22;
         end
         S_NCB: begin
             fillers <= k_info - kprime;

@@ -9,9 +9,9 @@ SOURCES := tb_top_front.sv $(RTL)/top/in_port.v $(RTL)/top/tb_params.v $(RTL)/to
 	$(RTL)/common/skid_buffer.v $(RTL)/common/sync_fifo.v $(RTL)/common/reset_sync.v \
 	$(RTL)/common/clock_gate.v $(KIT_CELLS)
 
-.PHONY: all build mixed stall control
+.PHONY: all build mixed stall workload control
 
-all: mixed stall control
+all: mixed stall workload control
 
 build: $(BUILD)/Vtb_top_front
 
@@ -31,6 +31,12 @@ stall: build
 	$(BUILD)/Vtb_top_front +beats=$(BUILD)/stall.hex +count=$$(cat $(BUILD)/stall.count) +log=$(BUILD)/stall.log \
 		+sink=60 +order=70 +credit_delay=3000 +verilator+seed+2
 	$(PYTHON) front_vectors.py check --seed 2 --count 40 --gaps --log $(BUILD)/stall.log
+
+# Forty workload packets with the sinks always ready, for the input rate.
+workload: build
+	$(PYTHON) front_vectors.py make --workload --count 40 --beats $(BUILD)/workload.hex > $(BUILD)/workload.count
+	$(BUILD)/Vtb_top_front +beats=$(BUILD)/workload.hex +count=$$(cat $(BUILD)/workload.count) +log=$(BUILD)/workload.log
+	$(PYTHON) front_vectors.py check --workload --count 40 --log $(BUILD)/workload.log --alternate
 
 CONTROL_SOURCES := tb_top_control.sv $(RTL)/top/ctl_master.v $(RTL)/top/cluster_regs.v \
 	$(RTL)/common/bit_sync.v $(RTL)/common/reset_sync.v

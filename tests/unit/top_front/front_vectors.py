@@ -60,6 +60,12 @@ def packets(rng, count):
     plan.append({"fields": header_fields(rng, A=4000, R=500), "header_last": True})
     plan.append({"fields": header_fields(rng, A=2000, R=300), "extra": 4})
     plan.append({"stray": 2})
+    # rejected only when E is known, after rows were staged during the decode
+    plan.append({"fields": header_fields(rng, A=40000, R=500, NL=1, Qm=2, G=2), "bad": True})
+    plan.append({"fields": header_fields(rng, A=40000, R=200, NL=2, Qm=4, G=16), "bad": True, "beats": 30})
+    # packets that end while the header is decoded
+    plan.append({"fields": header_fields(rng, A=40000, R=500), "send": 2})
+    plan.append({"fields": header_fields(rng, A=12000, R=150), "send": 1})
     for _ in range(count):
         choice = rng.random()
         if choice < 0.1:
@@ -85,7 +91,11 @@ def descriptor(tb, r, sequence):
     return word
 
 
-def build(seed, count, gaps):
+def workload(count):
+    return [{"fields": workload_header(index % 2)} for index in range(count)]
+
+
+def build(seed, count, gaps, steady=False):
     rng = random.Random(seed)
     beats = []
     expected = {0: [], 1: []}
@@ -96,7 +106,7 @@ def build(seed, count, gaps):
         gap = rng.choice((0, 0, 0, 1, 2)) if gaps else 0
         beats.append((gap << 258) | (last << 257) | (user << 256) | data)
 
-    for item in packets(rng, count):
+    for item in (workload(count) if steady else packets(rng, count)):
         if "stray" in item:
             for _ in range(item["stray"]):
                 emit(rng.getrandbits(256), 0, 0)
@@ -110,8 +120,9 @@ def build(seed, count, gaps):
             counters["bad"] += 1
             emit(pack_header(fields), 1, header_last)
             if not header_last:
-                for index in range(3):
-                    emit(rng.getrandbits(256), rng.randint(0, 1), int(index == 2))
+                beats_sent = item.get("beats", 3)
+                for index in range(beats_sent):
+                    emit(rng.getrandbits(256), rng.randint(0, 1), int(index == beats_sent - 1))
             continue
 
         counters["header"] += 1
@@ -119,6 +130,7 @@ def build(seed, count, gaps):
         per_block = -(-tb.K_prime // 256)
         total = tb.C * per_block
         sent = 0 if header_last else max(0, total - item.get("cut", 0))
+        sent = item.get("send", sent)
         header_last = int(sent == 0)
         extra = item.get("extra", 0)
         data = [rng.getrandbits(256) for _ in range(sent)]
@@ -155,6 +167,7 @@ def read_log(path):
     orders = {0: [], 1: []}
     counts = {}
     times = {}
+    cover = {}
     for line in Path(path).read_text().splitlines():
         words = line.split()
         if words[0] == "dsp":
@@ -170,12 +183,14 @@ def read_log(path):
             counts = {words[i]: int(words[i + 1]) for i in range(1, len(words), 2)}
         elif words[0] == "time":
             times = {words[i]: int(words[i + 1]) for i in range(1, len(words), 2)}
-    return received, orders, counts, times, current
+        elif words[0] == "cover":
+            cover = {words[i]: int(words[i + 1]) for i in range(1, len(words), 2)}
+    return received, orders, counts, times, cover, current
 
 
 def check(args):
-    _, expected, counters = build(args.seed, args.count, args.gaps)
-    received, orders, counts, times, leftover = read_log(args.log)
+    beats, expected, counters = build(args.seed, args.count, args.gaps, args.workload)
+    received, orders, counts, times, cover, leftover = read_log(args.log)
     errors = []
 
     for output in (0, 1):
@@ -201,20 +216,23 @@ def check(args):
             errors.append(f"partition {part}: blocks without an order entry")
     if counts != counters:
         errors.append(f"events {counts}, expected {counters}")
-    if times.get("ready", 99) > 40:
-        errors.append(f"the input is held for {times.get('ready')} cycles after a header")
+    if times.get("param", 99) > 40:
+        errors.append(f"a header takes {times.get('param')} cycles to decode")
+    if not args.gaps and times.get("hold", 99) > 40:
+        errors.append(f"the input is held for {times.get('hold')} cycles while a header is decoded")
 
     for error in errors[:20]:
         print("ERROR:", error)
     print(f"blocks {sum(len(v) for v in expected.values())}, header decode {times.get('param')} cycles, "
-          f"input not ready after a header for {times.get('ready')} cycles at least and {times.get('hold')} at most, "
-          f"most blocks held {times.get('held')}, run {times.get('cycles')} cycles")
+          f"input held at most {times.get('hold')} cycles during a decode, {len(beats)} input beats in "
+          f"{times.get('input')} cycles, most blocks held {times.get('held')}, run {times.get('cycles')} cycles")
+    print(f"rows staged during a decode {cover.get('early')}, rejections that took rows back {cover.get('cancel')}")
     print("PASS" if not errors else "FAIL")
     return 0 if not errors else 1
 
 
 def make(args):
-    beats, _, _ = build(args.seed, args.count, args.gaps)
+    beats, _, _ = build(args.seed, args.count, args.gaps, args.workload)
     Path(args.beats).write_text("".join(f"{beat:067x}\n" for beat in beats))
     print(len(beats))
     return 0
@@ -229,6 +247,7 @@ def main():
     parser.add_argument("--beats", default="beats.hex")
     parser.add_argument("--log", default="front.log")
     parser.add_argument("--alternate", action="store_true")
+    parser.add_argument("--workload", action="store_true", help="only workload packets, outputs in turn")
     args = parser.parse_args()
     return make(args) if args.action == "make" else check(args)
 

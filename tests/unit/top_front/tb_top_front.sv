@@ -350,8 +350,10 @@ module tb_top_front;
     integer param_longest;
     integer hold_cycles;
     integer hold_longest;
-    integer gap_cycles;
-    integer gap_shortest;
+    integer first_input;
+    integer last_input;
+    integer early_rows;
+    integer cancels;
 
     initial begin
         count_bad     = 0;
@@ -364,8 +366,10 @@ module tb_top_front;
         param_longest = 0;
         hold_cycles   = 0;
         hold_longest  = 0;
-        gap_cycles    = 0;
-        gap_shortest  = 1000000;
+        first_input   = -1;
+        last_input    = 0;
+        early_rows    = 0;
+        cancels       = 0;
         last_activity = 0;
     end
 
@@ -387,22 +391,25 @@ module tb_top_front;
             param_cycles <= param_cycles + 1;
         end
 
-        // Cycles that the input is held after a header beat while the header is decoded.
-        if (u_in_port.header_hold) begin
+        // Cycles that the input is held while a header is decoded.
+        if ((u_dispatcher.state == 3'd1) & ~s_tready) begin
             hold_cycles <= hold_cycles + 1;
         end else begin
             if (hold_cycles > hold_longest) hold_longest <= hold_cycles;
             hold_cycles <= 0;
         end
-        // Cycles from a header beat taken at the pin, with nothing ahead of it and a header
-        // expected, to the next cycle with tready high.
-        if (s_tvalid & s_tready & s_tuser & ~u_in_port.main_valid & (u_dispatcher.state == 3'd0)) begin
-            gap_cycles <= 1;
-        end else if (gap_cycles != 0 && s_tready) begin
-            if (gap_cycles < gap_shortest) gap_shortest <= gap_cycles;
-            gap_cycles <= 0;
-        end else if (gap_cycles != 0) begin
-            gap_cycles <= gap_cycles + 1;
+        // Rows staged while a header is decoded, and those taken back after a rejection
+        if ((u_dispatcher.state == 3'd1) & u_dispatcher.row_reserve) begin
+            early_rows <= early_rows + 1;
+        end
+        if (u_dispatcher.cancel) begin
+            cancels <= cancels + 1;
+        end
+
+        // Span of the input, from the first beat taken to the last
+        if (s_tvalid & s_tready) begin
+            if (first_input < 0) first_input <= cycle;
+            last_input <= cycle;
         end
 
         if (beat_valid | s_tvalid | (|dsp_valid) | (|ord_valid)) begin
@@ -417,8 +424,10 @@ module tb_top_front;
         while ((cycle - last_activity) < 200 + credit_delay) @(posedge clk);
         $fwrite(log, "count bad %0d short %0d long %0d discard %0d header %0d block %0d\n",
                 count_bad, count_short, count_long, count_discard, count_header, count_block);
-        $fwrite(log, "time param %0d hold %0d ready %0d held %0d cycles %0d\n", param_longest, hold_longest, gap_shortest,
+        $fwrite(log, "time param %0d hold %0d input %0d held %0d cycles %0d\n", param_longest, hold_longest,
+                last_input - first_input + 1,
                 most_held, cycle);
+        $fwrite(log, "cover early %0d cancel %0d\n", early_rows, cancels);
         $fclose(log);
         if (errors != 0) begin
             $display("ERROR: %0d errors", errors);
