@@ -18,8 +18,12 @@ module skid_buffer #(
     reg             skid_valid;
     reg [WIDTH-1:0] skid_data;
 
-    wire in_fire  = in_valid & in_ready;
-    wire out_fire = main_valid & out_ready & ~hold;
+    // The hold gates only the two port-facing outputs, to keep its fan-out small.
+    // It rises one cycle before the logic reset, so an entry moved inside during
+    // that cycle is cleared by the reset and never seen outside.
+    wire accept   = ~skid_valid;
+    wire in_fire  = in_valid & accept;
+    wire out_fire = main_valid & out_ready;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -49,7 +53,7 @@ module skid_buffer #(
         end
     end
 
-    assign in_ready  = ~skid_valid & ~hold;
+    assign in_ready  = accept & ~hold;
     assign out_valid = main_valid & ~hold;
     assign out_data  = main_data;
 
