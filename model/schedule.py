@@ -16,6 +16,7 @@ BANK_ROWS = 17
 TABLE_WORDS = 256
 ENTRIES_PER_WORD = 4
 INDEX_WORDS = 2
+ROW_MASK_WORDS = 2
 SETS = 8
 
 # Pipeline of the encoder, in cycles from the step that reads a row's last entry
@@ -399,11 +400,13 @@ def table_memory(lane, set_index, lanes):
     raise TableError(f"tables for {lanes} lanes do not fit: a lane's entries need more than one SRAM")
 
 
-def pack_streams(streams, lanes=4, words=TABLE_WORDS, memories=4):
+def pack_streams(streams, lanes=4, words=TABLE_WORDS, memories=4, row_masks=None):
     """streams[(bg, set)][lane] is a list of 16-bit entries; returns the images
-    and, for every (lane, bg, set), its SRAM, first word and word count."""
+    and, for every (lane, bg, set), its SRAM, first word and word count.
+    row_masks[bg][lane], when given, goes into word INDEX_WORDS + bg of every
+    SRAM that the lane reads."""
     image = [[0] * words for _ in range(memories)]
-    next_word = [INDEX_WORDS] * memories
+    next_word = [INDEX_WORDS + ROW_MASK_WORDS] * memories
     starts = {}
     for key in sorted(streams):
         bg, set_index = key
@@ -419,22 +422,36 @@ def pack_streams(streams, lanes=4, words=TABLE_WORDS, memories=4):
             for n, entry in enumerate(entries):
                 image[memory][address + n // ENTRIES_PER_WORD] |= entry << (16 * (n % ENTRIES_PER_WORD))
             image[memory][bg] |= address << (8 * set_index)
+            if row_masks is not None:
+                image[memory][INDEX_WORDS + bg] = row_masks[bg][lane]
             next_word[memory] = address + length
     return image, starts
+
+
+def row_mask(trace, lane):
+    """Rows that a lane works on, one bit per row. The sequencer takes them
+    in this order rather than in the order in which the lanes end their rows,
+    so a lane that waits for a packer write keeps to its own rows."""
+    mask = 0
+    for row, _, _ in trace.streams[lane]:
+        mask |= 1 << row
+    return mask
 
 
 @lru_cache(maxsize=None)
 def _tables(lanes):
     streams = {}
+    masks = {}
     for bg in (0, 1):
         trace = schedule(bg, lanes)
+        masks[bg] = [row_mask(trace, l) for l in range(lanes)]
         for s in range(SETS):
             table = shift_table(bg, s)
             streams[(bg, s)] = [
                 [entry_word(col, int(table[row, col]), int(end)) for row, col, end in trace.streams[l]]
                 for l in range(lanes)
             ]
-    return pack_streams(streams, lanes)
+    return pack_streams(streams, lanes, row_masks=masks)
 
 
 def table_image(lanes=4):
@@ -450,6 +467,7 @@ def table_words(bg, set_index, lanes=4):
     for lane in range(lanes):
         memory, address, length = starts[(lane, bg, set_index)]
         words.append((memory, bg))
+        words.append((memory, INDEX_WORDS + bg))
         words.extend((memory, address + n) for n in range(length))
     return words
 

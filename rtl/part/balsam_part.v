@@ -89,6 +89,10 @@ module balsam_part (
 
     // COLUMN PACKER
     wire         pk_req;
+    wire         pk_booked;
+    wire [3:0]   pk_announce;
+    wire         pk_urgent;
+    wire         pk_accept;
     wire [1:0]   pk_bank;
     wire [7:0]   pk_row;
     wire [383:0] pk_wdata;
@@ -119,10 +123,14 @@ module balsam_part (
         .in_data      (beat_data),
         .in_last      (beat_last),
         .pk_req       (pk_req),
+        .pk_booked    (pk_booked),
         .pk_bank      (pk_bank),
         .pk_row       (pk_row),
         .pk_wdata     (pk_wdata),
         .pk_grant     (pk_grant),
+        .pk_announce  (pk_announce),
+        .pk_urgent    (pk_urgent),
+        .pk_accept    (pk_accept),
         .start_valid  (start_valid),
         .start_ready  (start_ready),
         .start_slot   (start_slot),
@@ -206,6 +214,7 @@ module balsam_part (
     ) u_encoder (
         .clk         (clk_core),
         .rst         (rst),
+        .scan_en     (scan_en),
         .enable      (enable),
         .start_valid (start_valid),
         .start_ready (start_ready),
@@ -221,6 +230,9 @@ module balsam_part (
         .bank_row    (enc_row),
         .bank_wdata  (enc_wdata),
         .bank_rdata  (bank_rdata),
+        .pk_announce (pk_announce),
+        .pk_urgent   (pk_urgent),
+        .pk_accept   (pk_accept),
         .tbl_valid   (tbl_valid),
         .tbl_we      (tbl_we),
         .tbl_lane    (tbl_lane),
@@ -252,6 +264,7 @@ module balsam_part (
         .rm_third   (rm_third),
         .rm_grant   (rm_grant),
         .pk_req     (pk_req),
+        .pk_booked  (pk_booked),
         .pk_bank    (pk_bank),
         .pk_row     (pk_row),
         .pk_wdata   (pk_wdata),
@@ -386,6 +399,7 @@ module balsam_part (
                 if (!rst && enc_req[b]) begin
                     assert (enc_bank_row != 8'd255);
                     assert (!pk_req || (enc_bank_row / 17 != pk_row / 17));
+                    assert (!(pk_req && pk_booked && pk_bank == b));
                     assert (!rm_req || (enc_bank_row / 17 != rm_row / 17));
                 end
             end

@@ -15,6 +15,7 @@ module bank_arbiter (
 
     // PACKER
     input  wire          pk_req,
+    input  wire          pk_booked,    // bank promised by the encoder
     input  wire [1:0]    pk_bank,
     input  wire [7:0]    pk_row,
     input  wire [383:0]  pk_wdata,
@@ -29,6 +30,7 @@ module bank_arbiter (
 
     wire [3:0] rm_claim;
     wire [3:0] pk_claim;
+    wire [3:0] pk_write;
     wire [3:0] rm_hit;
     wire [3:0] pk_hit;
     wire [2:0] rm_ce;
@@ -39,24 +41,28 @@ module bank_arbiter (
                                         3'b100;
 
     // Each bank decodes the bank numbers itself rather than waiting for the grants,
-    // which keeps the path from a request to the SRAM pins short.
+    // which keeps the path from a request to the SRAM pins short. A packer write
+    // is made only on a bank that the encoder has left free for it, so it comes
+    // ahead of the rate matcher and the encoder request is never seen with it.
     genvar b;
     generate
         for (b = 0; b < 4; b = b + 1) begin : g_bank
             assign rm_claim[b] = rm_req & (rm_bank == b);
             assign pk_claim[b] = pk_req & (pk_bank == b);
-            assign rm_hit[b]   = rm_claim[b] & ~enc_req[b];
-            assign pk_hit[b]   = pk_claim[b] & ~enc_req[b] & ~rm_claim[b];
+            assign pk_write[b] = pk_claim[b] & pk_booked;
+            assign rm_hit[b]   = rm_claim[b] & ~enc_req[b] & ~pk_write[b];
+            assign pk_hit[b]   = pk_write[b] & ~enc_req[b];
 
             assign bank_ce[3*b+2:3*b] = enc_req[b]  ? 3'b111 :
+                                        pk_write[b] ? 3'b111 :
                                         rm_claim[b] ? rm_ce :
-                                                      {3{pk_claim[b]}};
+                                                      3'b000;
 
-            assign bank_we[b] = enc_req[b] ? enc_we[b] : pk_hit[b];
+            assign bank_we[b] = enc_req[b] ? enc_we[b] : pk_write[b];
 
             assign bank_addr[8*b+7:8*b] = enc_req[b]  ? enc_row[8*b+7:8*b] :
-                                          rm_claim[b] ? rm_row :
-                                                        pk_row;
+                                          pk_write[b] ? pk_row :
+                                                        rm_row;
 
             assign bank_wdata[384*b+383:384*b] = enc_req[b] ? enc_wdata[384*b+383:384*b] : pk_wdata;
         end

@@ -1,5 +1,7 @@
 // Column packer that assembles dispatched beats into Z-bit columns of the circular buffer.
-module col_packer (
+module col_packer #(
+    parameter URGENT_WAIT = 1       // refused announcements before the write takes a lane's bank
+) (
     input  wire         clk,
     input  wire         rst,
     input  wire         scan_en,
@@ -12,10 +14,14 @@ module col_packer (
 
     // COLUMN WRITE
     output wire         pk_req,
+    output wire         pk_booked,
     output wire [1:0]   pk_bank,
     output wire [7:0]   pk_row,
     output wire [383:0] pk_wdata,
     input  wire         pk_grant,
+    output wire [3:0]   pk_announce,    // bank of the write in the next cycle
+    output wire         pk_urgent,
+    input  wire         pk_accept,
 
     // ENCODER START
     output wire         start_valid,
@@ -65,6 +71,8 @@ module col_packer (
     reg         mid_final;
 
     reg         col_valid;
+    reg         col_booked;
+    reg [1:0]   refused;
     reg [383:0] col_data;
     reg [1:0]   col_bank;
     reg [7:0]   col_row;
@@ -108,6 +116,17 @@ module col_packer (
     wire extract      = column_ready & mid_free;
     wire block_done   = col_valid & col_final & pk_grant;
 
+    // BANK BOOKING
+    // The bank of the column that will sit in the write register next cycle is
+    // announced now, and the column is written only once the encoder has kept that
+    // bank free for it. A refused column stays and is announced again.
+    wire       announce_held = col_valid & ~col_booked;
+    wire       announce_next = mid_valid & (~col_valid | col_booked);
+    wire [1:0] announce_bank = announce_held ? col_bank : mid_bank;
+
+    assign pk_announce = {4{announce_held | announce_next}} & (4'b0001 << announce_bank);
+    assign pk_urgent   = (refused >= URGENT_WAIT);
+
     wire start_done = start_sent | start_ready;
     wire desc_done  = desc_sent | desc_ready;
 
@@ -121,7 +140,17 @@ module col_packer (
             desc_sent  <= 1'b0;
             mid_valid  <= 1'b0;
             col_valid  <= 1'b0;
+            col_booked <= 1'b0;
+            refused    <= 2'd0;
         end else begin
+            col_booked <= pk_accept;
+
+            if (pk_announce == 4'd0 || pk_accept) begin
+                refused <= 2'd0;
+            end else if (!pk_urgent) begin
+                refused <= refused + 2'd1;
+            end
+
             used <= used + {3'd0, desc_take} - {3'd0, slot_release};
 
             if (desc_take) begin
@@ -277,10 +306,11 @@ module col_packer (
     end
 
     // OUTPUTS
-    assign pk_req   = col_valid;
-    assign pk_bank  = col_bank;
-    assign pk_row   = col_row;
-    assign pk_wdata = col_data;
+    assign pk_req    = col_valid;
+    assign pk_booked = col_booked;
+    assign pk_bank   = col_bank;
+    assign pk_row    = col_row;
+    assign pk_wdata  = col_data;
 
     assign start_valid = (phase == PHASE_HANDOFF) & ~start_sent;
     assign start_slot  = slot;
@@ -300,6 +330,7 @@ module col_packer (
         if (!rst) begin
             assert (!beat_take || (in_last == last_real));
             assert (!(slot_release && (used == 4'd0)));
+            assert (!(col_valid && col_booked) || pk_grant);
         end
     end
 

@@ -4,6 +4,7 @@ module encoder #(
 ) (
     input  wire          clk,
     input  wire          rst,
+    input  wire          scan_en,
 
     // BLOCKS
     input  wire          enable,
@@ -23,6 +24,9 @@ module encoder #(
     output wire [31:0]   bank_row,
     output reg  [1535:0] bank_wdata,
     input  wire [1535:0] bank_rdata,
+    input  wire [3:0]    pk_announce,
+    input  wire          pk_urgent,
+    output wire          pk_accept,
 
     // TABLE ACCESS
     input  wire          tbl_valid,
@@ -53,6 +57,7 @@ module encoder #(
     wire [2*LANES-1:0]   lane_core_row;
     wire                 write_core;
     wire [4*LANES-1:0]   write_sel;
+    wire                 write_late;
 
     sched_seq #(
         .LANES (LANES)
@@ -90,7 +95,11 @@ module encoder #(
         .bank_we       (bank_we),
         .bank_row      (bank_row),
         .write_core    (write_core),
-        .write_sel     (write_sel)
+        .write_sel     (write_sel),
+        .write_late    (write_late),
+        .pk_announce   (pk_announce),
+        .pk_urgent     (pk_urgent),
+        .pk_accept     (pk_accept)
     );
 
     // TABLE SRAMS
@@ -166,6 +175,43 @@ module encoder #(
         .parity      (parity)
     );
 
+    // HELD ROW SUMS
+    // Each lane's row sum is copied in the cycle of its undelayed parity write,
+    // six cycles after the row's last entry leaves the sequencer. A write that a
+    // packer hold has delayed by a cycle reads the copy, because by then the
+    // lane may already have started its next row.
+    wire [384*LANES-1:0] row_sum;
+
+    generate
+        for (g = 0; g < LANES; g = g + 1) begin : g_held
+            reg  [4:0]   last_delay;
+            reg  [383:0] held;
+            wire         held_clk;
+
+            always @(posedge clk) begin
+                if (rst) begin
+                    last_delay <= 5'd0;
+                end else begin
+                    last_delay <= {last_delay[3:0], lane_issue[g] & lane_last[g]};
+                end
+            end
+
+            clock_gate u_held_gate (
+                .clk     (clk),
+                .rst     (rst),
+                .enable  (last_delay[4]),
+                .scan_en (scan_en),
+                .gclk    (held_clk)
+            );
+
+            always @(posedge held_clk) begin
+                held <= acc[384*g +: 384];
+            end
+
+            assign row_sum[384*g +: 384] = write_late ? held : acc[384*g +: 384];
+        end
+    endgenerate
+
     // PARITY WRITE DATA
     always @(*) begin : write_data
         integer b;
@@ -173,7 +219,7 @@ module encoder #(
         for (b = 0; b < 4; b = b + 1) begin
             bank_wdata[384*b +: 384] = {384{write_core}} & parity[384*b +: 384];
             for (l = 0; l < LANES; l = l + 1) begin
-                bank_wdata[384*b +: 384] = bank_wdata[384*b +: 384] | ({384{write_sel[b*LANES+l]}} & acc[384*l +: 384]);
+                bank_wdata[384*b +: 384] = bank_wdata[384*b +: 384] | ({384{write_sel[b*LANES+l]}} & row_sum[384*l +: 384]);
             end
         end
     end

@@ -45,7 +45,13 @@ module sched_seq #(
     output reg  [3:0]           bank_we,
     output reg  [31:0]          bank_row,
     output reg                  write_core,    // the four core parity columns
-    output reg  [4*LANES-1:0]   write_sel      // lane l writes bank b at bit b * LANES + l
+    output reg  [4*LANES-1:0]   write_sel,     // lane l writes bank b at bit b * LANES + l
+    output reg                  write_late,    // row sums come from the held copies
+
+    // PACKER BOOKING
+    input  wire [3:0]           pk_announce,
+    input  wire                 pk_urgent,
+    output wire                 pk_accept
 );
 
     localparam IDLE  = 2'd0;
@@ -54,7 +60,6 @@ module sched_seq #(
     localparam RUN   = 2'd3;
 
     localparam DEPTH = 8;                 // decoded entries held per lane
-    localparam integer FIRST_FREE_ROW = LANES;
     localparam integer LANE_BITS = (LANES > 2) ? 2 : 1;
 
     reg  [1:0]  state;
@@ -168,8 +173,10 @@ module sched_seq #(
         for (l = 0; l < LANES; l = l + 1) begin
             m = l + {30'd0, memory_offset};
             fetch[l] = (state == RUN) && ({2'b00, count[l]} + {2'b00, in_flight[l], 2'b00} + 6'd4 <= 6'd8);
-            tbl_ce[m] = (state == INDEX) || fetch[l];
-            tbl_addr[8*m +: 8] = (state == INDEX) ? {7'd0, blk_bg} : pointer[l];
+            tbl_ce[m] = (state == INDEX) || (state == POINT) || fetch[l];
+            tbl_addr[8*m +: 8] = (state == INDEX) ? {7'd0, blk_bg} :
+                                 (state == POINT) ? {7'd1, blk_bg} :
+                                                    pointer[l];
         end
     end
 
@@ -287,10 +294,12 @@ module sched_seq #(
     // Lanes issue in index order for base graph 1 and in reverse order for
     // base graph 2. A lane takes its next entry when the bank is free of
     // parity writes and of lanes earlier in that order, a core parity column
-    // has been written, and a row end finds its parity write slot free.
+    // has been written, a row end finds its parity write slot free, and no
+    // packer write holds the lanes.
     reg  [3:0]       resv_valid [0:7];            // parity writes, k steps on
     reg              resv_core [0:7];             // core parity columns, all banks
     reg  [4*LANE_BITS-1:0] resv_lane [0:4];       // lane of an extension row write
+    reg              resv_late [0:4];             // delayed by a hold
     reg  [31:0]      resv_row [0:7];
     reg              core_ready;
     reg  [2:0]       core_count;
@@ -303,6 +312,18 @@ module sched_seq #(
     reg  [LANES-1:0] candidate;
     reg  [LANES-1:0] issue_up;
     reg  [LANES-1:0] issue_down;
+    reg  [3:0]       head_wanted;
+
+    // An urgent packer write holds every lane and every pending parity write for
+    // one cycle, so the rest of the block runs exactly one cycle later. Holding a
+    // single lane instead moves the lanes out of the order that the tables were
+    // built for and costs far more. A delayed extension write takes its row sum
+    // from the copy that the encoder holds for one row, so holds are kept six
+    // cycles apart and no write is delayed twice.
+    reg  [2:0] hold_gap;
+    reg        hold_ready;
+    wire [3:0] pk_free = pk_announce & ~resv_valid[0];
+    wire       pk_hold = issuing & pk_urgent & hold_ready & (pk_free != 4'd0);
 
     always @(*) begin : issue_order
         integer l;
@@ -317,8 +338,16 @@ module sched_seq #(
             ext_end[l] = head_end[l] & ~lane_is_core[l];
             candidate[l] = issuing & (count[l] != 4'd0) & ~lane_done[l]
                          & ~|(read_onehot[l] & resv_valid[0])
+                         & ~pk_hold
                          & ~(head_core[l] & ~core_ready)
                          & ~(ext_end[l] & |(write_onehot[l] & resv_valid[5]));
+        end
+
+        head_wanted = 4'd0;
+        for (l = 0; l < LANES; l = l + 1) begin
+            if (issuing && count[l] != 4'd0 && !lane_done[l]) begin
+                head_wanted = head_wanted | read_onehot[l];
+            end
         end
 
         taken = 4'd0;
@@ -343,40 +372,58 @@ module sched_seq #(
     end
 
     // NEXT ROWS
-    // Lanes that end a row in the same step take the next rows in issue order.
+    // Each lane takes its rows in the order of its own row mask from the
+    // tables, not in the order in which the lanes end their rows, because a
+    // lane held back by a packer write must still find the rows that its
+    // entries were written for.
     reg  [LANES-1:0] row_end;
-    reg  [2:0]       rank [0:LANES-1];
-    reg  [2:0]       ends;
     reg  [2:0]       core_ends;
-    reg  [5:0]       new_row [0:LANES-1];
     reg  [5:0]       first_row [0:LANES-1];
-    reg  [5:0]       row_ahead [0:4];
-    reg  [5:0]       next_row;
+    reg  [5:0]       lane_next [0:LANES-1];
+    reg  [45:0]      rows_left [0:LANES-1];
+    reg              mask_load;
 
     always @(*) begin : next_rows
         integer l;
-        integer k;
+        integer r;
         integer number;
-        for (k = 0; k < 5; k = k + 1) begin
-            row_ahead[k] = next_row + k[5:0];
-        end
         row_end = issue & head_end;
-        ends = 3'd0;
         core_ends = 3'd0;
         for (l = 0; l < LANES; l = l + 1) begin
-            ends = ends + {2'd0, row_end[l]};
             core_ends = core_ends + {2'd0, row_end[l] & lane_is_core[l]};
-            rank[l] = 3'd0;
-            for (k = 0; k < LANES; k = k + 1) begin
-                if (row_end[k] && (blk_bg ? (k > l) : (k < l))) begin
-                    rank[l] = rank[l] + 3'd1;
+            lane_next[l] = 6'd63;
+            for (r = 45; r >= 0; r = r - 1) begin
+                if (rows_left[l][r]) begin
+                    lane_next[l] = r[5:0];
                 end
             end
-            new_row[l] = row_ahead[rank[l]];
             number = blk_bg ? LANES - 1 - l : l;
             first_row[l] = number[5:0];
         end
     end
+
+    always @(posedge clk) begin : row_masks
+        integer l;
+        integer m;
+        if (rst) begin
+            mask_load <= 1'b0;
+        end else begin
+            mask_load <= (state == POINT);
+        end
+        for (l = 0; l < LANES; l = l + 1) begin
+            m = l + {30'd0, memory_offset};
+            if (mask_load) begin
+                rows_left[l] <= tbl_rdata[64*m +: 46] & ~(46'd1 << first_row[l]);
+            end else if (issuing && row_end[l]) begin
+                rows_left[l] <= rows_left[l] & (rows_left[l] - 46'd1);
+            end
+        end
+    end
+
+    // PACKER BOOKING
+    // A column write is booked on a bank that no lane head wants, or under a
+    // hold. Parity writes are fixed by the schedule, so they refuse it.
+    assign pk_accept = ((pk_free & ~head_wanted) != 4'd0) | pk_hold;
 
     // SEQUENCE
     assign done_now = issuing && (&lane_done) && core_ready
@@ -394,17 +441,20 @@ module sched_seq #(
             done_valid <= 1'b0;
             done_cycles <= 16'd0;
             core_ready <= 1'b0;
+            hold_gap <= 3'd0;
+            hold_ready <= 1'b1;
             for (k = 0; k < 8; k = k + 1) begin
                 resv_valid[k] <= 4'd0;
                 resv_core[k] <= 1'b0;
             end
         end else if (state == INDEX) begin
+            hold_gap <= 3'd0;
+            hold_ready <= 1'b1;
             issuing <= 1'b0;
             done_valid <= 1'b0;
             core_ready <= 1'b0;
             core_count <= 3'd0;
             active <= 1'b1;
-            next_row <= FIRST_FREE_ROW[5:0];
             step <= 16'd0;
             for (l = 0; l < LANES; l = l + 1) begin
                 lane_row[l] <= first_row[l];
@@ -425,11 +475,18 @@ module sched_seq #(
                 issuing <= 1'b1;
             end
 
+            if (pk_hold) begin
+                hold_gap <= 3'd5;
+                hold_ready <= 1'b0;
+            end else if (hold_gap != 3'd0) begin
+                hold_gap <= hold_gap - 3'd1;
+                hold_ready <= (hold_gap == 3'd1);
+            end
+
             if (issuing) begin
                 step <= step + 16'd1;
-                next_row <= row_ahead[ends];
                 core_count <= core_count + core_ends;
-                if (resv_core[0]) begin
+                if (resv_core[0] && !pk_hold) begin
                     core_ready <= 1'b1;
                 end
 
@@ -438,22 +495,30 @@ module sched_seq #(
                         row_start[l] <= head_end[l];
                     end
                     if (row_end[l]) begin
-                        lane_row[l] <= new_row[l];
-                        lane_is_core[l] <= (new_row[l] < 6'd4);
+                        lane_row[l] <= lane_next[l];
+                        lane_is_core[l] <= (lane_next[l] < 6'd4);
                     end
                 end
 
-                // reservations move one step closer
-                for (k = 0; k < 7; k = k + 1) begin
-                    resv_valid[k] <= resv_valid[k+1];
-                    resv_core[k] <= resv_core[k+1];
-                    resv_row[k] <= resv_row[k+1];
+                // reservations move one step closer, or wait under a hold
+                if (pk_hold) begin
+                    for (k = 0; k < 5; k = k + 1) begin
+                        resv_late[k] <= resv_late[k] | (resv_valid[k] != 4'd0);
+                    end
+                end else begin
+                    for (k = 0; k < 7; k = k + 1) begin
+                        resv_valid[k] <= resv_valid[k+1];
+                        resv_core[k] <= resv_core[k+1];
+                        resv_row[k] <= resv_row[k+1];
+                    end
+                    for (k = 0; k < 4; k = k + 1) begin
+                        resv_lane[k] <= resv_lane[k+1];
+                        resv_late[k] <= resv_late[k+1];
+                    end
+                    resv_late[4] <= 1'b0;
+                    resv_valid[7] <= 4'd0;
+                    resv_core[7] <= 1'b0;
                 end
-                for (k = 0; k < 4; k = k + 1) begin
-                    resv_lane[k] <= resv_lane[k+1];
-                end
-                resv_valid[7] <= 4'd0;
-                resv_core[7] <= 1'b0;
 
                 // extension row end: its parity write, five steps on
                 for (l = 0; l < LANES; l = l + 1) begin
@@ -499,6 +564,8 @@ module sched_seq #(
         end
     end
 
+    wire writing = issuing & ~pk_hold;
+
     always @(posedge clk) begin : step_controls
         integer l;
         integer b;
@@ -507,15 +574,17 @@ module sched_seq #(
             bank_req <= 4'd0;
             bank_we <= 4'd0;
             write_core <= 1'b0;
+            write_late <= 1'b0;
             write_sel <= {4*LANES{1'b0}};
         end else begin
             lane_issue <= issue;
-            bank_req <= read_hit | (issuing ? resv_valid[0] : 4'd0);
-            bank_we <= issuing ? resv_valid[0] : 4'd0;
-            write_core <= issuing & resv_core[0];
+            bank_req <= read_hit | (writing ? resv_valid[0] : 4'd0);
+            bank_we <= writing ? resv_valid[0] : 4'd0;
+            write_core <= writing & resv_core[0];
+            write_late <= resv_late[0];
             for (b = 0; b < 4; b = b + 1) begin
                 for (l = 0; l < LANES; l = l + 1) begin
-                    write_sel[b*LANES+l] <= issuing & resv_valid[0][b] & ~resv_core[0]
+                    write_sel[b*LANES+l] <= writing & resv_valid[0][b] & ~resv_core[0]
                                             & (resv_lane[0][LANE_BITS*b +: LANE_BITS] == l[LANE_BITS-1:0]);
                 end
             end

@@ -4,7 +4,9 @@ SEED  ?= 1
 BUILD ?= $(ROOT)/build/encoder/unit_lanes$(LANES)
 
 RTL := $(ROOT)/tb/models/fakeram_256x64.v \
+       $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
        $(ROOT)/rtl/common/tbl_sram.v \
+       $(ROOT)/rtl/common/clock_gate.v \
        $(ROOT)/rtl/part/column_map.v \
        $(ROOT)/rtl/part/sched_seq.v \
        $(ROOT)/rtl/part/shift_lane.v \
@@ -26,7 +28,7 @@ $(BUILD)/cases.hex: make_cases.py $(ROOT)/model/schedule.py
 	python3 make_cases.py --out $(BUILD) --seed $(SEED) --lanes $(LANES)
 
 lint:
-	verilator --lint-only -GLANES=$(LANES) --top-module encoder $(RTL)
+	verilator --lint-only -Wno-TIMESCALEMOD -Wno-SPECIFYIGN -GLANES=$(LANES) --top-module encoder $(RTL)
 
 run: $(SIM) $(BUILD)/cases.hex
 	$(SIM) +cases=$(BUILD) +verilator+seed+$(SEED) > $(BUILD)/sim.log

@@ -40,12 +40,16 @@ module tb_encoder #(
     reg  [7:0]    tbl_addr;
     reg  [63:0]   tbl_wdata;
     wire [63:0]   tbl_rdata;
+    wire [3:0]    pk_announce;
+    wire          pk_urgent;
+    wire          pk_accept;
 
     encoder #(
         .LANES (LANES)
     ) u_encoder (
         .clk         (clk),
         .rst         (rst),
+        .scan_en     (1'b0),
         .enable      (enable),
         .start_valid (start_valid),
         .start_ready (start_ready),
@@ -61,6 +65,9 @@ module tb_encoder #(
         .bank_row    (bank_row),
         .bank_wdata  (bank_wdata),
         .bank_rdata  (bank_rdata),
+        .pk_announce (pk_announce),
+        .pk_urgent   (pk_urgent),
+        .pk_accept   (pk_accept),
         .tbl_valid   (tbl_valid),
         .tbl_we      (tbl_we),
         .tbl_lane    (tbl_lane),
@@ -89,6 +96,49 @@ module tb_encoder #(
         end
     endfunction
 
+    // PACKER MODEL
+    // Writes the information columns of the next slot while a block encodes.
+    // Each column is announced one cycle ahead, and an accepted column is
+    // written in the following cycle, when the encoder must leave its bank alone.
+    // As in the packer, a column turns urgent after urgent_wait refusals.
+    bit         pk_run;
+    integer     urgent_wait;
+    integer     pk_run_refused = 0;
+    integer     pk_gap;
+    integer     pk_total;
+    integer     pk_head;
+    integer     pk_wait;
+    integer     pk_refused;
+    reg [1:0]   pk_col_bank [0:21];
+    reg [7:0]   pk_col_row  [0:21];
+    reg [383:0] pk_col_data [0:21];
+    reg         pk_write_valid = 1'b0;
+    reg [1:0]   pk_write_bank;
+    reg [7:0]   pk_write_row;
+    reg [383:0] pk_write_data;
+
+    assign pk_announce = (pk_run && pk_head < pk_total && pk_wait == 0) ? (4'b0001 << pk_col_bank[pk_head]) : 4'd0;
+    assign pk_urgent   = (pk_run_refused >= urgent_wait);
+
+    always @(posedge clk) begin
+        pk_write_valid <= pk_accept;
+        if (pk_accept) begin
+            pk_write_bank <= pk_col_bank[pk_head];
+            pk_write_row <= pk_col_row[pk_head];
+            pk_write_data <= pk_col_data[pk_head];
+            pk_head <= pk_head + 1;
+            pk_wait <= (pk_gap < 0) ? $urandom_range(3) : pk_gap;
+        end else if (pk_wait > 0) begin
+            pk_wait <= pk_wait - 1;
+        end
+        if (pk_announce != 4'd0 && !pk_accept) begin
+            pk_refused <= pk_refused + 1;
+            pk_run_refused <= pk_urgent ? pk_run_refused : pk_run_refused + 1;
+        end else begin
+            pk_run_refused <= 0;
+        end
+    end
+
     // STEP TIMES
     integer cycle = 0;
     integer first_step;
@@ -111,6 +161,14 @@ module tb_encoder #(
     always @(posedge clk) begin
         for (b = 0; b < 4; b = b + 1) begin
             address = 256 * b + bank_row[8*b +: 8];
+            if (pk_write_valid && pk_write_bank == b) begin
+                if (bank_req[b]) begin
+                    $display("ERROR: encoder uses bank %0d in a booked packer write", b);
+                    errors = errors + 1;
+                end
+                bank_mem[256 * b + pk_write_row] <= pk_write_data;
+                written[256 * b + pk_write_row] <= 1'b1;
+            end
             if (bank_req[b] && bank_we[b]) begin
                 bank_mem[address] <= bank_wdata[384*b +: 384];
                 written[address] <= 1'b1;
@@ -162,6 +220,7 @@ module tb_encoder #(
 
     // ONE BLOCK
     integer max_cycles [0:1];
+    integer max_packed [0:1];
 
     task automatic run_case(input integer n);
         reg [383:0] header;
@@ -183,6 +242,9 @@ module tb_encoder #(
         integer     latency;
         integer     first_latency;
         integer     wait_cycles;
+        integer     next_slot;
+        integer     columns_in;
+        integer     word;
         begin
             header = case_mem[1 + 69 * n];
             z = header[8:0];
@@ -207,6 +269,20 @@ module tb_encoder #(
                 end
             end
 
+            // next block's columns for the packer
+            next_slot = (slot + 1) % 15;
+            pk_total = pk_run ? info : 0;
+            for (col = 0; col < pk_total; col = col + 1) begin
+                pk_col_bank[col] = map_mem[128 * bg + col][6:5];
+                pk_col_row[col] = 17 * next_slot + map_mem[128 * bg + col][4:0];
+                for (word = 0; word < 12; word = word + 1) begin
+                    pk_col_data[col][32*word +: 32] = $urandom;
+                end
+                written[256 * pk_col_bank[col] + pk_col_row[col]] = 1'b0;
+            end
+            pk_head = pk_total;
+            pk_wait = 0;
+
             start_valid = 1'b1;
             start_slot = slot[3:0];
             start_bg = bg[0];
@@ -224,6 +300,7 @@ module tb_encoder #(
             @(negedge clk);
             start_valid = 1'b0;
             start_time = $time;
+            pk_head = 0;
             latency = 1;
             while (bank_req == 4'd0 && latency < 100) begin
                 @(negedge clk);
@@ -245,6 +322,7 @@ module tb_encoder #(
             tbl_we = 1'b0;
 
             bad = 0;
+            columns_in = pk_head;
             if (wait_cycles == 1000) begin
                 $display("ERROR: base graph %0d Z %0d: start not taken", bg + 1, z);
                 bad = bad + 1;
@@ -259,7 +337,14 @@ module tb_encoder #(
                          bg + 1, z, first_step, last_write, done_cycle, done_cycles);
                 bad = bad + 1;
             end
-            if (done_cycles != cycles[15:0]) begin
+            // a packer write costs the block one cycle at most
+            if (pk_run) begin
+                if (done_cycles > cycles + pk_total) begin
+                    $display("ERROR: base graph %0d Z %0d: %0d encode cycles with %0d packer writes, schedule gives %0d",
+                             bg + 1, z, done_cycles, pk_total, cycles);
+                    bad = bad + 1;
+                end
+            end else if (done_cycles != cycles[15:0]) begin
                 $display("ERROR: base graph %0d Z %0d: %0d encode cycles, schedule gives %0d",
                          bg + 1, z, done_cycles, cycles);
                 bad = bad + 1;
@@ -276,20 +361,40 @@ module tb_encoder #(
                     bad = bad + 1;
                 end
             end
+
+            // the packer drains once the encoder is idle
+            wait_cycles = 0;
+            while (pk_head < pk_total && wait_cycles < 200) begin
+                @(negedge clk);
+                wait_cycles = wait_cycles + 1;
+            end
+            @(negedge clk);
+            for (col = 0; col < pk_total; col = col + 1) begin
+                if (!written[256 * pk_col_bank[col] + pk_col_row[col]]
+                    || bank_mem[256 * pk_col_bank[col] + pk_col_row[col]] !== pk_col_data[col]) begin
+                    $display("ERROR: base graph %0d Z %0d: packer column %0d lost", bg + 1, z, col);
+                    bad = bad + 1;
+                end
+            end
+
             if (bad != 0) begin
                 errors = errors + 1;
             end
-            if (z == 384 && done_cycles > max_cycles[bg]) begin
+            if (z == 384 && !pk_run && done_cycles > max_cycles[bg]) begin
                 max_cycles[bg] = done_cycles;
             end
-            $display("block base graph %0d set %0d Z %0d slot %0d: first step %0d cycles after start, %0d encode cycles, %s",
-                     bg + 1, set_index, z, slot, first_latency, done_cycles, bad == 0 ? "pass" : "FAIL");
+            if (z == 384 && pk_run && done_cycles > max_packed[bg]) begin
+                max_packed[bg] = done_cycles;
+            end
+            $display("block base graph %0d set %0d Z %0d slot %0d: first step %0d cycles after start, %0d encode cycles, %0d of %0d packer columns during it, %s",
+                     bg + 1, set_index, z, slot, first_latency, done_cycles, columns_in, pk_total, bad == 0 ? "pass" : "FAIL");
         end
     endtask
 
     // SEQUENCE
     integer count;
     integer n;
+    integer pass;
     string  folder;
 
     initial begin
@@ -297,6 +402,9 @@ module tb_encoder #(
             folder = ".";
         end
         xfill = $test$plusargs("xfill");
+        if (!$value$plusargs("urgent_wait=%d", urgent_wait)) begin
+            urgent_wait = 1;
+        end
         $readmemh({folder, "/cases.hex"}, case_mem);
         $readmemh({folder, "/table.hex"}, table_mem);
         $readmemh({folder, "/load.hex"}, load_mem);
@@ -305,6 +413,11 @@ module tb_encoder #(
         errors = 0;
         max_cycles[0] = 0;
         max_cycles[1] = 0;
+        max_packed[0] = 0;
+        max_packed[1] = 0;
+        pk_run = 1'b0;
+        pk_gap = 0;
+        pk_refused = 0;
 
         enable = 1'b0;
         start_valid = 1'b0;
@@ -343,11 +456,22 @@ module tb_encoder #(
         end
         run_case(count - 1);
 
+        // next block arriving, a column every cycle, every third cycle and at random
+        pk_run = 1'b1;
+        for (pass = 0; pass < 3; pass = pass + 1) begin
+            pk_gap = (pass == 0) ? 0 : (pass == 1) ? 2 : -1;
+            for (n = 0; n < count; n = n + 1) begin
+                run_case(n);
+            end
+        end
+
         $display("encode cycles at Z = 384: base graph 1 %0d, base graph 2 %0d", max_cycles[0], max_cycles[1]);
+        $display("encode cycles at Z = 384 with packer writes: base graph 1 %0d, base graph 2 %0d, %0d announcements refused",
+                 max_packed[0], max_packed[1], pk_refused);
         if (errors == 0 && count > 0) begin
-            $display("encoder: %0d blocks passed", count + 1);
+            $display("encoder: %0d blocks passed", 4 * count + 1);
         end else begin
-            $display("encoder: %0d errors in %0d blocks", errors, count + 1);
+            $display("encoder: %0d errors in %0d blocks", errors, 4 * count + 1);
         end
         $finish;
     end

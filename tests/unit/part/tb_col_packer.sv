@@ -18,6 +18,10 @@ module tb_col_packer;
     logic [7:0]   pk_row;
     logic [383:0] pk_wdata;
     logic         pk_grant;
+    logic         pk_booked;
+    logic [3:0]   pk_announce;
+    logic         pk_urgent;
+    logic         pk_accept;
 
     logic         start_valid;
     logic         start_ready;
@@ -50,6 +54,10 @@ module tb_col_packer;
         .pk_row       (pk_row),
         .pk_wdata     (pk_wdata),
         .pk_grant     (pk_grant),
+        .pk_booked    (pk_booked),
+        .pk_announce  (pk_announce),
+        .pk_urgent    (pk_urgent),
+        .pk_accept    (pk_accept),
         .start_valid  (start_valid),
         .start_ready  (start_ready),
         .start_slot   (start_slot),
@@ -161,8 +169,40 @@ module tb_col_packer;
     bit start_seen;
     bit desc_seen;
 
+    // BANK BOOKING
+    // The encoder side accepts an announcement at random and always grants a
+    // booked write. The write must land on the bank that was announced, and a
+    // column turns urgent only after a refusal.
+    logic [1:0] booked_bank;
+    int         refusals = 0;
+
+    assign pk_grant = pk_req & pk_booked;
+
+    always @(posedge clk) begin
+        if (!rst) begin
+            if (pk_announce != 4'd0 && $countones(pk_announce) != 1) begin
+                $display("ERROR announcement %b names more than one bank", pk_announce);
+                errors++;
+            end
+            if (pk_booked && !pk_req) begin
+                $display("ERROR booking without a column");
+                errors++;
+            end
+            if (pk_req && pk_booked && pk_bank != booked_bank) begin
+                $display("ERROR column written to bank %0d, bank %0d was booked", pk_bank, booked_bank);
+                errors++;
+            end
+            if (pk_urgent && refusals < 1) begin
+                $display("ERROR urgent after %0d refusals", refusals);
+                errors++;
+            end
+        end
+        booked_bank <= pk_announce[3] ? 2'd3 : pk_announce[2] ? 2'd2 : pk_announce[1] ? 2'd1 : 2'd0;
+        refusals <= (rst || pk_announce == 4'd0 || pk_accept) ? 0 : refusals + 1;
+    end
+
     always @(negedge clk) begin
-        pk_grant    = ($urandom_range(0, 99) < grant_percent);
+        pk_accept   = (pk_announce != 4'd0) && ($urandom_range(0, 99) < grant_percent);
         start_ready = full_speed ? 1'b1 : ($urandom_range(0, 3) == 0);
         desc_ready  = full_speed ? 1'b1 : ($urandom_range(0, 2) == 0);
 

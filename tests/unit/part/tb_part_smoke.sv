@@ -146,6 +146,8 @@ module tb_part_smoke;
     int packer_waits = 0;
     int matcher_waits = 0;
     int packer_writes = 0;
+    int packer_encoding = 0;
+    int packer_urgent = 0;
     int matcher_reads = 0;
 
     always @(posedge clk_core) begin
@@ -153,6 +155,8 @@ module tb_part_smoke;
         packer_waits        <= packer_waits + (dut.pk_req && !dut.pk_grant);
         matcher_waits       <= matcher_waits + (dut.rm_req && !dut.rm_grant);
         packer_writes       <= packer_writes + (dut.pk_req && dut.pk_grant);
+        packer_encoding     <= packer_encoding + (dut.pk_req && dut.pk_grant && dut.encoder_busy);
+        packer_urgent       <= packer_urgent + (dut.pk_accept && dut.pk_urgent);
         matcher_reads       <= matcher_reads + (dut.rm_req && dut.rm_grant);
     end
 
@@ -413,8 +417,9 @@ module tb_part_smoke;
             $display("block %0d returned %0d cycles after block %0d", b, block_end[b] - block_end[b - 1], b - 1);
         end
         $display("%0d beats in %0d cycles from the first return beat", returned, last_return - first_return + 1);
-        $display("bank cycles: encoder %0d, rate matcher %0d reads and %0d refused, packer %0d writes and %0d refused",
+        $display("bank cycles: encoder %0d, rate matcher %0d reads and %0d refused, packer %0d writes and %0d waiting",
                  encoder_bank_cycles, matcher_reads, matcher_waits, packer_writes, packer_waits);
+        $display("packer writes while encoding %0d, %0d of them urgent", packer_encoding, packer_urgent);
         $display("%0d feedthrough beats checked", through_seen);
         if (errors == 0 && returned == EXPECT_BEATS && done_count == BLOCKS) begin
             $display("PASS part smoke %0d blocks, %0d return beats", BLOCKS, returned);
