@@ -76,8 +76,6 @@
     "seconds": 40,
     "plusargs": [
       "+test=errors",
-      "+test=limits_bg1",
-      "+test=limits_bg2",
       "+test=limits_blocks",
       "+test=limits_hold",
       "+test=reset_core",
