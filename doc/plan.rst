@@ -122,10 +122,11 @@ rate matcher. Column ``c`` of slot ``s`` lives in bank ``bank(bg, c)`` at row
      - read data, the cycle after ``tbl_valid``
 
 ``bank_arbiter`` (combinational) drives the four ``cb_bank`` instances. The encoder's requests
-are always granted; the rate matcher's read (``rm_req``, ``rm_bank[1:0]``, ``rm_row[7:0]``,
-``rm_third[1:0]``, ``rm_grant``) is granted when its bank is free; the packer's write
-(``pk_req``, ``pk_bank[1:0]``, ``pk_row[7:0]``, ``pk_wdata[383:0]``, ``pk_grant``) when its bank
-is still free. ``cb_bank`` has ``ce[2:0]``, ``we``, ``addr[7:0]``, ``wdata[383:0]`` and
+are always granted. The packer announces the bank of its next column write a cycle ahead
+(``pk_announce[3:0]``, ``pk_urgent``) and the encoder answers with ``pk_accept``; a booked write
+(``pk_booked``, ``pk_bank[1:0]``, ``pk_row[7:0]``, ``pk_wdata[383:0]``) always gets its bank.
+The rate matcher's read (``rm_req``, ``rm_bank[1:0]``, ``rm_row[7:0]``, ``rm_third[1:0]``,
+``rm_grant``) is granted when its bank is left free. ``cb_bank`` has ``ce[2:0]``, ``we``, ``addr[7:0]``, ``wdata[383:0]`` and
 ``rdata[383:0]``, three ``cb_sram`` side by side (bits 127:0, 255:128, 383:256).
 
 ``rate_matcher`` takes descriptors in slot order (``desc_valid``, ``desc_ready``,
@@ -220,7 +221,14 @@ can only slow the encoder, never cause a bank conflict:
 - a lane that ends a row takes the next row at once, in row order;
 - an entry waits while its bank is being written or taken by a lane of higher priority in that
   step, while it reads a core parity column that is not yet written, and while the write slot of
-  its row, five steps later, is taken.
+  its row, five steps later, is taken;
+- each lane takes its rows in a fixed order, from a row mask in its own table, so a lane that
+  waits never changes which rows the others take.
+
+A packer write refused once pauses all four lanes and the pending parity writes for one cycle,
+at most once every six cycles, and a parity write that a pause has delayed reads a held copy of
+its row sum. A block therefore takes at most its schedule's cycles plus one per packer column,
+90 + 22 = 112 for base graph 1; the workload measured 104 to 106.
 
 The column-to-bank map puts core parity column ``kb + k`` in bank ``k``, so the four core parity
 columns are written in one cycle. The bank loads, reads and writes together, are 79, 77, 79 and
@@ -279,8 +287,8 @@ Table format
 ~~~~~~~~~~~~
 
 Words 0 and 1 of each table SRAM index base graphs 1 and 2: byte ``s`` holds the first word of set
-``s``. The entries start at word 2, one stream per base graph and set, each on a new word, four
-16-bit entries to a word.
+``s``. Words 2 and 3 hold each lane's row masks for the two base graphs. The entries start at
+word 4, one stream per base graph and set, each on a new word, four 16-bit entries to a word.
 
 .. list-table::
    :header-rows: 1
@@ -296,7 +304,7 @@ Words 0 and 1 of each table SRAM index base graphs 1 and 2: byte ``s`` holds the
    * - 15
      - 0
 
-With four lanes the SRAMs hold 210, 210, 226 and 210 of their 256 words.
+With four lanes the SRAMs hold 212, 212, 228 and 212 of their 256 words.
 
 Bank budget
 -----------
