@@ -62,8 +62,10 @@ plan added the cases R10 to R12. No requirement was eased.
        lifting sizes fail.
      - high
      - Two shifters and a merge in each lane.
-     - a block at every one of the 51 lifting sizes in the model tests and across the
-       testbench's ``limits`` runs
+     - every one of the 51 lifting sizes in the model tests and the encoder, packer and rate
+       matcher unit tests; in the cluster testbench (``table``, ``limits_blocks``) every size that
+       a valid header can give, 7 to 384 for base graph 2 and 15 to 384 for base graph 1, since
+       A of at least 24 rules out the smaller ones
    * - R7
      - Table SRAMs in the central band cover 8 of the 12 pin channels, and the 60 um band is the
        partition's only horizontal routing: about 2,900 tracks against about 2,700 wires of bank
@@ -82,7 +84,9 @@ plan added the cases R10 to R12. No requirement was eased.
      - medium
      - Port ready and valid are forced low by the synchronized reset one cycle ahead of the
        logic reset; the clock-gate wrapper forces its enable during reset.
-     - testbench runs ``reset_core`` and ``reset_ctl``; the four-state simulation after reset
+     - testbench runs ``reset_core`` and ``reset_ctl``; four-state runs of the unit testbenches
+       (encoder, partition smoke test, output path, input side) show no unknown control output
+       after reset
    * - R9
      - A header whose G gives E = 0 for a block, or a packet that ends early, would leak a slot
        credit and an order entry, and the dispatcher deadlocks after 60 of them.
@@ -99,8 +103,9 @@ plan added the cases R10 to R12. No requirement was eased.
      - The reset synchronizer samples the pin and asserts at a clock edge as well as releasing
        there. Ready and valid are forced low from its second stage and the logic is reset from
        its third, and these paths are timed as ordinary clk_core paths.
-     - ``reset_core`` (ready and valid low on the cycle before the logic reset); constraints
-       time the synchronizer outputs
+     - ``reset_core`` and ``reset_ctl`` (ready, valid and ``ctl_ack`` low from the fourth edge
+       after the pin falls to the fourth edge after it rises, and an access in the first cycle
+       after release); the constraints time the synchronizer outputs as clk_core paths
    * - R11
      - No clock insertion budget: port flops of the symbol outputs sit at the far end of the
        cluster from the clock pin, so insertion delay, clock-to-output and driver must fit in
