@@ -1,0 +1,172 @@
+# Tool commands for both levels. The top Makefile includes this file, and each
+# level's work runs in a sub-make of this file with LEVEL set.
+
+TOOLS_DIR   := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(TOOLS_DIR)/..)
+LEVELS      := balsam_part balsam_cluster
+
+GATESYN ?= gatesyn
+LAYPNR  ?= /usr/local/bin/laypnr
+POPPY   ?= poppy
+EQCHECK ?= eqcheck
+
+# Simulator command lines for the testbench rules
+SIM_RUN      = $(POPPY) sim
+SIM_VERILATE = $(POPPY) verilate
+
+ifeq ($(LEVEL),)
+
+# TARGETS BY LEVEL
+# A from-STAGE target removes the results of that stage and every later one, so
+# that the next run starts there.
+LEVEL_STEPS := netlist synth floorplan place groute def images eqcheck views \
+	from-floorplan from-place from-cts from-groute
+LEVEL_TARGETS := $(foreach level,$(LEVELS),$(addprefix $(level)-,$(LEVEL_STEPS)))
+
+.PHONY: $(LEVEL_TARGETS) balsam_part-abstract check-floorplan
+$(LEVEL_TARGETS):
+	$(MAKE) -f $(TOOLS_DIR)/tools.mk LEVEL=$(firstword $(subst -, ,$@)) $(patsubst $(firstword $(subst -, ,$@))-%,%,$@)
+
+balsam_part-abstract:
+	$(MAKE) -f $(TOOLS_DIR)/tools.mk LEVEL=balsam_part abstract
+
+check-floorplan:
+	$(MAKE) -f $(TOOLS_DIR)/tools.mk LEVEL=balsam_part check
+
+else
+
+include $(PROJECT_DIR)/flow/$(LEVEL)/config.mk
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/$(PLATFORM)
+BUILD_DIR    ?= $(PROJECT_DIR)/build/$(LEVEL)
+WORK_HOME    := $(BUILD_DIR)/orfs
+RESULTS      := $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/base
+LOGS         := $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NAME)/base
+SYNTH_DIR    := $(BUILD_DIR)/synth
+NUM_CORES    ?= 4
+
+# SYNTHESIS
+SYNTH_THREADS ?= 2
+export DESIGN_NAME SYNTH_DIR SYNTH_THREADS
+export SYNTH_LIB_FILES SYNTH_MACRO_LIBS SYNTH_LEF_FILES SYNTH_DONT_USE SYNTH_BLACKBOXES
+export SYNTH_CLOCK_GATE VERILOG_FILES SDC_FILE
+export SIGNOFF_SDC_DIR := /opt/signoff
+
+NETLIST := $(SYNTH_DIR)/$(DESIGN_NAME).v
+
+$(NETLIST): $(VERILOG_FILES) $(SDC_FILE) $(TOOLS_DIR)/synth.tcl
+	mkdir -p $(SYNTH_DIR)
+	$(GATESYN) $(TOOLS_DIR)/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+	grep -E "FLOW-04[0-9]|Chip area|registers" $(SYNTH_DIR)/synth.log
+
+# LAYOUT
+# The router runs the OpenROAD-flow-scripts make flow on the synthesized netlist.
+# Synthesis is never redone there: its two results are copied in and marked old.
+ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(PROJECT_DIR)/flow/$(LEVEL)/config.mk \
+	WORK_HOME=$(WORK_HOME) BUILD_DIR=$(BUILD_DIR) \
+	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) \
+	SYNTH_NETLIST_FILES=$(NETLIST) \
+	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+
+.PHONY: synth netlist floorplan place groute def images check eqcheck views abstract
+.PHONY: from-floorplan from-place from-cts from-groute
+
+from-floorplan:
+	rm -f $(RESULTS)/[2-6]_*
+from-place:
+	rm -f $(RESULTS)/[3-6]_*
+from-cts:
+	rm -f $(RESULTS)/[4-6]_*
+from-groute:
+	rm -f $(RESULTS)/[5-6]_*
+
+netlist: $(NETLIST)
+
+synth: $(NETLIST)
+	mkdir -p $(RESULTS) $(LOGS)
+	cmp -s $(NETLIST) $(RESULTS)/1_2_yosys.v || (cp $(NETLIST) $(RESULTS)/1_2_yosys.v && rm -f $(RESULTS)/1_synth.odb)
+	cmp -s $(SDC_FILE) $(RESULTS)/1_2_yosys.sdc || (cp $(SDC_FILE) $(RESULTS)/1_2_yosys.sdc && rm -f $(RESULTS)/1_synth.odb)
+	$(ORFS) synth
+
+# A level with OUTLINE_TCL sizes its own outline from the synthesized area,
+# and its config.mk reads the result.
+floorplan: synth
+ifneq ($(OUTLINE_TCL),)
+	DB_IN=$(RESULTS)/1_synth.odb OUTLINE_MK=$(BUILD_DIR)/outline.mk \
+		$(LAYPNR) -exit -no_init $(OUTLINE_TCL) > $(BUILD_DIR)/outline.log 2>&1 || (cat $(BUILD_DIR)/outline.log; exit 1)
+	grep -E "um2|side" $(BUILD_DIR)/outline.log
+endif
+	$(ORFS) floorplan
+
+place: floorplan
+	$(ORFS) place
+
+groute: place
+	$(ORFS) grt
+
+# Placed DEF for the early sign-off run and the floorplan check
+PLACED_DEF := $(BUILD_DIR)/$(DESIGN_NAME)_placed.def
+
+def: place
+	DB_IN=$(RESULTS)/3_place.odb DEF_OUT=$(PLACED_DEF) \
+		$(LAYPNR) -exit -no_init $(PROJECT_DIR)/flow/common/write_def.tcl > $(BUILD_DIR)/write_def.log 2>&1
+
+check: def
+	python3 $(PROJECT_DIR)/scripts/check_floorplan.py --def $(PLACED_DEF) \
+		--config $(PROJECT_DIR)/flow/$(LEVEL)/config.mk --lef-dir $(PLATFORM_DIR)/lef \
+		$(if $(OUTLINE_TCL),--outline-log $(BUILD_DIR)/outline.log)
+
+# Placement and congestion pictures, drawn from DEF and the router's congestion report
+IMAGE_DIR := $(BUILD_DIR)/images
+REPORTS   := $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NAME)/base
+
+images: def
+	mkdir -p $(IMAGE_DIR)
+	python3 $(PROJECT_DIR)/flow/common/draw_layout.py --def $(PLACED_DEF) --lef $(IMAGE_LEF_FILES) \
+		--out $(IMAGE_DIR)/placement.png
+	python3 $(PROJECT_DIR)/flow/common/draw_layout.py --def $(RESULTS)/5_1_grt.def --lef $(IMAGE_LEF_FILES) \
+		--congestion $(REPORTS)/congestion.rpt --out $(IMAGE_DIR)/congestion.png
+
+# EQUIVALENCE
+# The reference and the netlist lie one folder below the working folder, which
+# must be a real path.
+EQ_DIR      := $(realpath $(dir $(BUILD_DIR)))/$(notdir $(BUILD_DIR))/eqcheck
+EQ_NETLIST  ?= $(NETLIST)
+EQ_LIBS      = $(SYNTH_LIB_FILES)
+EQ_CLOCKS   ?= clk_core
+EQ_RESET    ?=
+
+eqcheck: $(NETLIST)
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	$(GATESYN) ref --top $(DESIGN_NAME) $(foreach lib,$(SYNTH_LIB_FILES) $(SYNTH_MACRO_LIBS),--lib $(lib)) \
+		$(foreach box,$(SYNTH_BLACKBOXES),--blackbox $(box)) \
+		$(foreach port,$(EQ_REMOVED_PORTS),--remove-port $(port)) \
+		-o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/in/ref.findings $(VERILOG_FILES) > $(EQ_DIR)/ref.log 2>&1
+	cp $(EQ_NETLIST) $(EQ_DIR)/in/net.v
+	cp -r $(SYNTH_DIR)/hints $(EQ_DIR)/in/hints
+	python3 $(TOOLS_DIR)/eqcheck_job.py --out $(EQ_DIR)/job.yaml --top $(DESIGN_NAME) \
+		--libs "$(EQ_LIBS) $(SYNTH_MACRO_LIBS)" --clocks "$(EQ_CLOCKS)" --constants "$(EQ_CONSTANTS)" \
+		--reset "$(EQ_RESET)"
+	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; exit $$status
+
+# ABSTRACT
+# Each corner's timing view is written in a session of its own, from an SDC
+# without set_driving_cell, so that no corner borrows another's clock-to-output.
+ABSTRACT_SOURCE ?= 6_final
+ABSTRACT_DIR    := $(BUILD_DIR)/abstract
+VIEW_CORNERS    ?= slow fast
+
+views abstract:
+	mkdir -p $(ABSTRACT_DIR)
+	grep -v "set_driving_cell" $(RESULTS)/$(ABSTRACT_SOURCE).sdc > $(ABSTRACT_DIR)/views.sdc
+	for corner in $(VIEW_CORNERS); do \
+		DB_IN=$(RESULTS)/$(ABSTRACT_SOURCE).odb SDC_IN=$(ABSTRACT_DIR)/views.sdc CORNER=$$corner \
+		LIB_FILES_IN="$$(if [ $$corner = slow ]; then echo $(SLOW_LIB_FILES); else echo $(FAST_LIB_FILES); fi)" \
+		SPEF_IN=$(RESULTS)/$(ABSTRACT_SOURCE).spef OUT_DIR=$(ABSTRACT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+		$(LAYPNR) -exit -no_init $(PROJECT_DIR)/flow/common/write_views.tcl > $(ABSTRACT_DIR)/$$corner.log 2>&1 || exit 1; \
+	done
+	ls -l $(ABSTRACT_DIR)
+
+endif
