@@ -43,7 +43,7 @@ signoff-bench: vectors
 	  signoff run signoff/$$level.toml --only lock,design,bench --out build/signoff/$$level.bench || exit 1; \
 	done
 
--include tools/tools.mk
+include tools/tools.mk
 
 clean:
 	rm -rf build/*

@@ -39,10 +39,12 @@ done
 
 # FLOW AT FULL SIZE
 step part-flow make balsam_part-groute NUM_CORES="$threads"
-step part-early signoff run signoff/balsam_part.toml -j "$threads" --early build/balsam_part/placed/balsam_part.def --out build/signoff/balsam_part.early
+step part-def make balsam_part-def NUM_CORES="$threads"
+step part-early signoff run signoff/balsam_part.toml -j "$threads" --early build/balsam_part/balsam_part_placed.def --out build/signoff/balsam_part.early
+step floorplan make check-floorplan NUM_CORES="$threads"
 step cluster-flow make balsam_cluster-place NUM_CORES="$threads"
-step cluster-early signoff run signoff/balsam_cluster.toml -j "$threads" --early build/balsam_cluster/placed/balsam_cluster.def --out build/signoff/balsam_cluster.early
-step floorplan make check-floorplan
+step cluster-def make balsam_cluster-def NUM_CORES="$threads"
+step cluster-early signoff run signoff/balsam_cluster.toml -j "$threads" --early build/balsam_cluster/balsam_cluster_placed.def --out build/signoff/balsam_cluster.early
 
 echo
 if [ "$failed" -ne 0 ]; then

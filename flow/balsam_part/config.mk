@@ -1,0 +1,94 @@
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+PART_FLOW   := $(PROJECT_DIR)/flow/balsam_part
+COMMON_FLOW := $(PROJECT_DIR)/flow/common
+BUILD_DIR   ?= $(PROJECT_DIR)/build/balsam_part
+
+export DESIGN_NAME     = balsam_part
+export DESIGN_NICKNAME = balsam_part
+export PLATFORM        = asap7
+
+# LIBRARIES
+# The macros have a typical view only, which serves both corners.
+export ASAP7_USE_VT = LVT RVT
+export CORNER       = WC
+export CORNERS      = slow fast
+
+MACRO_NAMES      = fakeram_256x128 fakeram_256x64
+MACRO_LIBS       = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+
+IMAGE_LEF_FILES = $(foreach vt,L R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(ADDITIONAL_LEFS)
+
+cell_libs = $(filter-out %FAKE.lib %250407.lib.gz,$(foreach vt,$(ASAP7_USE_VT),$(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_$(1)_nldm_*.lib*))))
+export SLOW_LIB_FILES = $(call cell_libs,SS) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(call cell_libs,FF) $(MACRO_LIBS)
+
+# SYNTHESIS
+VERILOG_FILES    ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/common/*.v)) $(sort $(wildcard $(PROJECT_DIR)/rtl/part/*.v))
+SDC_FILE         ?= $(PROJECT_DIR)/constraints/balsam_part.flow.sdc
+export VERILOG_FILES SDC_FILE
+export FLOW_SDC_FILE = $(SDC_FILE)
+SYNTH_LIB_FILES   = $(call cell_libs,SS)
+SYNTH_MACRO_LIBS  = $(MACRO_LIBS)
+SYNTH_LEF_FILES   =
+SYNTH_BLACKBOXES  =
+SYNTH_CLOCK_GATE  = ICGx1_ASAP7_75t_L
+
+# DFFHQx4 has no scan twin. Scan flops come in later by swap, so synthesis
+# uses none, and the small xp and x1p cells are left out as in the platform.
+SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* ICGx1_ASAP7_75t_R
+FLOW_DONT_USE  = *x1p*_ASAP7* *xp*_ASAP7* SDFL* DFFHQx4* DFFLQ* ICG*
+
+# FLOORPLAN
+# The outline comes from the synthesized area at 58% utilization (outline.tcl).
+export CORE_UTILIZATION_TARGET = 58
+export OUTLINE_TCL      = $(PART_FLOW)/outline.tcl
+-include $(BUILD_DIR)/outline.mk
+export DIE_AREA CORE_AREA
+
+export FOOTPRINT_TCL      = $(PART_FLOW)/pins.tcl
+export POST_FLOORPLAN_TCL = $(PART_FLOW)/post_floorplan.tcl
+export COMMON_FLOW
+export FT_INSTANCE_PATTERN = ^u_ft_station[./]
+export FT_STRIP_WIDTH     = 5.4
+export MACRO_PLACEMENT_TCL = $(PART_FLOW)/macros.tcl
+export SRAM_CHANNEL       = 15
+export TABLE_CHANNEL      = 10
+export TABLE_GAP          = 2.16
+export MACRO_PLACE_HALO   = 1 1
+export MACRO_ROWS_HALO_X  = 1
+export MACRO_ROWS_HALO_Y  = 1
+export PDN_TCL            = $(PART_FLOW)/pdn.tcl
+
+# Routing stops at M5, so M6 and M7 stay free over the partition.
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M5
+export MIN_CLK_ROUTING_LAYER = M2
+export IO_PLACER_H           = M4
+export IO_PLACER_V           = M5
+
+# PLACEMENT
+export PLACE_DENSITY            = 0.66
+export GPL_TIMING_DRIVEN        = 1
+export GPL_ROUTABILITY_DRIVEN   = 1
+export POST_GLOBAL_PLACE_TCL    = $(COMMON_FLOW)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL    = $(COMMON_FLOW)/place_repair.tcl
+export SCAN_CHAINS              = 16
+export SETUP_SLACK_MARGIN       = 0
+export PLACE_SETUP_MARGIN       = 0
+export HOLD_SLACK_MARGIN        = 10
+export TNS_END_PERCENT          = 100
+
+# CLOCK TREE
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(COMMON_FLOW)/post_cts.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+
+# GLOBAL ROUTE
+# An overflowing route is kept, so that its congestion can be read and drawn.
+export GLOBAL_ROUTE_ARGS        = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
+export ROUTING_LAYER_ADJUSTMENT = 0.25
+export SKIP_INCREMENTAL_REPAIR  = 1
+export SKIP_REPORT_METRICS      = 1
+export POST_GLOBAL_ROUTE_TCL    = $(COMMON_FLOW)/post_grt.tcl

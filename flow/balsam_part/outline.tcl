@@ -1,0 +1,34 @@
+# Near-square outline at the target utilization, from the synthesized cells and macros.
+read_db $::env(DB_IN)
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+
+set utilization [expr {$::env(CORE_UTILIZATION_TARGET) / 100.0}]
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+
+# Both sides are whole rows (0.27 um), which are also whole sites (0.054 um).
+set row 0.27
+set side [expr {round(sqrt($core_area) / $row) * $row}]
+set margin 1.08
+set die [expr {$side + 2 * $margin}]
+
+puts [format "standard cells %.0f um2, macros %.0f um2" $cell_area $macro_area]
+puts [format "core side %.2f um, core area %.0f um2, utilization %.1f%%" \
+    $side [expr {$side * $side}] [expr {100.0 * ($cell_area + $macro_area) / ($side * $side)}]]
+
+set out [open $::env(OUTLINE_MK) w]
+puts $out [format "DIE_AREA  = 0 0 %.3f %.3f" $die $die]
+puts $out [format "CORE_AREA = %.3f %.3f %.3f %.3f" $margin $margin [expr {$margin + $side}] [expr {$margin + $side}]]
+close $out

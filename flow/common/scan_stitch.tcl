@@ -1,0 +1,247 @@
+# Stitch the scan flops into chains by location after global placement, and
+# give scan_en a buffer tree of its own that follows the chains.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDefUnits]
+set chain_count $::env(SCAN_CHAINS)
+
+proc is_buffer {inst} {
+    return [string match BUF* [[$inst getMaster] getName]]
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc output_of {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc input_of {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+# Net that an input port drives, past the port buffer if there is one.
+proc port_input_net {name} {
+    set net [[[ord::get_db_block] findBTerm $name] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] == 1 && [is_buffer [[lindex $loads 0] getInst]]} {
+        set out [output_of [[lindex $loads 0] getInst]]
+        if {[$out getNet] eq "NULL"} {
+            $out connect [odb::dbNet_create [ord::get_db_block] ${name}_buffered]
+        }
+        return [$out getNet]
+    }
+    return $net
+}
+
+# Hang an output port, or the buffer chain in front of it, on a new driver net.
+# Synthesis left scan outputs tied low, so the tie cell goes.
+proc drive_port {name net} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    set sink_net [$bterm getNet]
+    set sink NULL
+    while {1} {
+        set driver [driver_of $sink_net]
+        if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} break
+        set sink [input_of [$driver getInst]]
+        set sink_net [$sink getNet]
+    }
+    if {$sink eq "NULL"} {
+        $bterm disconnect
+        $bterm connect $net
+    } else {
+        $sink disconnect
+        $sink connect $net
+    }
+    if {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+        if {[llength [$sink_net getITerms]] == 1 && [llength [$sink_net getBTerms]] == 0} {
+            odb::dbInst_destroy [$driver getInst]
+            odb::dbNet_destroy $sink_net
+        }
+    }
+}
+
+proc net_of_output {iterm name} {
+    if {[$iterm getNet] eq "NULL"} {
+        $iterm connect [odb::dbNet_create [ord::get_db_block] $name]
+    }
+    return [$iterm getNet]
+}
+
+proc place_near {inst points} {
+    set x 0
+    set y 0
+    foreach point $points {
+        lassign $point px py
+        incr x $px
+        incr y $py
+    }
+    set count [llength $points]
+    $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
+    $inst setPlacementStatus PLACED
+}
+
+# SCAN FLOPS
+set flops {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[[$inst findITerm SI] getNet] ne "NULL"} continue
+    lassign [$inst getLocation] x y
+    lappend flops [list $x $y $inst]
+}
+set flop_count [llength $flops]
+if {$flop_count < $chain_count} {
+    utl::error FLW 41 "only $flop_count scan flops for $chain_count chains"
+}
+
+# REGIONS
+# Columns of equal flop count, then rows of equal count in each column, one
+# chain to a region. Each region is walked in serpentine rows 5.4 um high.
+set columns [expr {int(sqrt($chain_count))}]
+set chains {}
+set by_x [lsort -integer -index 0 $flops]
+set start 0
+set chains_left $chain_count
+for {set column 0} {$column < $columns} {incr column} {
+    set column_chains [expr {$chains_left / ($columns - $column)}]
+    set end [expr {$start + round(double($flop_count - $start) * $column_chains / $chains_left)}]
+    set by_y [lsort -integer -index 1 [lrange $by_x $start [expr {$end - 1}]]]
+    set column_start 0
+    set column_size [llength $by_y]
+    for {set row 0} {$row < $column_chains} {incr row} {
+        set row_end [expr {round(double($column_size) * ($row + 1) / $column_chains)}]
+        set region [lrange $by_y $column_start [expr {$row_end - 1}]]
+        set band [expr {round(5.4 * $dbu)}]
+        set keyed {}
+        foreach flop $region {
+            lassign $flop x y
+            set line [expr {$y / $band}]
+            lappend keyed [list $line [expr {$line % 2 ? -$x : $x}] [lindex $flop 2]]
+        }
+        set keyed [lsort -integer -index 1 $keyed]
+        set keyed [lsort -integer -index 0 $keyed]
+        lappend chains [lmap entry $keyed {lindex $entry 2}]
+        set column_start $row_end
+    }
+    set chains_left [expr {$chains_left - $column_chains}]
+    set start $end
+}
+
+# STITCH
+# SDFH has only QN, so every link inverts. The shift test counts the
+# inversions from its own chain listing.
+set listing [open $::env(REPORTS_DIR)/scan_chains.txt w]
+set index 0
+foreach chain $chains {
+    set previous [port_input_net scan_in\[$index\]]
+    set position 0
+    foreach inst $chain {
+        [$inst findITerm SI] connect $previous
+        set previous [net_of_output [$inst findITerm QN] [$inst getName]_qn]
+        puts $listing "$index $position [$inst getName]"
+        incr position
+    }
+    drive_port scan_out\[$index\] $previous
+    incr index
+}
+close $listing
+
+# SCAN ENABLE TREE
+# One leaf buffer for each run of 24 flops along a chain and one trunk buffer
+# for each chain, placed at the centre of what they drive. The test enables of
+# the clock gates get leaves and a trunk of their own. Both kinds are kept from
+# timing repair, which would otherwise fold the leaves back into one net.
+set enable_net [port_input_net scan_en]
+set leaf_master [$db findMaster BUFx4_ASAP7_75t_L]
+set trunk_master [$db findMaster BUFx12_ASAP7_75t_L]
+set leaf_size 24
+
+set gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lassign [$inst getLocation] x y
+        lappend gates [list $x $y $inst]
+    }
+}
+set gate_order [lmap entry [lsort -integer -index 0 $gates] {lindex $entry 2}]
+set trunks $chains
+if {[llength $gate_order] > 0} {
+    lappend trunks $gate_order
+}
+
+set old_nets {}
+set leaves 0
+set index 0
+foreach sinks $trunks {
+    set trunk [odb::dbInst_create $block $trunk_master scan_en_trunk_$index]
+    [input_of $trunk] connect $enable_net
+    set trunk_net [odb::dbNet_create $block scan_en_trunk_net_$index]
+    [output_of $trunk] connect $trunk_net
+    $trunk setDoNotTouch 1
+    set trunk_points {}
+    for {set first 0} {$first < [llength $sinks]} {incr first $leaf_size} {
+        set group [lrange $sinks $first [expr {$first + $leaf_size - 1}]]
+        set leaf [odb::dbInst_create $block $leaf_master scan_en_leaf_$leaves]
+        set leaf_net [odb::dbNet_create $block scan_en_leaf_net_$leaves]
+        [input_of $leaf] connect $trunk_net
+        [output_of $leaf] connect $leaf_net
+        $leaf setDoNotTouch 1
+        set points {}
+        foreach inst $group {
+            set enable [$inst findITerm SE]
+            if {[$enable getNet] ne "NULL"} {
+                dict set old_nets [[$enable getNet] getName] 1
+                $enable disconnect
+            }
+            $enable connect $leaf_net
+            lappend points [$inst getLocation]
+        }
+        $leaf_net setDoNotTouch 1
+        place_near $leaf $points
+        lappend trunk_points [$leaf getLocation]
+        incr leaves
+    }
+    place_near $trunk $trunk_points
+    incr index
+}
+
+# Buffers that placement put on scan_en before the tree was built now drive
+# nothing, so they go, back up to the port.
+set removed 0
+set pending [dict keys $old_nets]
+while {[llength $pending] > 0} {
+    set net [$block findNet [lindex $pending 0]]
+    set pending [lrange $pending 1 end]
+    if {$net eq "NULL" || $net eq $enable_net || [llength [$net getBTerms]] > 0} continue
+    set driver [driver_of $net]
+    if {[llength [$net getITerms]] > 1 || $driver eq "NULL" || ![is_buffer [$driver getInst]]} continue
+    set upstream [[input_of [$driver getInst]] getNet]
+    odb::dbInst_destroy [$driver getInst]
+    odb::dbNet_destroy $net
+    lappend pending [$upstream getName]
+    incr removed
+}
+
+puts "scan: $flop_count flops in [llength $chains] chains of [lmap chain $chains {llength $chain}]"
+puts "scan_en: [llength $trunks] trunk and $leaves leaf buffers, [llength $gate_order] clock gates, $removed placement buffers removed"
