@@ -1,0 +1,76 @@
+Runs
+====
+
+One row per run that decided something. Timing is at the slow corner with OCV and uncertainty
+(setup) as the flow reports it at that stage; overflow is the global router's total; area is the
+standard-cell area of the synthesized netlist (SRAMs, 19,663 um2, come on top). DRC counts are from the detailed router (none run yet).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - RTL
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - part-run5
+     - ``balsam_part``
+     - working tree between 4645c3e and dd197a3
+     - global route
+     - -16.5 (place), -71.6 (tree)
+     - -1.2 (place)
+     - not checked
+     - 180,220
+     - not run
+     - 17,731
+     - ``balsam_part_floorplan.rst``
+   * - part-util50
+     - ``balsam_part``
+     - working tree between 4645c3e and dd197a3
+     - global route
+     - -43.7 (place)
+     -
+     - not checked
+     - 74,578
+     - not run
+     - 17,731
+     - ``balsam_part_floorplan.rst``
+   * - part-dens50
+     - ``balsam_part``
+     - working tree between 4645c3e and dd197a3
+     - global route
+     - -82.1 (place)
+     -
+     - not checked
+     - 196,565
+     - not run
+     - 17,731
+     - ``balsam_part_floorplan.rst``
+   * - part-run8
+     - ``balsam_part``
+     - dd197a3 with rate-matcher changes then in progress
+     - global route
+     - -78.7 (place), -115.6 (tree)
+     - -37.5 (place), -76.5 (tree)
+     - not checked
+     - 155,514
+     - not run
+     - 17,975
+     - ``balsam_part_floorplan.rst``
+   * - bench-workload
+     - ``balsam_cluster``
+     - dd197a3
+     - RTL simulation
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``workload_rate.rst``
