@@ -412,7 +412,10 @@ Partition
 The partition outline is square and sized from 58% utilization of standard cells and SRAMs over
 the core. The SRAMs take 19,663 um2 (twelve of 16.72 x 84 um and four of 16.72 x 42 um); with the
 planned 10,500 um2 of cells the core is about 52,000 um2, or 228 um on a side. The outline is
-frozen from the synthesized area at RTL freeze.
+frozen from the synthesized area at RTL freeze. The first full-size synthesis gives about 18,000
+um2 of cells, so the core is 254.6 um square and the band 86 um tall. Global route of that
+floorplan overflows in the band, so the arrangement below is not yet confirmed (see the run
+record of the partition floorplan).
 
 - The twelve circular-buffer SRAMs sit in a north row and a south row of six, each row three
   face-to-face pairs, because a fakeram has all its pins on one side edge. The north row holds
