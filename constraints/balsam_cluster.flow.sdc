@@ -47,16 +47,30 @@ set_false_path -hold -from [get_clocks clk_ctl] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ctl]
 
 # RESETS
-# Both reset pins are asynchronous and enter only their three-stage synchronizers.
+# Both reset pins are asynchronous and enter only their synchronizers.
 set_max_delay 714 -ignore_clock_latency -from [get_ports {rst_core_n rst_ctl_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_ctl_n}]
+# The router's own checks want every input clocked; the bounds above still hold.
+set_input_delay {*}$core -max 0 [get_ports rst_core_n]
+set_input_delay -clock clk_ctl -max 0 [get_ports rst_ctl_n]
 
 # SCAN PORTS
-# The flow leaves scan_en and test_mode free and times the chains at the core period,
-# so that shift paths get their hold repair. Sign-off holds them by case analysis.
-set_input_delay {*}$core -max 0 [get_ports {scan_en test_mode}]
-set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
+# test_mode is static in each mode, so the flow times the functional reset path.
+set_case_analysis 0 [get_ports test_mode]
+# The flow leaves scan_en free and times the chains at the core period, so that
+# shift paths get their hold repair. Sign-off holds scan_en by case analysis.
+set_input_delay {*}$core -max 0 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
 set_input_delay {*}$core -max 320 [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
 set_output_delay {*}$core -max 320 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
+# scan_en and the chain ports change only at the 10 ns shift clock, 14 core periods,
+# so setup from and to them is checked over 14 cycles; hold stays at its own edge.
+set_multicycle_path -setup 14 -from [get_ports {scan_en scan_in*}]
+set_multicycle_path -hold 13 -from [get_ports {scan_en scan_in*}]
+set_multicycle_path -setup 14 -to [get_ports scan_out*]
+set_multicycle_path -hold 13 -to [get_ports scan_out*]
+# The clk_ctl flops see scan_en only in shift, where both clocks run at 10 ns, so
+# the crossing bound does not apply to it. Hold stays checked.
+set_false_path -setup -from [get_ports scan_en] -to [get_clocks clk_ctl]

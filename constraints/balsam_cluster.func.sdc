@@ -52,11 +52,14 @@ set_false_path -hold -from [get_clocks clk_ctl] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ctl]
 
 # RESETS
-# Both reset pins are asynchronous and enter only their three-stage synchronizers.
+# Both reset pins are asynchronous and enter only their synchronizers.
 set_max_delay 714 -ignore_clock_latency -from [get_ports {rst_core_n rst_ctl_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_ctl_n}]
 
 # SCAN PORTS
-# The chains carry data only in shift mode, which has its own constraints.
-set_false_path -from [get_ports scan_in*]
-set_false_path -to [get_ports scan_out*]
+# The chains carry no data with scan_en held at 0, so the scan ports get a small
+# budget here and their real one in shift mode.
+set_input_delay {*}$core -max 100 [get_ports scan_in*]
+set_input_delay {*}$core -min 0 [get_ports scan_in*]
+set_output_delay {*}$core -max 100 [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]

@@ -34,21 +34,32 @@ set_output_delay {*}$core -min 0 $bus_outputs
 # only after the synchronized request, so each is bounded by one core period.
 set_max_delay 714 -ignore_clock_latency -from [get_ports {ctl_req ctl_we ctl_addr* ctl_wdata*}]
 set_false_path -hold -from [get_ports {ctl_req ctl_we ctl_addr* ctl_wdata*}]
-# The acknowledge and read data are synchronized by the cluster in clk_ctl.
-set_max_delay 714 -ignore_clock_latency -to [get_ports {ctl_ack ctl_rdata*}]
-set_false_path -hold -to [get_ports {ctl_ack ctl_rdata*}]
+# The acknowledge and read data are registered by the cluster in clk_core before
+# they cross, so they have the bus budget.
+set_output_delay {*}$core -max 450 [get_ports {ctl_ack ctl_rdata*}]
+set_output_delay {*}$core -min 0 [get_ports {ctl_ack ctl_rdata*}]
 
 # RESET
-# The reset pin is asynchronous and enters only the three-stage synchronizer.
+# The reset pin is asynchronous and enters only its synchronizer.
 set_max_delay 714 -ignore_clock_latency -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]
+# The router's own checks want every input clocked; the bound above still holds.
+set_input_delay {*}$core -max 0 [get_ports rst_core_n]
 
 # SCAN PORTS
-# The flow leaves scan_en and test_mode free and times the chains at the core period,
-# so that shift paths get their hold repair. Sign-off holds them by case analysis.
-set_input_delay {*}$core -max 0 [get_ports {scan_en test_mode}]
-set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
+# test_mode is static in each mode, so the flow times the functional reset path.
+set_case_analysis 0 [get_ports test_mode]
+# The flow leaves scan_en free and times the chains at the core period, so that
+# shift paths get their hold repair. Sign-off holds scan_en by case analysis.
+set_input_delay {*}$core -max 0 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
 set_input_delay {*}$core -max 450 [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
 set_output_delay {*}$core -max 450 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
+# scan_en and the chain ports change only at the 10 ns shift clock, 14 core periods,
+# so setup from and to them is checked over 14 cycles; hold stays at its own edge.
+set_multicycle_path -setup 14 -from [get_ports {scan_en scan_in*}]
+set_multicycle_path -hold 13 -from [get_ports {scan_en scan_in*}]
+set_multicycle_path -setup 14 -to [get_ports scan_out*]
+set_multicycle_path -hold 13 -to [get_ports scan_out*]

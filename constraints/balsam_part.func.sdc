@@ -39,16 +39,20 @@ set_output_delay {*}$core -min 0 $bus_outputs
 # only after the synchronized request, so each is bounded by one core period.
 set_max_delay 714 -ignore_clock_latency -from [get_ports {ctl_req ctl_we ctl_addr* ctl_wdata*}]
 set_false_path -hold -from [get_ports {ctl_req ctl_we ctl_addr* ctl_wdata*}]
-# The acknowledge and read data are synchronized by the cluster in clk_ctl.
-set_max_delay 714 -ignore_clock_latency -to [get_ports {ctl_ack ctl_rdata*}]
-set_false_path -hold -to [get_ports {ctl_ack ctl_rdata*}]
+# The acknowledge and read data are registered by the cluster in clk_core before
+# they cross, so they have the bus budget.
+set_output_delay {*}$core -max 450 [get_ports {ctl_ack ctl_rdata*}]
+set_output_delay {*}$core -min 0 [get_ports {ctl_ack ctl_rdata*}]
 
 # RESET
-# The reset pin is asynchronous and enters only the three-stage synchronizer.
+# The reset pin is asynchronous and enters only its synchronizer.
 set_max_delay 714 -ignore_clock_latency -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]
 
 # SCAN PORTS
-# The chains carry data only in shift mode, which has its own constraints.
-set_false_path -from [get_ports scan_in*]
-set_false_path -to [get_ports scan_out*]
+# The chains carry no data with scan_en held at 0, so the scan ports get a small
+# budget here and their real one in shift mode.
+set_input_delay {*}$core -max 100 [get_ports scan_in*]
+set_input_delay {*}$core -min 0 [get_ports scan_in*]
+set_output_delay {*}$core -max 100 [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]

@@ -15,6 +15,14 @@ sdc = ["constraints/balsam_cluster.func.sdc"]
 name = "shift"
 sdc = ["constraints/balsam_cluster.shift.sdc"]
 
+# SCAN PORTS
+# The chains carry no data in func, so the scan ports get a small budget there.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.100]
+output_ns = [0.0, 0.100]
+
 # MACROS
 [[macro]]
 name = "fakeram_256x128"
@@ -52,6 +60,7 @@ reason = "scan flops and chains are added after synthesis"
 # PARTITIONS
 [[macro]]
 name = "balsam_part"
+model = ["rtl/part/*.v"]
 lef = "build/balsam_part/abstract/balsam_part.lef"
 gds = "build/balsam_part/final/balsam_part.gds"
 lib = { slow = "build/balsam_part/abstract/balsam_part_slow.lib", typical = "build/balsam_part/abstract/balsam_part_typical.lib", fast = "build/balsam_part/abstract/balsam_part_fast.lib" }

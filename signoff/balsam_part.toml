@@ -43,6 +43,23 @@ input_ns = [0.0, 0.450]
 output_ns = [0.0, 0.450]
 
 [[timing.port]]
+name = "ctl_ack"
+modes = ["func"]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "ctl_rdata*"
+modes = ["func"]
+output_ns = [0.0, 0.450]
+
+# The chains carry no data in func, so the scan ports get a small budget there.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.100]
+output_ns = [0.0, 0.100]
+
+[[timing.port]]
 name = "*"
 modes = ["shift"]
 input_ns = [0.0, 5.0]

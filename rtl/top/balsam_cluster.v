@@ -42,20 +42,27 @@ module balsam_cluster (
     wire clk = clk_core;
 
     // RESETS
+    wire [1:0] port_holds;  // south and north ends of the spine
     wire port_hold;
+    wire north_hold;
     wire rst;
     wire ctl_port_hold;
     wire ctl_rst;
     wire core_hold_in_ctl;
     wire core_reset_in_ctl;
 
-    reset_sync u_core_reset (
+    reset_sync #(
+        .HOLD_COPIES (2)
+    ) u_core_reset (
         .clk       (clk),
         .rst_n_in  (rst_core_n),
         .test_mode (test_mode),
-        .port_hold (port_hold),
+        .port_hold (port_holds),
         .rst       (rst)
     );
+
+    assign port_hold  = port_holds[0];
+    assign north_hold = port_holds[1];
 
     reset_sync u_ctl_reset (
         .clk       (clk_ctl),
@@ -130,6 +137,30 @@ module balsam_cluster (
         .event_codeword     (codeword_done),
         .enable             (enable)
     );
+
+    // PARTITION ACKNOWLEDGES
+    // The partitions' acknowledge and read data are registered in clk_core here before
+    // they cross into clk_ctl, so the crossing starts at a flop of the top and the
+    // partition outputs are ordinary core paths.
+    wire [3:0]   part_ctl_ack;
+    wire [127:0] part_ctl_rdata;
+    reg  [3:0]   part_ack_q;
+    reg  [127:0] part_rdata_q;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            part_ack_q <= 4'd0;
+        end else begin
+            part_ack_q <= part_ctl_ack;
+        end
+    end
+
+    always @(posedge clk) begin
+        part_rdata_q <= part_ctl_rdata;
+    end
+
+    assign target_ack[4:1]      = part_ack_q;
+    assign target_rdata[159:32] = part_rdata_q;
 
     // INPUT PORT
     wire         beat_valid;
@@ -391,7 +422,7 @@ module balsam_cluster (
     ) u_ret_station1 (
         .clk       (clk),
         .rst       (rst),
-        .hold      (port_hold),
+        .hold      (north_hold),
         .in_valid  (part_ret_valid[1]),
         .in_ready  (part_ret_ready[1]),
         .in_data   ({part_ret_last[1], part_ret_data[255:128]}),
@@ -405,7 +436,7 @@ module balsam_cluster (
     ) u_ret_station3 (
         .clk       (clk),
         .rst       (rst),
-        .hold      (port_hold),
+        .hold      (north_hold),
         .in_valid  (part_ret_valid[3]),
         .in_ready  (part_ret_ready[3]),
         .in_data   ({part_ret_last[3], part_ret_data[511:384]}),
@@ -435,7 +466,7 @@ module balsam_cluster (
     ) u_ret_reg0 (
         .clk       (clk),
         .rst       (rst),
-        .hold      (port_hold),
+        .hold      (north_hold),
         .in_valid  (north_valid[0]),
         .in_ready  (north_ready[0]),
         .in_data   ({north_last[0], north_data[127:0]}),
@@ -449,7 +480,7 @@ module balsam_cluster (
     ) u_ret_reg1 (
         .clk       (clk),
         .rst       (rst),
-        .hold      (port_hold),
+        .hold      (north_hold),
         .in_valid  (north_valid[1]),
         .in_ready  (north_ready[1]),
         .in_data   ({north_last[1], north_data[255:128]}),
@@ -463,7 +494,7 @@ module balsam_cluster (
     ) u_ret_reg2 (
         .clk       (clk),
         .rst       (rst),
-        .hold      (port_hold),
+        .hold      (north_hold),
         .in_valid  (north_valid[2]),
         .in_ready  (north_ready[2]),
         .in_data   ({north_last[2], north_data[383:256]}),
@@ -477,7 +508,7 @@ module balsam_cluster (
     ) u_ret_reg3 (
         .clk       (clk),
         .rst       (rst),
-        .hold      (port_hold),
+        .hold      (north_hold),
         .in_valid  (north_valid[3]),
         .in_ready  (north_ready[3]),
         .in_data   ({north_last[3], north_data[511:384]}),
@@ -533,8 +564,8 @@ module balsam_cluster (
         .ctl_we     (target_we),
         .ctl_addr   (target_addr),
         .ctl_wdata  (target_wdata),
-        .ctl_ack    (target_ack[1]),
-        .ctl_rdata  (target_rdata[63:32]),
+        .ctl_ack    (part_ctl_ack[0]),
+        .ctl_rdata  (part_ctl_rdata[31:0]),
         .scan_en    (scan_en),
         .test_mode  (test_mode),
         .scan_in    (scan_in[23:8]),
@@ -564,8 +595,8 @@ module balsam_cluster (
         .ctl_we     (target_we),
         .ctl_addr   (target_addr),
         .ctl_wdata  (target_wdata),
-        .ctl_ack    (target_ack[2]),
-        .ctl_rdata  (target_rdata[95:64]),
+        .ctl_ack    (part_ctl_ack[1]),
+        .ctl_rdata  (part_ctl_rdata[63:32]),
         .scan_en    (scan_en),
         .test_mode  (test_mode),
         .scan_in    (scan_in[39:24]),
@@ -595,8 +626,8 @@ module balsam_cluster (
         .ctl_we     (target_we),
         .ctl_addr   (target_addr),
         .ctl_wdata  (target_wdata),
-        .ctl_ack    (target_ack[3]),
-        .ctl_rdata  (target_rdata[127:96]),
+        .ctl_ack    (part_ctl_ack[2]),
+        .ctl_rdata  (part_ctl_rdata[95:64]),
         .scan_en    (scan_en),
         .test_mode  (test_mode),
         .scan_in    (scan_in[55:40]),
@@ -626,8 +657,8 @@ module balsam_cluster (
         .ctl_we     (target_we),
         .ctl_addr   (target_addr),
         .ctl_wdata  (target_wdata),
-        .ctl_ack    (target_ack[4]),
-        .ctl_rdata  (target_rdata[159:128]),
+        .ctl_ack    (part_ctl_ack[3]),
+        .ctl_rdata  (part_ctl_rdata[127:96]),
         .scan_en    (scan_en),
         .test_mode  (test_mode),
         .scan_in    (scan_in[71:56]),
@@ -699,7 +730,7 @@ module balsam_cluster (
     output_path u_output0 (
         .clk           (clk),
         .rst           (rst),
-        .port_hold     (port_hold),
+        .port_hold     (north_hold),
         .ord_valid     (ord_valid[0]),
         .ord_ready     (ord_ready[0]),
         .ord_part      (ord_part_north[0]),
@@ -724,7 +755,7 @@ module balsam_cluster (
     output_path u_output1 (
         .clk           (clk),
         .rst           (rst),
-        .port_hold     (port_hold),
+        .port_hold     (north_hold),
         .ord_valid     (ord_valid[1]),
         .ord_ready     (ord_ready[1]),
         .ord_part      (ord_part_north[1]),
