@@ -1,0 +1,31 @@
+# GLOBAL CONNECTIONS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# TOP GRID
+# Rails and M5 straps serve the spine cells. M6 and M7 cross the whole die and
+# reach the partitions' M5 supply pins, and M8 and M9 form the mesh above. The
+# grid leaves M5 wherever a partition is.
+define_pdn_grid -name top -voltage_domains CORE
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.16 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.16 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 6.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 8.0
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+# Cuts between M6 and M7 and between M8 and M9 are spread past pdngen's
+# default, which breaks the kit's via spacing rules.
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# PARTITIONS
+# The M6 straps of the top grid land on the partitions' M5 supply pins.
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells balsam_part -orient {R0 MY}
+add_pdn_connect -grid partitions -layers {M5 M6}
