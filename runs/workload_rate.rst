@@ -1,0 +1,57 @@
+Workload symbol rate
+====================
+
+The workload run of the testbench (base graph 1, Z = 384, 256QAM, six code blocks per transport
+block, E = 11,280 and 11,288, transport blocks alternating between the outputs) must deliver 16
+symbols per cycle on each output. The first complete RTL delivered 11.1, and the run stays a
+listed miss.
+
+Findings, from a monitored copy of the bench that counts stalls per partition and prints the
+arrival, encode, rate-matcher and return events of each block, on a 40-packet version of the
+workload:
+
+- Within a transport block the returned blocks follow each other every 74 to 88 cycles, which is
+  the full rate. The loss is at transport-block boundaries, where an output waits 150 to 250
+  cycles for the next codeword's first block.
+- The input limits how far ahead of the outputs the cluster can run. A maximum block fills half
+  of its staging buffer and then drains at 128 bits per cycle into its partition, about 35 input
+  cycles a block, so a pair of packets (one per output) needs about 478 input cycles against the
+  529 in which both outputs send them. That leaves about 10% to hide a latency of about 290
+  cycles from a block's arrival to its first returned beat, and any stall of a dispatch port
+  spends it.
+- The dispatch ports stalled because the column packer, lowest in the bank arbitration, lost its
+  bank to the encoder's lanes about two times in three while a block was being encoded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - input cycles, 40 packets
+     - u_part0 dispatch stalls, 40 packets
+     - symbols per cycle, 40 packets
+     - symbols per cycle, bench workload (12 packets)
+     - encode cycles
+   * - first complete RTL (working tree just before 4645c3e)
+     - 16,043
+     - 2,259
+     - 10.67
+     - 11.09
+     - 90
+   * - header decode overlapped with the first block (6c0dbfd)
+     - 15,839
+     - not measured
+     - not measured
+     - 11.10
+     - 90
+   * - packer books its bank a cycle ahead, lanes pause once for it (dd197a3)
+     - 11,915
+     - 1,220
+     - 12.12
+     - 12.36
+     - 105
+
+The encode cycles stay within the 128-cycle limit. Two further experiments were not kept: starting an encode
+only while the rate matcher is held by its port or has nothing encoded (12.5), and an 8-deep
+buffer behind the dispatch port, which halved the dispatch stalls but lowered the rate to 11.8.
+The rate matcher's own limits remain: 0.929 beats per cycle with every bank free, and a read
+that cannot see which bank the lanes leave free.
