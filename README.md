@@ -14,7 +14,21 @@ The design is **not signed off**. The state of each target is below, and the ope
 
 ## Targets
 
-__TARGETS__
+| target | specification | measured | from |
+|---|---|---|---|
+| core clock, setup at SS 0.63 V 100 C with OCV and 20 ps uncertainty | 714 ps, WNS >= 0 | partition: WNS -78.7 ps after placement, -115.6 ps after the clock tree; cluster: see `runs/` | `runs/balsam_part_floorplan.rst` (part-run8) |
+| hold at SS and FF, 8 ps uncertainty | met | not checked yet | |
+| partition routability | no global-route overflow | 155,514 tracks of overflow in the band at 58% | `runs/balsam_part_floorplan.rst` |
+| encode time, base graph 1, Z = 384 | at most 128 cycles | 105 cycles (`FIGURE encode_cycles`) | bench `workload`, dd197a3 |
+| symbols per output | at least 16 per cycle | 12.36 (`FIGURE symbols_per_cycle`) | bench `workload`, dd197a3; `runs/workload_rate.rst` |
+| testbench runs | all pass | 6 of 7 pass (workload fails on its rate) | `make check`, sign-off bench group |
+| partition utilization | 58% | 58.1% (core 254.6 um square from 17,975 um2 of cells and 19,663 um2 of SRAM) | part-run8 |
+| SLVT share | at most 25% of cells | 0% (synthesis maps to LVT and RVT only) | partition synthesis |
+| static IR drop | 1.0% partition, 2.0% top | not run yet | |
+| channel between partitions | at most 10 um | 8.64 um in the cluster floorplan script | `flow/balsam_cluster/outline.tcl` |
+| planned size | about 72,000 cells per partition, 35,000 top | 119,563 cells per partition, about 117,000 in the top | partition and cluster synthesis |
+| bus latency | two register hops each way, equal for all partitions | two hops for every bus, by the RTL's station instances | `rtl/top/balsam_cluster.v` |
+| scan | 16 chains per partition, 8 in the top | 16 chains of 1,574 to 1,575 flops in the partition | `make check-floorplan` |
 
 ## Layout of the repository
 
