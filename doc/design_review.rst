@@ -128,3 +128,46 @@ Notes from the same review that went into the plan rather than the table: no sca
 ``clk_ctl`` and ``clk_core`` flops; ``rst_ctl_n`` has its own synchronizer; the header cost of
 ``tb_params`` and the rates at small lifting sizes are stated in the interface document; and the
 far dispatch hop is taken as 170 um rather than 140 um in the partition port budgets.
+
+Changes after the review
+------------------------
+
+These changes to the plan came from measurements during the first implementation. They have
+not yet had a review of their own by reviewers outside the work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - With the packer last in the bank arbitration, its column writes lost their bank about two
+       times in three while a block was encoded, the dispatch ports stalled 14% of the time and
+       the input fell behind the outputs (10.7 symbols per cycle).
+     - high
+     - The packer books its bank a cycle ahead and, after one refusal, pauses the lanes for a
+       cycle; encode time rises to at most 112 cycles for base graph 1.
+     - encoder unit test with packer traffic; ``workload`` (still below 16, listed open)
+   * - C2
+     - Pausing one lane made the sequencer hand out rows in the order lanes finished them, while
+       each lane's table entries are fixed offline: 515 wrong parity columns in the unit test.
+     - high
+     - Each lane takes its rows from a fixed row mask in its own table.
+     - encoder unit test, 409 blocks with and without packer traffic
+   * - C3
+     - The partition's clock-to-``ctl_rdata`` arc includes its own clock tree (about 630 ps), so
+       the crossing into ``clk_ctl`` could not meet its 714 ps bound at the top.
+     - medium
+     - The top registers each partition's acknowledge and read data in ``clk_core`` before the
+       crossing; the partition gives those outputs the bus budget.
+     - ``reset_ctl``, ``table`` and ``errors`` runs; the early sign-off runs
+   * - C4
+     - The test-mode bypass of the port hold made a combinational path from each reset pin to
+       every port ready and valid, and one hold flop drove ports at both ends of the spine.
+     - medium
+     - The port hold always comes from its flop, with one copy for each end of the spine.
+     - ``reset_core``; placement timing of the cluster
