@@ -463,8 +463,25 @@ Clocks and resets
 registers and to each partition's clock pin, where the partition's own tree starts. ``clk_ctl``
 drives only ``ctl_master``. Port budgets count from the mean clock arrival at the registers, so
 insertion delay comes out of the output budgets. The symbol outputs have 409 ps for insertion,
-clock-to-output and driver, and ``s_axis_tready`` 374 ps, so the clock-tree plan bounds the trunk
-and the partition trees before the outline freeze.
+clock-to-output and driver, and ``s_axis_tready`` 374 ps. Allowing about 100 ps for the flop and
+the port driver, the tree must reach the symbol-output flops within 300 ps and the input port's
+flops within 270 ps at SS. We share that as:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the tree
+     - insertion at SS
+   * - trunk from ``clk_core`` to each partition's clock pin
+     - at most 120 ps
+   * - tree inside a partition
+     - at most 180 ps
+   * - taps for the top's port flops (input port at the south end, output ports at the north end)
+     - at most 250 ps, taken from the trunk ahead of the partition branches
+
+The output port flops take their clock from an early trunk tap, and a register stage ahead of
+them absorbs the skew to the rest of the output path. The clock-tree stage of the flow reports
+these insertion delays against the table.
 
 Each reset pin is sampled by ``reset_sync`` in its own clock, in the top and in every
 partition: a two-stage synchronizer, then a port-hold flop and a reset flop. The reset asserts
