@@ -396,12 +396,31 @@ latency. Each hop passes one skid-buffer station that registers data, valid, las
      - M4 and M5 in the feedthrough strip
 
 The longest hop runs from a feedthrough station, about 115 um inside its partition, to the pin,
-and about 170 um on to the next partition's port register. Allowing 70 ps for the station's
-clock-to-output, 60 ps per 100 um of buffered wire on M4 and M5, 30 ps of setup and 20 ps of
-uncertainty, the hop needs about 290 ps of the 714 ps. We give each partition 264 ps between a
-pin and its port register and leave 450 ps outside, which covers the station, the wire in the
-channel and the other side's register. These are the partition's port budgets in
-``signoff/balsam_part.toml``.
+then 121 um up the spine edge from the south partition's ``fto`` pins to the north partition's
+``dsp`` pins, and at most about 50 um on to the port register. The top's segments measured 0.9
+to 1.3 ps per um of buffered wire after placement, so we take 1.0 ps per um, 70 ps for the
+station's clock-to-output, 30 ps of setup and 20 ps of uncertainty:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the far hop
+     - delay
+     - budget
+   * - station and 115 um inside the sending partition
+     - 185 ps
+     - 264 ps inside a partition
+   * - 121 um between the partitions' pins
+     - 121 ps
+     - 206 ps left to the top (714 - 20 - 2 x 244)
+   * - 50 um and setup inside the receiving partition
+     - 80 ps
+     - 264 ps inside a partition
+
+The hop needs about 406 ps of the 714 ps. Each partition has 264 ps between a pin and its port
+register and leaves 450 ps outside, for the station, the wire between the partitions and the
+other side's register. These are the partition's port budgets in ``signoff/balsam_part.toml``;
+the control acknowledge and read data, which the top registers in ``clk_core``, have the same.
 
 Floorplan
 ---------
