@@ -409,15 +409,15 @@ station's clock-to-output, 30 ps of setup and 20 ps of uncertainty:
      - budget
    * - station and 115 um inside the sending partition
      - 185 ps
-     - 264 ps inside a partition
+     - 244 ps inside a partition
    * - 121 um between the partitions' pins
      - 121 ps
      - 206 ps left to the top (714 - 20 - 2 x 244)
    * - 50 um and setup inside the receiving partition
      - 80 ps
-     - 264 ps inside a partition
+     - 244 ps inside a partition
 
-The hop needs about 406 ps of the 714 ps. Each partition has 264 ps between a pin and its port
+The hop needs about 406 ps of the 714 ps. Each partition has 264 ps (244 after uncertainty) between a pin and its port
 register and leaves 450 ps outside, for the station, the wire between the partitions and the
 other side's register. These are the partition's port budgets in ``signoff/balsam_part.toml``;
 the control acknowledge and read data, which the top registers in ``clk_core``, have the same.
