@@ -19,19 +19,24 @@ ifeq ($(LEVEL),)
 # TARGETS BY LEVEL
 # A from-STAGE target removes the results of that stage and every later one, so
 # that the next run starts there.
-LEVEL_STEPS := netlist synth floorplan place groute def images eqcheck views \
+LEVEL_STEPS := netlist synth floorplan place groute def check images eqcheck views abstract \
 	from-floorplan from-place from-cts from-groute
 LEVEL_TARGETS := $(foreach level,$(LEVELS),$(addprefix $(level)-,$(LEVEL_STEPS)))
 
-.PHONY: $(LEVEL_TARGETS) balsam_part-abstract check-floorplan
+.PHONY: $(LEVEL_TARGETS) check-floorplan
 $(LEVEL_TARGETS):
 	$(MAKE) -f $(TOOLS_DIR)/tools.mk LEVEL=$(firstword $(subst -, ,$@)) $(patsubst $(firstword $(subst -, ,$@))-%,%,$@)
 
-balsam_part-abstract:
-	$(MAKE) -f $(TOOLS_DIR)/tools.mk LEVEL=balsam_part abstract
+# The cluster reads the partition abstract from its layout database on, so the
+# partition's flow is brought up to date first. That is made from here and not
+# from the cluster's own make, whose exported settings would reach the partition.
+CLUSTER_LAYOUT_STEPS := synth floorplan place groute def check images views abstract
+$(addprefix balsam_cluster-,$(CLUSTER_LAYOUT_STEPS)): balsam_part-abstract
 
-check-floorplan:
+# Both levels are checked, so the cluster is placed here if it is not yet.
+check-floorplan: balsam_part-abstract
 	$(MAKE) -f $(TOOLS_DIR)/tools.mk LEVEL=balsam_part check
+	$(MAKE) -f $(TOOLS_DIR)/tools.mk LEVEL=balsam_cluster check
 
 else
 
@@ -84,10 +89,15 @@ from-groute:
 
 netlist: $(NETLIST)
 
+# A hardened block's view (BLOCK_VIEWS) that is newer than the loaded netlist
+# sends the level back to this step.
 synth: $(NETLIST)
 	mkdir -p $(RESULTS) $(LOGS)
 	cmp -s $(NETLIST) $(RESULTS)/1_2_yosys.v || (cp $(NETLIST) $(RESULTS)/1_2_yosys.v && rm -f $(RESULTS)/1_synth.odb)
 	cmp -s $(SDC_FILE) $(RESULTS)/1_2_yosys.sdc || (cp $(SDC_FILE) $(RESULTS)/1_2_yosys.sdc && rm -f $(RESULTS)/1_synth.odb)
+	for view in $(BLOCK_VIEWS); do \
+		if [ $$view -nt $(RESULTS)/1_synth.odb ]; then rm -f $(RESULTS)/1_synth.odb; fi; \
+	done
 	$(ORFS) synth
 
 # A level with OUTLINE_TCL sizes its own outline from the synthesized area,
@@ -116,7 +126,7 @@ def: place
 check: def
 	python3 $(PROJECT_DIR)/scripts/check_floorplan.py --def $(PLACED_DEF) \
 		--config $(PROJECT_DIR)/flow/$(LEVEL)/config.mk --lef-dir $(PLATFORM_DIR)/lef \
-		$(if $(OUTLINE_TCL),--outline-log $(BUILD_DIR)/outline.log)
+		$(foreach lef,$(BLOCK_LEFS),--lef $(lef)) --outline-log $(BUILD_DIR)/outline.log
 
 # Placement and congestion pictures, drawn from DEF and the router's congestion report
 IMAGE_DIR := $(BUILD_DIR)/images
@@ -152,21 +162,48 @@ eqcheck: $(NETLIST)
 	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; exit $$status
 
 # ABSTRACT
-# Each corner's timing view is written in a session of its own, from an SDC
-# without set_driving_cell, so that no corner borrows another's clock-to-output.
-ABSTRACT_SOURCE ?= 6_final
+# The views are written from the latest database of the level, so that the top
+# can be placed before the block is routed. A stage counts only if it is newer
+# than the one before it, because a rerun placement leaves older stages behind.
+# Each corner is written in a session of its own, from the flow constraints
+# without set_driving_cell, so that no corner borrows another's clock-to-output
+# or the driver's delay.
+ABSTRACT_STAGES := 4_cts 5_1_grt 5_2_route 6_final
 ABSTRACT_DIR    := $(BUILD_DIR)/abstract
-VIEW_CORNERS    ?= slow fast
+VIEW_CORNERS    ?= slow typical fast
+ABSTRACT_VIEWS  := $(ABSTRACT_DIR)/$(DESIGN_NAME).lef \
+	$(foreach corner,$(VIEW_CORNERS),$(ABSTRACT_DIR)/$(DESIGN_NAME)_$(corner).lib)
 
-views abstract:
+.PHONY: abstract-views
+views abstract: place
 	mkdir -p $(ABSTRACT_DIR)
-	grep -v "set_driving_cell" $(RESULTS)/$(ABSTRACT_SOURCE).sdc > $(ABSTRACT_DIR)/views.sdc
+	stage=3_place; \
+	for candidate in $(ABSTRACT_STAGES); do \
+		if [ $(RESULTS)/$$candidate.odb -nt $(RESULTS)/$$stage.odb ]; then stage=$$candidate; else break; fi; \
+	done; \
+	echo $$stage | cmp -s - $(ABSTRACT_DIR)/source || echo $$stage > $(ABSTRACT_DIR)/source; \
+	$(MAKE) -f $(TOOLS_DIR)/tools.mk LEVEL=$(LEVEL) ABSTRACT_SOURCE=$$stage abstract-views
+
+ifneq ($(ABSTRACT_SOURCE),)
+$(ABSTRACT_VIEWS) &: $(RESULTS)/$(ABSTRACT_SOURCE).odb $(ABSTRACT_DIR)/source $(SDC_FILE) \
+		$(PROJECT_DIR)/flow/common/write_views.tcl
+	grep -v "set_driving_cell" $(SDC_FILE) > $(ABSTRACT_DIR)/views.sdc
 	for corner in $(VIEW_CORNERS); do \
+		case $$corner in \
+			slow) libs="$(SLOW_LIB_FILES)" ;; \
+			typical) libs="$(TYPICAL_LIB_FILES)" ;; \
+			fast) libs="$(FAST_LIB_FILES)" ;; \
+		esac; \
 		DB_IN=$(RESULTS)/$(ABSTRACT_SOURCE).odb SDC_IN=$(ABSTRACT_DIR)/views.sdc CORNER=$$corner \
-		LIB_FILES_IN="$$(if [ $$corner = slow ]; then echo $(SLOW_LIB_FILES); else echo $(FAST_LIB_FILES); fi)" \
-		SPEF_IN=$(RESULTS)/$(ABSTRACT_SOURCE).spef OUT_DIR=$(ABSTRACT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
-		$(LAYPNR) -exit -no_init $(PROJECT_DIR)/flow/common/write_views.tcl > $(ABSTRACT_DIR)/$$corner.log 2>&1 || exit 1; \
+		LIB_FILES_IN="$$libs" SPEF_IN=$(RESULTS)/$(ABSTRACT_SOURCE).spef OUT_DIR=$(ABSTRACT_DIR) \
+		PLATFORM_DIR=$(PLATFORM_DIR) \
+		$(LAYPNR) -exit -no_init $(PROJECT_DIR)/flow/common/write_views.tcl > $(ABSTRACT_DIR)/$$corner.log 2>&1 \
+			|| { tail -20 $(ABSTRACT_DIR)/$$corner.log; exit 1; }; \
 	done
-	ls -l $(ABSTRACT_DIR)
+	touch $(ABSTRACT_VIEWS)
+	echo "views from $(ABSTRACT_SOURCE):"; ls -l $(ABSTRACT_VIEWS)
+endif
+
+abstract-views: $(ABSTRACT_VIEWS)
 
 endif
