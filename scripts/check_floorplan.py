@@ -16,6 +16,13 @@ PIN_GROUPS = [
     ("ret", r"^ret_"),
     ("fto", r"^fto_"),
 ]
+CLUSTER_PINS = [
+    ("south", r"^(s_axis_|clk_core$|rst_core_n$|scan_|test_mode$)"),
+    ("north", r"^m[01]_axis_"),
+    ("west", r"^(ctl_|clk_ctl$|rst_ctl_n$)"),
+]
+PARTITION_ORIENTATIONS = {"u_part0": "N", "u_part1": "N", "u_part2": "FN", "u_part3": "FN"}
+CHANNEL_MAX = 10.0
 UTILIZATION_TOLERANCE = 1.0
 PLACED_UTILIZATION_MAX = 75.0
 HALO_UM = 1.0
@@ -30,13 +37,13 @@ def read_config(path):
     for line in open(path):
         match = re.match(r"^\s*(?:export\s+)?([A-Z_0-9]+)\s*\??=\s*(.*?)\s*$", line)
         if match:
-            settings[match.group(1)] = match.group(2)
+            settings[match.group(1)] = match.group(2).replace("$$", "$")
     return settings
 
 
-def read_lef_sizes(lef_dir):
+def read_lef_sizes(lef_dir, extra_files):
     sizes = {}
-    for path in glob.glob(os.path.join(lef_dir, "*.lef")):
+    for path in glob.glob(os.path.join(lef_dir, "*.lef")) + extra_files:
         macro = None
         for line in open(path, errors="replace"):
             words = line.split()
@@ -284,21 +291,52 @@ def check_layers(layout, settings, report):
     report.check(top_special <= 5 and top_wire <= 5, "no wire above M5 (grid up to M%d, %s)" % (top_special, routed))
 
 
-def check_chains(layout, settings, report):
-    components = layout["components"]
+def net_terms(layout):
     pin_net = {}
     loads = {}
+    net_of = {}
     for net, terms in layout["nets"].items():
         for inst, pin in terms:
             if inst == "PIN":
-                pin_net[pin] = net
+                pin_net[pin.replace("\\", "")] = net
             else:
                 loads.setdefault(net, []).append((inst, pin))
+                net_of[(inst, pin)] = net
+    return pin_net, loads, net_of
+
+
+def clock_port(layout, net_of, port_of_net, flop):
+    """Follows a flop's clock back through clock gates, buffers and inverters to a port."""
+    components = layout["components"]
+    net = net_of.get((flop, "CLK"))
+    for _ in range(64):
+        if net is None:
+            return None
+        if net in port_of_net:
+            return port_of_net[net]
+        source = layout["drivers"].get(net)
+        if source is None:
+            return None
+        inst, pin = source
+        master = components.get(inst, ("",))[0]
+        if master.startswith("ICG"):
+            net = net_of.get((inst, "CLK"))
+        elif master.startswith(("BUF", "HB", "INV", "CKINV")):
+            net = net_of.get((inst, "A"))
+        else:
+            return None
+    return None
+
+
+def check_chains(layout, settings, report):
+    components = layout["components"]
+    pin_net, loads, net_of = net_terms(layout)
+    port_of_net = {net: name for name, net in pin_net.items()}
     output_net = {}
-    for net, terms in layout["nets"].items():
-        for inst, pin in terms:
-            if inst != "PIN" and pin in ("Y", "QN"):
-                output_net[(inst, pin)] = net
+    for (inst, pin), net in net_of.items():
+        if pin in ("Y", "QN"):
+            output_net[(inst, pin)] = net
+    layout["drivers"] = {net: key for key, net in net_of.items() if key[1] in ("Y", "GCLK")}
 
     def follow(net, seen):
         found = []
@@ -309,19 +347,18 @@ def check_chains(layout, settings, report):
             elif pin == "A" and master.startswith(("BUF", "INV", "HB", "CKINV", "CKBUF")) and (inst, "Y") in output_net and inst not in seen:
                 seen.add(inst)
                 found.extend(follow(output_net[(inst, "Y")], seen))
-        for name, pnet in pin_net.items():
-            if pnet == net and name.replace("\\", "").startswith("scan_out"):
-                found.append(("port", name.replace("\\", "")))
+        port = port_of_net.get(net)
+        if port and port.startswith("scan_out"):
+            found.append(("port", port))
         return found
 
     chain_count = int(settings.get("SCAN_CHAINS", "16"))
-    lengths = []
+    chains = []
     visited = set()
     broken = []
     for index in range(chain_count):
-        port = "scan_in[%d]" % index
-        net = pin_net.get(port) or pin_net.get("scan_in\\[%d\\]" % index)
-        length = 0
+        net = pin_net.get("scan_in[%d]" % index)
+        members = []
         ended = False
         while net is not None:
             targets = follow(net, set())
@@ -330,24 +367,53 @@ def check_chains(layout, settings, report):
             if len(flops) == 1 and flops[0][1] not in visited:
                 inst = flops[0][1]
                 visited.add(inst)
-                length += 1
+                members.append(inst)
                 net = output_net.get((inst, "QN"))
             elif not flops and ports == [("port", "scan_out[%d]" % index)]:
                 ended = True
                 break
             else:
                 break
-        lengths.append(length)
+        chains.append(members)
         if not ended:
             broken.append(index)
     scan_flops = {name for name, entry in components.items() if entry[0].startswith("SDFH")}
     report.check(not broken, "%d chains run from scan_in to scan_out%s" % (chain_count, (" (broken: %s)" % broken) if broken else ""))
     report.check(visited == scan_flops, "every one of %d scan flops on exactly one chain (%d found)" % (len(scan_flops), len(visited)))
-    if lengths and min(lengths) > 0:
-        report.check(max(lengths) / min(lengths) <= CHAIN_SPREAD_MAX, "chain lengths %d to %d" % (min(lengths), max(lengths)))
+
+    # CHAIN CLOCKS
+    # Every flop of a chain must hang on one clock port, and chain lengths are
+    # compared among the chains of one clock.
+    by_clock = {}
+    mixed = []
+    for index, members in enumerate(chains):
+        clocks = {}
+        for inst in members:
+            clock = clock_port(layout, net_of, port_of_net, inst) or "none"
+            clocks[clock] = clocks.get(clock, 0) + 1
+        if len(clocks) != 1 or "none" in clocks:
+            mixed.append("%d (%s)" % (index, ", ".join("%s %d" % item for item in sorted(clocks.items()))))
+        if clocks:
+            clock = max(clocks, key=clocks.get)
+            by_clock.setdefault(clock, []).append((index, len(members)))
+    report.check(not mixed, "every chain on one clock%s" % ((" (mixed: %s)" % "; ".join(mixed)) if mixed else ""))
+    for clock, entries in sorted(by_clock.items()):
+        indexes = [index for index, length in entries]
+        lengths = [length for index, length in entries]
+        if len(entries) == 1:
+            report.check(lengths[0] > 0, "%s: chain %d of %d flops" % (clock, indexes[0], lengths[0]))
+        elif min(lengths) > 0:
+            report.check(max(lengths) / min(lengths) <= CHAIN_SPREAD_MAX,
+                         "%s: chains %s, lengths %d to %d" % (clock, " ".join(map(str, indexes)), min(lengths), max(lengths)))
+
+    keep_plain = re.compile(settings.get("SCAN_KEEP_PLAIN", r"(^|[./])u_[A-Za-z0-9_]*(sync|reset)[A-Za-z0-9_]*[./](meta|sync)[$]"))
     plain = [name for name, entry in components.items() if re.match(r"DFF", entry[0])]
-    not_sync = [name for name in plain if not re.search(r"(^|[./])u_[A-Za-z0-9_]*sync[A-Za-z0-9_]*[./]", name.replace("\\", ""))]
-    report.check(not not_sync, "plain flip-flops only in synchronizers (%d plain%s)" % (len(plain), (", first outside: %s" % not_sync[0]) if not_sync else ""))
+    not_sync = [name for name in plain if not keep_plain.search(name.replace("\\", ""))]
+    report.check(not not_sync, "plain flip-flops only in synchronizer stages (%d plain%s)" % (len(plain), (", first outside: %s" % not_sync[0]) if not_sync else ""))
+    on_chain = [inst for inst in visited if keep_plain.search(inst.replace("\\", ""))]
+    last_sync = [index for index, members in enumerate(chains) if members and keep_plain.search(members[-1].replace("\\", ""))]
+    report.check(not on_chain and not last_sync, "no synchronizer stage on a chain, and none ends one%s"
+                 % ((" (%s)" % " ".join((on_chain + [str(i) for i in last_sync])[:5])) if on_chain or last_sync else ""))
 
     se_fanout = []
     for net, terms in layout["nets"].items():
@@ -358,23 +424,132 @@ def check_chains(layout, settings, report):
     report.check(worst[0] <= SE_FANOUT_MAX, "scan_en reaches its pins through a buffer tree (largest fanout %d on %s)" % worst)
 
 
+def check_cluster_floorplan(layout, sizes, settings, outline_log, report):
+    partitions = {name: entry for name, entry in layout["components"].items() if entry[0] == "balsam_part"}
+    report.check(sorted(partitions) == sorted(PARTITION_ORIENTATIONS), "four partitions u_part0 to u_part3 (%s)" % " ".join(sorted(partitions)))
+    if sorted(partitions) != sorted(PARTITION_ORIENTATIONS):
+        return None
+    width, height = sizes["balsam_part"]
+    for name, (master, status, x, y, orient) in sorted(partitions.items()):
+        report.check(status in ("FIXED", "FIRM") and orient == PARTITION_ORIENTATIONS[name],
+                     "%s is %s %s at (%.2f, %.2f)" % (name, status, orient, x, y))
+    west = [partitions["u_part0"], partitions["u_part1"]]
+    east = [partitions["u_part2"], partitions["u_part3"]]
+    report.check(abs(west[0][2] - west[1][2]) < 1e-3 and abs(east[0][2] - east[1][2]) < 1e-3
+                 and abs(west[0][3] - east[0][3]) < 1e-3 and abs(west[1][3] - east[1][3]) < 1e-3,
+                 "partitions stand in two columns and two rows")
+    spine_x0 = west[0][2] + width
+    spine_x1 = east[0][2]
+    channel = west[1][3] - (west[0][3] + height)
+    report.check(0 < channel <= CHANNEL_MAX, "channel between north and south partitions %.2f um, at most %.0f" % (channel, CHANNEL_MAX))
+    report.check(spine_x1 > spine_x0, "spine %.2f um wide between the pairs (x %.2f to %.2f)" % (spine_x1 - spine_x0, spine_x0, spine_x1))
+    if outline_log and os.path.exists(outline_log):
+        match = re.search(r"spine ([\d.]+) um wide", open(outline_log).read())
+        if match:
+            report.check(abs(float(match.group(1)) - (spine_x1 - spine_x0)) < 0.01,
+                         "spine width agrees with the outline (%s um)" % match.group(1))
+
+    outside = []
+    placed = 0.0
+    for name, (master, status, x, y, orient) in layout["components"].items():
+        if master == "balsam_part" or x is None:
+            continue
+        cell_width, cell_height = sizes.get(master, (0.0, 0.0))
+        if x < spine_x0 - 1e-3 or x + cell_width > spine_x1 + 1e-3:
+            outside.append(name)
+        if not re.match(r"(FILLER|DECAP)", master):
+            placed += cell_width * cell_height
+    report.check(not outside, "every top cell in the spine%s" % ((" (%d outside, first %s)" % (len(outside), outside[0])) if outside else ""))
+    rows_outside = [r for r in layout["rows"] if r[0] < spine_x0 - 1e-3 or r[0] + r[2] > spine_x1 + 1e-3]
+    report.check(layout["rows"] and not rows_outside, "%d rows, all in the spine" % len(layout["rows"]))
+    if layout["rows"]:
+        row_y0 = min(r[1] for r in layout["rows"])
+        row_y1 = max(r[1] for r in layout["rows"]) + 0.27
+        spine_area = (spine_x1 - spine_x0) * (row_y1 - row_y0)
+        placed_pct = 100.0 * placed / spine_area
+        report.check(placed_pct <= PLACED_UTILIZATION_MAX, "placed spine utilization %.1f%% with taps and repair cells, at most %.0f%%"
+                     % (placed_pct, PLACED_UTILIZATION_MAX))
+    return (spine_x0, spine_x1, west[0][3] + height, west[1][3])
+
+
+def check_cluster_pins(layout, settings, geometry, report):
+    spine_x0, spine_x1, channel_y0, channel_y1 = geometry
+    die_x0, die_y0, die_x1, die_y1 = layout["die"]
+    reach = float(settings.get("NORTH_REACH", "60"))
+    top_layer = layer_number(settings.get("MAX_ROUTING_LAYER", "M7"))
+    misplaced = {side: [] for side, pattern in CLUSTER_PINS}
+    counts = {side: 0 for side, pattern in CLUSTER_PINS}
+    orphans, wrong_layer = [], []
+    for name, pin in layout["pins"].items():
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        plain = name.replace("\\", "")
+        if pin["layer"] is None or layer_number(pin["layer"]) > top_layer:
+            wrong_layer.append(plain)
+        for side, pattern in CLUSTER_PINS:
+            if re.search(pattern, plain):
+                break
+        else:
+            orphans.append(plain)
+            continue
+        counts[side] += 1
+        x, y = pin["x"], pin["y"]
+        if x is None:
+            misplaced[side].append(plain)
+        elif side == "south":
+            if abs(y - die_y0) > 0.5 or not spine_x0 <= x <= spine_x1:
+                misplaced[side].append(plain)
+        elif side == "north":
+            if abs(y - die_y1) > 0.5 or not spine_x0 - reach <= x <= spine_x1 + reach:
+                misplaced[side].append(plain)
+        elif abs(x - die_x0) > 0.5 or not channel_y0 <= y <= channel_y1:
+            misplaced[side].append(plain)
+    report.check(not orphans, "every pin belongs to an edge%s" % ((" (not: %s)" % " ".join(orphans[:5])) if orphans else ""))
+    limits = {
+        "south": "within the spine",
+        "north": "over the spine and up to %.0f um beside it" % reach,
+        "west": "level with the west channel",
+    }
+    for side, pattern in CLUSTER_PINS:
+        wrong = misplaced[side]
+        report.check(counts[side] > 0 and not wrong, "%d %s pins %s%s" % (counts[side], side, limits[side],
+                     (" (not: %s)" % " ".join(wrong[:5])) if wrong else ""))
+    report.check(not wrong_layer, "signal pins at or below %s%s" % (settings.get("MAX_ROUTING_LAYER", "M7"),
+                 (" (not: %s)" % " ".join(wrong_layer[:5])) if wrong_layer else ""))
+
+
+def check_cluster_layers(layout, settings, report):
+    low, high = settings.get("MIN_ROUTING_LAYER", "?"), settings.get("MAX_ROUTING_LAYER", "?")
+    report.check(low == "M2" and high == "M7", "routing layers %s to %s in the flow settings" % (low, high))
+    top_wire = max((layer_number(l) for l in layout["wire_layers"]), default=0)
+    routed = ("signals up to M%d" % top_wire) if top_wire else "signals not routed yet"
+    report.check(top_wire <= 7, "no signal wire above M7 (%s)" % routed)
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Checks a placed partition against its floorplan and scan targets.")
+    parser = argparse.ArgumentParser(description="Checks a placed partition or cluster against its floorplan and scan targets.")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--lef-dir", required=True)
+    parser.add_argument("--lef", action="append", default=[], help="LEF of a hardened block")
     parser.add_argument("--outline-log")
     args = parser.parse_args()
 
     settings = read_config(args.config)
-    sizes = read_lef_sizes(args.lef_dir)
+    sizes = read_lef_sizes(args.lef_dir, args.lef)
     layout = read_def(args.def_file)
     report = Report()
-    core = check_utilization(layout, sizes, settings, args.outline_log, report)
-    macro_boxes = check_macros(layout, sizes, settings, core, report)
-    check_keepouts(layout, sizes, settings, core, macro_boxes, report)
-    check_pins(layout, settings, report)
-    check_layers(layout, settings, report)
+    if settings.get("DESIGN_NAME") == "balsam_cluster":
+        geometry = check_cluster_floorplan(layout, sizes, settings, args.outline_log, report)
+        if geometry:
+            check_cluster_pins(layout, settings, geometry, report)
+        check_cluster_layers(layout, settings, report)
+    else:
+        core = check_utilization(layout, sizes, settings, args.outline_log, report)
+        macro_boxes = check_macros(layout, sizes, settings, core, report)
+        check_keepouts(layout, sizes, settings, core, macro_boxes, report)
+        check_pins(layout, settings, report)
+        check_layers(layout, settings, report)
     check_chains(layout, settings, report)
     print("%d failed" % report.failures)
     return 1 if report.failures else 0

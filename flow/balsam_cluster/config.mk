@@ -8,13 +8,17 @@ export DESIGN_NICKNAME = balsam_cluster
 export PLATFORM        = asap7
 
 # LIBRARIES
-# The partition comes in as the abstract of its own flow, with one timing view a corner.
+# The partition comes in as the abstract of its own flow in the same checkout,
+# with one timing view a corner, written from its latest database.
 export ASAP7_USE_VT = LVT RVT
 export CORNER       = WC
 export CORNERS      = slow fast
 
-PART_ABSTRACT_DIR ?= $(PROJECT_DIR)/build/balsam_part/abstract
-PART_LEF           = $(PART_ABSTRACT_DIR)/balsam_part.lef
+PART_ABSTRACT_DIR = $(PROJECT_DIR)/build/balsam_part/abstract
+PART_LEF          = $(PART_ABSTRACT_DIR)/balsam_part.lef
+PART_LIBS         = $(foreach corner,slow typical fast,$(PART_ABSTRACT_DIR)/balsam_part_$(corner).lib)
+BLOCK_LEFS        = $(PART_LEF)
+BLOCK_VIEWS       = $(PART_LEF) $(PART_LIBS)
 export ADDITIONAL_LEFS = $(PART_LEF)
 export ADDITIONAL_LIBS = $(PART_ABSTRACT_DIR)/balsam_part_slow.lib
 
@@ -24,6 +28,7 @@ IMAGE_LEF_FILES = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 cell_libs = $(filter-out %FAKE.lib %250407.lib.gz,$(foreach vt,$(ASAP7_USE_VT),$(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_$(1)_nldm_*.lib*))))
 export SLOW_LIB_FILES = $(call cell_libs,SS) $(PART_ABSTRACT_DIR)/balsam_part_slow.lib
 export FAST_LIB_FILES = $(call cell_libs,FF) $(PART_ABSTRACT_DIR)/balsam_part_fast.lib
+TYPICAL_LIB_FILES     = $(call cell_libs,TT) $(PART_ABSTRACT_DIR)/balsam_part_typical.lib
 
 # SYNTHESIS
 # The partition is a black box here, and only its port list is read.
@@ -64,9 +69,9 @@ export MACRO_ROWS_HALO_Y   = 0
 export PRE_TAPCELL_TCL     = $(CLUSTER_FLOW)/rows.tcl
 export PDN_TCL             = $(CLUSTER_FLOW)/pdn.tcl
 
-# The synchronizer stages of the top's three reset synchronizers and of the
+# The two synchronizer stages of the top's three reset synchronizers and of the
 # control handshake stay plain flops.
-export SCAN_KEEP_PLAIN = (^|[./])u_[A-Za-z0-9_]*sync[A-Za-z0-9_]*[./]|^u_(core_reset|ctl_reset|core_reset_ctl)[./](meta|sync)[$$]
+export SCAN_KEEP_PLAIN = (^|[./])u_[A-Za-z0-9_]*(sync|reset)[A-Za-z0-9_]*[./](meta|sync)[$$]
 
 # The top routes up to M7. M8 and M9 carry only the supply mesh.
 export MIN_ROUTING_LAYER     = M2
@@ -82,6 +87,8 @@ export GPL_ROUTABILITY_DRIVEN   = 1
 export POST_GLOBAL_PLACE_TCL    = $(COMMON_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL    = $(COMMON_FLOW)/place_repair.tcl
 export SCAN_CHAINS              = 8
+# clk_core takes chains 0 to 6 and clk_ctl chain 7.
+export SCAN_CHAIN_CLOCKS        = clk_core clk_ctl
 export SETUP_SLACK_MARGIN       = 0
 export PLACE_SETUP_MARGIN       = 0
 export HOLD_SLACK_MARGIN        = 0.010

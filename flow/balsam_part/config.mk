@@ -23,6 +23,7 @@ IMAGE_LEF_FILES = $(foreach vt,L R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_2
 cell_libs = $(filter-out %FAKE.lib %250407.lib.gz,$(foreach vt,$(ASAP7_USE_VT),$(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_$(1)_nldm_*.lib*))))
 export SLOW_LIB_FILES = $(call cell_libs,SS) $(MACRO_LIBS)
 export FAST_LIB_FILES = $(call cell_libs,FF) $(MACRO_LIBS)
+TYPICAL_LIB_FILES     = $(call cell_libs,TT) $(MACRO_LIBS)
 
 # SYNTHESIS
 VERILOG_FILES    ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/common/*.v)) $(sort $(wildcard $(PROJECT_DIR)/rtl/part/*.v))
@@ -49,6 +50,8 @@ export DIE_AREA CORE_AREA
 
 export FOOTPRINT_TCL      = $(PART_FLOW)/pins.tcl
 export POST_FLOORPLAN_TCL = $(PART_FLOW)/post_floorplan.tcl
+# Only the two stages of the reset and request synchronizers stay plain flops.
+export SCAN_KEEP_PLAIN    = (^|[./])u_[A-Za-z0-9_]*(sync|reset)[A-Za-z0-9_]*[./](meta|sync)[$$]
 export COMMON_FLOW
 export FT_INSTANCE_PATTERN = ^u_ft_station[./]
 export FT_STRIP_WIDTH     = 5.4
@@ -75,6 +78,7 @@ export GPL_ROUTABILITY_DRIVEN   = 1
 export POST_GLOBAL_PLACE_TCL    = $(COMMON_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL    = $(COMMON_FLOW)/place_repair.tcl
 export SCAN_CHAINS              = 16
+export SCAN_CHAIN_CLOCKS        = clk_core
 export SETUP_SLACK_MARGIN       = 0
 export PLACE_SETUP_MARGIN       = 0
 export HOLD_SLACK_MARGIN        = 10

@@ -27,8 +27,9 @@ units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
 die = [int(v) / units for v in re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text).groups()]
 components = re.search(r"^COMPONENTS\s+\d+\s*;(.*?)^END COMPONENTS", text, re.S | re.M).group(1)
 
-width = height = args.size
-scale = width / max(die[2] - die[0], die[3] - die[1])
+scale = args.size / max(die[2] - die[0], die[3] - die[1])
+width = max(1, round((die[2] - die[0]) * scale))
+height = max(1, round((die[3] - die[1]) * scale))
 cell_area = [0.0] * (width * height)
 macro_pixels = set()
 regions = []
@@ -48,7 +49,8 @@ for entry in components.split(";"):
     x0 = (int(x) / units - die[0]) * scale
     y0 = (int(y) / units - die[1]) * scale
     x1, y1 = x0 + w * scale, y0 + h * scale
-    if master.startswith("fakeram"):
+    # Anything taller than a few rows is a macro or a hardened block.
+    if h > 2.0:
         for py in range(int(y0), min(int(y1) + 1, height)):
             for px in range(int(x0), min(int(x1) + 1, width)):
                 macro_pixels.add((px, py))

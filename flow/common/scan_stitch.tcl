@@ -102,50 +102,122 @@ proc place_near {inst points} {
     $inst setPlacementStatus PLACED
 }
 
+# Clock port behind a clock pin, through clock gates, buffers and inverters
+proc clock_port {net} {
+    global clock_of_net
+    set name [$net getName]
+    if {[info exists clock_of_net($name)]} {
+        return $clock_of_net($name)
+    }
+    set port none
+    set bterms [$net getBTerms]
+    if {[llength $bterms] > 0} {
+        set port [[lindex $bterms 0] getName]
+    } else {
+        set driver [driver_of $net]
+        if {$driver ne "NULL"} {
+            set inst [$driver getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match ICG* $master]} {
+                set port [clock_port [[$inst findITerm CLK] getNet]]
+            } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+                set port [clock_port [[input_of $inst] getNet]]
+            }
+        }
+    }
+    set clock_of_net($name) $port
+    return $port
+}
+
 # SCAN FLOPS
-set flops {}
+# Synchronizer stages stay off the chains even if a swap made them scan flops,
+# so that no chain starts or ends on one.
+set keep_plain $::env(SCAN_KEEP_PLAIN)
+set flops_by_clock [dict create]
+set flop_count 0
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     if {[[$inst findITerm SI] getNet] ne "NULL"} continue
+    if {[regexp $keep_plain [$inst getName]]} continue
+    set clock [clock_port [[$inst findITerm CLK] getNet]]
+    if {$clock eq "none"} {
+        utl::error FLW 42 "no clock port found behind [$inst getName]/CLK"
+    }
     lassign [$inst getLocation] x y
-    lappend flops [list $x $y $inst]
+    dict lappend flops_by_clock $clock [list $x $y $inst]
+    incr flop_count
 }
-set flop_count [llength $flops]
 if {$flop_count < $chain_count} {
     utl::error FLW 41 "only $flop_count scan flops for $chain_count chains"
 }
 
-# REGIONS
-# Columns of equal flop count, then rows of equal count in each column, one
-# chain to a region. Each region is walked in serpentine rows 5.4 um high.
-set columns [expr {int(sqrt($chain_count))}]
-set chains {}
-set by_x [lsort -integer -index 0 $flops]
-set start 0
-set chains_left $chain_count
-for {set column 0} {$column < $columns} {incr column} {
-    set column_chains [expr {$chains_left / ($columns - $column)}]
-    set end [expr {$start + round(double($flop_count - $start) * $column_chains / $chains_left)}]
-    set by_y [lsort -integer -index 1 [lrange $by_x $start [expr {$end - 1}]]]
-    set column_start 0
-    set column_size [llength $by_y]
-    for {set row 0} {$row < $column_chains} {incr row} {
-        set row_end [expr {round(double($column_size) * ($row + 1) / $column_chains)}]
-        set region [lrange $by_y $column_start [expr {$row_end - 1}]]
-        set band [expr {round(5.4 * $dbu)}]
-        set keyed {}
-        foreach flop $region {
-            lassign $flop x y
-            set line [expr {$y / $band}]
-            lappend keyed [list $line [expr {$line % 2 ? -$x : $x}] [lindex $flop 2]]
-        }
-        set keyed [lsort -integer -index 1 $keyed]
-        set keyed [lsort -integer -index 0 $keyed]
-        lappend chains [lmap entry $keyed {lindex $entry 2}]
-        set column_start $row_end
+# CHAINS BY CLOCK
+# A chain never mixes clocks. The clocks take the chains in the order of
+# SCAN_CHAIN_CLOCKS, which the scan port constraints follow. Each clock gets at
+# least one chain, and the first takes what its share leaves over.
+foreach clock [dict keys $flops_by_clock] {
+    if {$clock ni $::env(SCAN_CHAIN_CLOCKS)} {
+        utl::error FLW 43 "scan flops on $clock, which SCAN_CHAIN_CLOCKS does not list"
     }
-    set chains_left [expr {$chains_left - $column_chains}]
-    set start $end
+}
+set clocks {}
+foreach clock $::env(SCAN_CHAIN_CLOCKS) {
+    if {[dict exists $flops_by_clock $clock]} {
+        lappend clocks $clock
+    }
+}
+if {[llength $clocks] > $chain_count} {
+    utl::error FLW 44 "[llength $clocks] clocks for $chain_count chains"
+}
+set chains_by_clock [dict create]
+set spare [expr {$chain_count - [llength $clocks]}]
+set left $spare
+foreach clock [lrange $clocks 1 end] {
+    set extra [expr {int(double($spare) * [llength [dict get $flops_by_clock $clock]] / $flop_count)}]
+    dict set chains_by_clock $clock [expr {1 + $extra}]
+    set left [expr {$left - $extra}]
+}
+dict set chains_by_clock [lindex $clocks 0] [expr {1 + $left}]
+
+# REGIONS
+# Within one clock, columns of equal flop count, then rows of equal count in
+# each column, one chain to a region. Each region is walked in serpentine rows
+# 5.4 um high.
+set chains {}
+set chain_clocks {}
+foreach clock $clocks {
+    set clock_flops [dict get $flops_by_clock $clock]
+    set clock_chains [dict get $chains_by_clock $clock]
+    set clock_flop_count [llength $clock_flops]
+    set columns [expr {max(1, int(sqrt($clock_chains)))}]
+    set by_x [lsort -integer -index 0 $clock_flops]
+    set start 0
+    set chains_left $clock_chains
+    for {set column 0} {$column < $columns} {incr column} {
+        set column_chains [expr {$chains_left / ($columns - $column)}]
+        set end [expr {$start + round(double($clock_flop_count - $start) * $column_chains / $chains_left)}]
+        set by_y [lsort -integer -index 1 [lrange $by_x $start [expr {$end - 1}]]]
+        set column_start 0
+        set column_size [llength $by_y]
+        for {set row 0} {$row < $column_chains} {incr row} {
+            set row_end [expr {round(double($column_size) * ($row + 1) / $column_chains)}]
+            set region [lrange $by_y $column_start [expr {$row_end - 1}]]
+            set band [expr {round(5.4 * $dbu)}]
+            set keyed {}
+            foreach flop $region {
+                lassign $flop x y
+                set line [expr {$y / $band}]
+                lappend keyed [list $line [expr {$line % 2 ? -$x : $x}] [lindex $flop 2]]
+            }
+            set keyed [lsort -integer -index 1 $keyed]
+            set keyed [lsort -integer -index 0 $keyed]
+            lappend chains [lmap entry $keyed {lindex $entry 2}]
+            lappend chain_clocks $clock
+            set column_start $row_end
+        }
+        set chains_left [expr {$chains_left - $column_chains}]
+        set start $end
+    }
 }
 
 # STITCH
@@ -159,7 +231,7 @@ foreach chain $chains {
     foreach inst $chain {
         [$inst findITerm SI] connect $previous
         set previous [net_of_output [$inst findITerm QN] [$inst getName]_qn]
-        puts $listing "$index $position [$inst getName]"
+        puts $listing "$index $position [$inst getName] [lindex $chain_clocks $index]"
         incr position
     }
     drive_port scan_out\[$index\] $previous
@@ -244,4 +316,7 @@ while {[llength $pending] > 0} {
 }
 
 puts "scan: $flop_count flops in [llength $chains] chains of [lmap chain $chains {llength $chain}]"
+foreach clock $clocks {
+    puts "scan: $clock has [llength [dict get $flops_by_clock $clock]] flops in [dict get $chains_by_clock $clock] of the chains"
+}
 puts "scan_en: [llength $trunks] trunk and $leaves leaf buffers, [llength $gate_order] clock gates, $removed placement buffers removed"

@@ -4,10 +4,7 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 set plain_pattern {^DFFHQNx([0-9])_ASAP7_75t_([LRS]+)$}
-set keep_plain {(^|[./])u_[A-Za-z0-9_]*sync[A-Za-z0-9_]*[./]}
-if {[info exists ::env(SCAN_KEEP_PLAIN)]} {
-    set keep_plain $::env(SCAN_KEEP_PLAIN)
-}
+set keep_plain $::env(SCAN_KEEP_PLAIN)
 
 set scan_enable [[$block findBTerm scan_en] getNet]
 
