@@ -51,7 +51,7 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ctl]
 set_max_delay 714 -ignore_clock_latency -from [get_ports {rst_core_n rst_ctl_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_ctl_n}]
 # The router's own checks want every input clocked; the bounds above still hold.
-set_input_delay {*}$core -max 0 [get_ports rst_core_n]
+set_input_delay -clock clk_core -max 0 [get_ports rst_core_n]
 set_input_delay -clock clk_ctl -max 0 [get_ports rst_ctl_n]
 
 # SCAN PORTS
@@ -61,10 +61,25 @@ set_case_analysis 0 [get_ports test_mode]
 # shift paths get their hold repair. Sign-off holds scan_en by case analysis.
 set_input_delay {*}$core -max 0 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
-set_input_delay {*}$core -max 320 [get_ports scan_in*]
-set_input_delay {*}$core -min 0 [get_ports scan_in*]
-set_output_delay {*}$core -max 320 [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
+# Chain 7 holds the clk_ctl flops, so its ports are timed on clk_ctl.
+set core_scan_in {}
+set core_scan_out {}
+for {set bit 0} {$bit < 72} {incr bit} {
+    if {$bit != 7} {
+        lappend core_scan_in "scan_in\[$bit\]"
+        lappend core_scan_out "scan_out\[$bit\]"
+    }
+}
+set core_scan_in [get_ports $core_scan_in]
+set core_scan_out [get_ports $core_scan_out]
+set_input_delay {*}$core -max 320 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max 320 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+set_input_delay {*}$control -max 320 [get_ports {scan_in[7]}]
+set_input_delay {*}$control -min 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$control -max 320 [get_ports {scan_out[7]}]
+set_output_delay {*}$control -min 0 [get_ports {scan_out[7]}]
 # scan_en and the chain ports change only at the 10 ns shift clock, 14 core periods,
 # so setup from and to them is checked over 14 cycles; hold stays at its own edge.
 set_multicycle_path -setup 14 -from [get_ports {scan_en scan_in*}]

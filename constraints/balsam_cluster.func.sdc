@@ -59,7 +59,22 @@ set_false_path -hold -from [get_ports {rst_core_n rst_ctl_n}]
 # SCAN PORTS
 # The chains carry no data with scan_en held at 0, so the scan ports get a small
 # budget here and their real one in shift mode.
-set_input_delay {*}$core -max 100 [get_ports scan_in*]
-set_input_delay {*}$core -min 0 [get_ports scan_in*]
-set_output_delay {*}$core -max 100 [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
+# Chain 7 holds the clk_ctl flops, so its ports are timed on clk_ctl.
+set core_scan_in {}
+set core_scan_out {}
+for {set bit 0} {$bit < 72} {incr bit} {
+    if {$bit != 7} {
+        lappend core_scan_in "scan_in\[$bit\]"
+        lappend core_scan_out "scan_out\[$bit\]"
+    }
+}
+set core_scan_in [get_ports $core_scan_in]
+set core_scan_out [get_ports $core_scan_out]
+set_input_delay {*}$core -max 100 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max 100 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+set_input_delay {*}$control -max 100 [get_ports {scan_in[7]}]
+set_input_delay {*}$control -min 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$control -max 100 [get_ports {scan_out[7]}]
+set_output_delay {*}$control -min 0 [get_ports {scan_out[7]}]

@@ -25,10 +25,19 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]
 set control [at_mean_arrival clk_ctl]
-set control_inputs [get_ports {ctl_req ctl_we ctl_addr* ctl_wdata* rst_ctl_n}]
-set control_outputs [get_ports {ctl_ack ctl_rdata*}]
-set core_inputs [get_ports {s_axis_tdata* s_axis_tuser s_axis_tvalid s_axis_tlast m0_axis_tready m1_axis_tready rst_core_n scan_in* scan_en test_mode}]
-set core_outputs [get_ports {s_axis_tready m0_axis_tdata* m0_axis_tkeep* m0_axis_tvalid m0_axis_tlast m1_axis_tdata* m1_axis_tkeep* m1_axis_tvalid m1_axis_tlast scan_out*}]
+# Chain 7 holds the clk_ctl flops, so its ports go with the control port.
+set core_scan_in {}
+set core_scan_out {}
+for {set bit 0} {$bit < 72} {incr bit} {
+    if {$bit != 7} {
+        lappend core_scan_in "scan_in\[$bit\]"
+        lappend core_scan_out "scan_out\[$bit\]"
+    }
+}
+set control_inputs [get_ports {ctl_req ctl_we ctl_addr* ctl_wdata* rst_ctl_n scan_in[7]}]
+set control_outputs [get_ports {ctl_ack ctl_rdata* scan_out[7]}]
+set core_inputs [concat [get_ports {s_axis_tdata* s_axis_tuser s_axis_tvalid s_axis_tlast m0_axis_tready m1_axis_tready rst_core_n scan_en test_mode}] [get_ports $core_scan_in]]
+set core_outputs [concat [get_ports {s_axis_tready m0_axis_tdata* m0_axis_tkeep* m0_axis_tvalid m0_axis_tlast m1_axis_tdata* m1_axis_tkeep* m1_axis_tvalid m1_axis_tlast}] [get_ports $core_scan_out]]
 set_input_delay {*}$core -max 5000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
 set_output_delay {*}$core -max 5000 $core_outputs

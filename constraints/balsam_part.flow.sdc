@@ -44,7 +44,7 @@ set_output_delay {*}$core -min 0 [get_ports {ctl_ack ctl_rdata*}]
 set_max_delay 714 -ignore_clock_latency -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]
 # The router's own checks want every input clocked; the bound above still holds.
-set_input_delay {*}$core -max 0 [get_ports rst_core_n]
+set_input_delay -clock clk_core -max 0 [get_ports rst_core_n]
 
 # SCAN PORTS
 # test_mode is static in each mode, so the flow times the functional reset path.

@@ -6,7 +6,7 @@ clock tree and global route to confirm the floorplan before the outline freeze, 
 review asked (R7). It does not route: the global router leaves about 155,000 tracks of overflow.
 
 Synthesis gave 117,000 to 123,000 cells as the RTL changed during the day (25,000 registers, all
-scan flops after the swap but 7 synchronizer stages), 18,000 um2 of standard cells against the
+scan flops after the swap but synchronizer stages), 18,000 um2 of standard cells against the
 plan's 10,500, so the outline at 58% is 254.6 um square rather than 228 um. The SRAM block is
 147 um wide, the central band 86 um tall and the pin channels 15 um. The floorplan check passes
 on this layout:

@@ -74,3 +74,25 @@ standard-cell area of the synthesized netlist (SRAMs, 19,663 um2, come on top). 
      -
      -
      - ``workload_rate.rst``
+   * - part-ci
+     - ``balsam_part``
+     - bfd1682
+     - global route
+     - -99.1 (place), -102.5 (tree), -530.0 (global route)
+     - not recorded
+     - not checked
+     - not recorded
+     - not run
+     - 17,571
+     - ``balsam_cluster_floorplan.rst``
+   * - cluster-ci
+     - ``balsam_cluster``
+     - bfd1682
+     - global route
+     - +14.6 (place), -461.4 (tree), -454.7 (global route)
+     - 0 (place), -4.4 (tree), -4.8 (global route)
+     - not checked
+     - 97
+     - not run
+     - 19,388
+     - ``balsam_cluster_floorplan.rst``
