@@ -98,12 +98,12 @@ module balsam_part (
     wire [383:0] pk_wdata;
     wire         pk_grant;
 
-    wire         start_valid;
-    wire         start_ready;
-    wire [3:0]   start_slot;
-    wire         start_bg;
-    wire [2:0]   start_set;
-    wire [8:0]   start_z;
+    wire         packed_start_valid;
+    wire         packed_start_ready;
+    wire [3:0]   packed_start_slot;
+    wire         packed_start_bg;
+    wire [2:0]   packed_start_set;
+    wire [8:0]   packed_start_z;
 
     wire         packed_valid;
     wire         packed_ready;
@@ -113,6 +113,7 @@ module balsam_part (
     wire         slot_release;
     wire [3:0]   slots_used;
     wire         packer_idle;
+    wire         packer_receiving;
 
     col_packer u_col_packer (
         .clk          (clk_core),
@@ -131,20 +132,62 @@ module balsam_part (
         .pk_announce  (pk_announce),
         .pk_urgent    (pk_urgent),
         .pk_accept    (pk_accept),
-        .start_valid  (start_valid),
-        .start_ready  (start_ready),
-        .start_slot   (start_slot),
-        .start_bg     (start_bg),
-        .start_set    (start_set),
-        .start_z      (start_z),
+        .start_valid  (packed_start_valid),
+        .start_ready  (packed_start_ready),
+        .start_slot   (packed_start_slot),
+        .start_bg     (packed_start_bg),
+        .start_set    (packed_start_set),
+        .start_z      (packed_start_z),
         .desc_valid   (packed_valid),
         .desc_ready   (packed_ready),
         .desc         (packed_desc),
         .desc_slot    (packed_slot),
         .slot_release (slot_release),
         .slots_used   (slots_used),
-        .idle         (packer_idle)
+        .idle         (packer_idle),
+        .receiving    (packer_receiving)
     );
+
+    // START QUEUE
+    // Two packed blocks can wait for the encoder, so the packer goes on to the next block
+    // while the encoder still works on an earlier one and the dispatch bus keeps moving.
+    wire         queued_valid;
+    wire         queued_ready;
+    wire [3:0]   start_slot;
+    wire         start_bg;
+    wire [2:0]   start_set;
+    wire [8:0]   start_z;
+
+    sync_fifo #(
+        .WIDTH (17),
+        .DEPTH (2)
+    ) u_start_fifo (
+        .clk       (clk_core),
+        .rst       (rst),
+        .in_valid  (packed_start_valid),
+        .in_ready  (packed_start_ready),
+        .in_data   ({packed_start_slot, packed_start_bg, packed_start_set, packed_start_z}),
+        .out_valid (queued_valid),
+        .out_ready (queued_ready),
+        .out_data  ({start_slot, start_bg, start_set, start_z}),
+        .count     ()
+    );
+
+    // START GATE
+    // The lanes take nearly every bank cycle while they run, which leaves the rate matcher
+    // too few reads to keep up with the return bus and slows the packer to about half the
+    // dispatch rate. A block is therefore started only while the return port holds the rate
+    // matcher back, or once the rate matcher has no encoded block left to take, and never
+    // while the packer takes a block.
+    wire out_valid;
+    wire out_ready;
+    wire encoded_waiting;
+    wire start_go = ((out_valid & ~out_ready) | ~encoded_waiting) & ~packer_receiving;
+
+    wire start_valid = queued_valid & start_go;
+    wire start_ready;
+
+    assign queued_ready = start_ready & start_go;
 
     // DESCRIPTOR FIFO
     // Only the fields that the rate matcher reads are queued (Z, base graph, Qm, F, E,
@@ -242,11 +285,10 @@ module balsam_part (
     );
 
     // BANK ARBITER
-    wire          rm_req;
-    wire [1:0]    rm_bank;
-    wire [7:0]    rm_row;
-    wire [1:0]    rm_third;
-    wire          rm_grant;
+    wire [3:0]    rm_free;
+    wire [3:0]    rm_req;
+    wire [31:0]   rm_row;
+    wire [11:0]   rm_thirds;
 
     wire [11:0]   bank_ce;
     wire [3:0]    bank_we;
@@ -258,11 +300,10 @@ module balsam_part (
         .enc_we     (enc_we),
         .enc_row    (enc_row),
         .enc_wdata  (enc_wdata),
+        .rm_free    (rm_free),
         .rm_req     (rm_req),
-        .rm_bank    (rm_bank),
         .rm_row     (rm_row),
-        .rm_third   (rm_third),
-        .rm_grant   (rm_grant),
+        .rm_thirds  (rm_thirds),
         .pk_req     (pk_req),
         .pk_booked  (pk_booked),
         .pk_bank    (pk_bank),
@@ -313,8 +354,6 @@ module balsam_part (
     );
 
     // RATE MATCHER
-    wire         out_valid;
-    wire         out_ready;
     wire [127:0] out_data;
     wire         out_last;
 
@@ -327,11 +366,11 @@ module balsam_part (
         .desc         (desc),
         .desc_slot    (desc_slot),
         .enc_done     (done_valid),
+        .encoded_waiting (encoded_waiting),
+        .rm_free      (rm_free),
         .rm_req       (rm_req),
-        .rm_bank      (rm_bank),
         .rm_row       (rm_row),
-        .rm_third     (rm_third),
-        .rm_grant     (rm_grant),
+        .rm_thirds    (rm_thirds),
         .bank_rdata   (bank_rdata),
         .slot_release (slot_release),
         .out_valid    (out_valid),
@@ -390,6 +429,9 @@ module balsam_part (
     // ARBITER CHECKS
     // The packer, the encoder and the rate matcher each work on a slot of their own, so two
     // requests in one cycle never address rows of the same slot.
+    wire [7:0] rm_read_row = ({8{rm_req[0]}} & rm_row[7:0])   | ({8{rm_req[1]}} & rm_row[15:8]) |
+                             ({8{rm_req[2]}} & rm_row[23:16]) | ({8{rm_req[3]}} & rm_row[31:24]);
+
     genvar b;
     generate
         for (b = 0; b < 4; b = b + 1) begin : g_check
@@ -400,7 +442,11 @@ module balsam_part (
                     assert (enc_bank_row != 8'd255);
                     assert (!pk_req || (enc_bank_row / 17 != pk_row / 17));
                     assert (!(pk_req && pk_booked && pk_bank == b));
-                    assert (!rm_req || (enc_bank_row / 17 != rm_row / 17));
+                    assert (!(|rm_req) || (enc_bank_row / 17 != rm_read_row / 17));
+                end
+                if (!rst && rm_req[b]) begin
+                    assert (!enc_req[b] && !(pk_req && pk_booked && pk_bank == b));
+                    assert ((rm_thirds[3*b+2:3*b] != 3'd0) && (rm_row[8*b+7:8*b] != 8'd255));
                 end
             end
         end
@@ -408,9 +454,9 @@ module balsam_part (
 
     always @(posedge clk_core) begin
         if (!rst) begin
-            assert (!rm_req || ((rm_third != 2'd3) && (rm_row != 8'd255)));
+            assert ((rm_req & (rm_req - 4'd1)) == 4'd0);
             assert (!pk_req || (pk_row != 8'd255));
-            assert (!(rm_req && pk_req) || (rm_row / 17 != pk_row / 17));
+            assert (!((|rm_req) && pk_req) || (rm_read_row / 17 != pk_row / 17));
         end
     end
 

@@ -40,7 +40,8 @@ module col_packer #(
     // SLOTS
     input  wire         slot_release,
     output wire [3:0]   slots_used,
-    output wire         idle
+    output wire         idle,
+    output wire         receiving       // a block is arriving on the dispatch stream
 );
 
     localparam PHASE_DESC    = 2'd0;
@@ -179,6 +180,21 @@ module col_packer #(
             if (col_free) begin
                 col_valid <= mid_valid;
             end
+        end
+    end
+
+    // RECENT TAKES
+    // A block counts as arriving only while its beats keep coming, so a stream that pauses in
+    // mid-block lets the encoder start seven cycles later.
+    reg [2:0] since_take;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            since_take <= 3'd0;
+        end else if (in_valid & in_ready) begin
+            since_take <= 3'd7;
+        end else if (since_take != 3'd0) begin
+            since_take <= since_take - 3'd1;
         end
     end
 
@@ -324,6 +340,7 @@ module col_packer #(
 
     assign slots_used = used;
     assign idle       = (phase == PHASE_DESC) & (used == 4'd0);
+    assign receiving  = (since_take != 3'd0) & ((phase == PHASE_DATA) | ((phase == PHASE_DESC) & in_valid));
 
     // CHECKS
     always @(posedge clk) begin

@@ -12,13 +12,13 @@ module rate_matcher #(
     input  wire [127:0]  desc,
     input  wire [3:0]    desc_slot,
     input  wire          enc_done,
+    output wire          encoded_waiting,  // an encoded block is not yet admitted
 
     // CIRCULAR BUFFER
-    output wire          rm_req,
-    output wire [1:0]    rm_bank,
-    output wire [7:0]    rm_row,
-    output wire [1:0]    rm_third,
-    input  wire          rm_grant,
+    input  wire [3:0]    rm_free,
+    output wire [3:0]    rm_req,
+    output wire [31:0]   rm_row,
+    output wire [11:0]   rm_thirds,
     input  wire [1535:0] bank_rdata,
     output reg           slot_release,
 
@@ -89,6 +89,8 @@ module rate_matcher #(
     reg [59:0] params_0;
     reg [59:0] params_1;
 
+    assign encoded_waiting = (done_count != 4'd0);
+
     wire admit       = setup_valid & ~admitted & (done_count != 4'd0) & ~set_busy[next_set] & admit_ready;
     wire release_now = set_busy[oldest_set] & set_empty[oldest_set];
 
@@ -135,13 +137,14 @@ module rate_matcher #(
     wire [1:0]   read_bank;
     wire [1:0]   read_third;
     wire [6:0]   read_low;
-    wire [7:0]   read_n;
-    wire [7:0]   read_count;
+    wire [8:0]   read_n;
+    wire [8:0]   read_count;
     wire [8:0]   read_wp;
     wire [7:0]   row_space;
+    wire [7:0]   row_space_two;
     wire [71:0]  row_wp;
     wire [7:0]   issue;
-    wire [7:0]   issue_count;
+    wire [8:0]   issue_count;
     wire [7:0]   row_active = (8'd1 << setup_qm) - 8'd1;
 
     rm_walker u_walker (
@@ -158,14 +161,14 @@ module rate_matcher #(
         .loading      (loading),
         .set_empty    (set_empty),
         .row_space    (row_space),
+        .row_space_two (row_space_two),
         .row_wp       (row_wp),
         .issue        (issue),
         .issue_count  (issue_count),
+        .rm_free      (rm_free),
         .rm_req       (rm_req),
-        .rm_bank      (rm_bank),
         .rm_row       (rm_row),
-        .rm_third     (rm_third),
-        .rm_grant     (rm_grant),
+        .rm_thirds    (rm_thirds),
         .read_valid   (read_valid),
         .read_index   (read_index),
         .read_bank    (read_bank),
@@ -178,9 +181,10 @@ module rate_matcher #(
 
     // WORD READS
     wire [7:0]   wr_en;
-    wire [127:0] wr_data;
+    wire [255:0] wr_data;
     wire [383:0] wr_mask;
-    wire [7:0]   wr_count;
+    wire [383:0] wr_second;
+    wire [8:0]   wr_count;
 
     rm_fetch u_fetch (
         .clk        (clk),
@@ -197,6 +201,7 @@ module rate_matcher #(
         .wr_en      (wr_en),
         .wr_data    (wr_data),
         .wr_mask    (wr_mask),
+        .wr_second  (wr_second),
         .wr_count   (wr_count)
     );
 
@@ -216,9 +221,11 @@ module rate_matcher #(
                 .issue_count (issue_count),
                 .wp          (row_wp[9*r +: 9]),
                 .space       (row_space[r]),
+                .space_two   (row_space_two[r]),
                 .wr_en       (wr_en[r]),
                 .wr_data     (wr_data),
                 .wr_mask     (wr_mask),
+                .wr_second   (wr_second),
                 .wr_count    (wr_count),
                 .take        (take[r]),
                 .has_chunk   (has_chunk[r]),

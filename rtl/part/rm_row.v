@@ -6,15 +6,17 @@ module rm_row (
 
     // READ ISSUE
     input  wire         issue,
-    input  wire [7:0]   issue_count,
+    input  wire [8:0]   issue_count,
     output reg  [8:0]   wp,            // next write position, 0 to 383
-    output reg          space,         // room for the largest read
+    output reg          space,         // room for a read of one word
+    output reg          space_two,     // room for a read of two words
 
     // QUEUE WRITE
     input  wire         wr_en,
-    input  wire [127:0] wr_data,
+    input  wire [255:0] wr_data,
     input  wire [383:0] wr_mask,
-    input  wire [7:0]   wr_count,
+    input  wire [383:0] wr_second,
+    input  wire [8:0]   wr_count,
 
     // QUEUE READ
     input  wire         take,
@@ -25,14 +27,14 @@ module rm_row (
     // POINTERS AND COUNTS
     // The queue holds three words. With two, the eight rows fell into step after any stall,
     // all asking for a word at once, and the last of them ran dry before its word landed.
-    // Space is checked for the largest read (128 bits and 15 of padding) before its length
-    // is known.
+    // Space is checked for the largest read of one or two words (128 or 256 bits and 15 of
+    // padding) before its length is known.
     reg [4:0] rp;
     reg [8:0] available;   // written bits not yet taken
     reg [8:0] reserved;    // issued bits not yet taken
 
-    wire [9:0] wp_sum        = {1'b0, wp} + {2'b00, issue_count};
-    wire [8:0] reserved_next = reserved + (issue ? {1'b0, issue_count} : 9'd0) - (take ? 9'd16 : 9'd0);
+    wire [9:0] wp_sum        = {1'b0, wp} + {1'b0, issue_count};
+    wire [8:0] reserved_next = reserved + (issue ? issue_count : 9'd0) - (take ? 9'd16 : 9'd0);
 
     always @(posedge clk) begin
         if (rst) begin
@@ -41,6 +43,7 @@ module rm_row (
             available <= 9'd0;
             reserved  <= 9'd0;
             space     <= 1'b0;
+            space_two <= 1'b0;
         end else begin
             if (issue) begin
                 wp <= (wp_sum >= 10'd384) ? wp_sum[8:0] - 9'd384 : wp_sum[8:0];
@@ -48,9 +51,10 @@ module rm_row (
             if (take) begin
                 rp <= (rp == 5'd23) ? 5'd0 : rp + 5'd1;
             end
-            available <= available + (wr_en ? {1'b0, wr_count} : 9'd0) - (take ? 9'd16 : 9'd0);
+            available <= available + (wr_en ? wr_count : 9'd0) - (take ? 9'd16 : 9'd0);
             reserved  <= reserved_next;
             space     <= (reserved_next <= 9'd240);
+            space_two <= (reserved_next <= 9'd113);
         end
     end
 
@@ -71,7 +75,7 @@ module rm_row (
     always @(posedge queue_clk) begin
         for (b = 0; b < 384; b = b + 1) begin
             if (wr_mask[b]) begin
-                queue[b] <= wr_data[b % 128];
+                queue[b] <= wr_second[b] ? wr_data[128 + b % 128] : wr_data[b % 128];
             end
         end
     end

@@ -153,11 +153,11 @@ module tb_part_smoke;
     always @(posedge clk_core) begin
         encoder_bank_cycles <= encoder_bank_cycles + $countones(dut.enc_req);
         packer_waits        <= packer_waits + (dut.pk_req && !dut.pk_grant);
-        matcher_waits       <= matcher_waits + (dut.rm_req && !dut.rm_grant);
+        matcher_waits       <= matcher_waits + ((dut.u_rate_matcher.u_walker.held_valid != 0) && (dut.rm_req == 0));
         packer_writes       <= packer_writes + (dut.pk_req && dut.pk_grant);
         packer_encoding     <= packer_encoding + (dut.pk_req && dut.pk_grant && dut.encoder_busy);
         packer_urgent       <= packer_urgent + (dut.pk_accept && dut.pk_urgent);
-        matcher_reads       <= matcher_reads + (dut.rm_req && dut.rm_grant);
+        matcher_reads       <= matcher_reads + (dut.rm_req != 0);
     end
 
     // RETURN CHECK

@@ -29,11 +29,10 @@ module tb_rate_matcher;
     reg  [127:0]  desc;
     reg  [3:0]    desc_slot;
     reg           enc_done;
-    wire          rm_req;
-    wire [1:0]    rm_bank;
-    wire [7:0]    rm_row;
-    wire [1:0]    rm_third;
-    wire          rm_grant;
+    wire [3:0]    rm_free;
+    wire [3:0]    rm_req;
+    wire [31:0]   rm_row;
+    wire [11:0]   rm_thirds;
     reg  [1535:0] bank_rdata;
     wire          slot_release;
     wire          out_valid;
@@ -50,11 +49,10 @@ module tb_rate_matcher;
         .desc         (desc),
         .desc_slot    (desc_slot),
         .enc_done     (enc_done),
+        .rm_free      (rm_free),
         .rm_req       (rm_req),
-        .rm_bank      (rm_bank),
         .rm_row       (rm_row),
-        .rm_third     (rm_third),
-        .rm_grant     (rm_grant),
+        .rm_thirds    (rm_thirds),
         .bank_rdata   (bank_rdata),
         .slot_release (slot_release),
         .out_valid    (out_valid),
@@ -84,20 +82,30 @@ module tb_rate_matcher;
 
     // BANKS
     // Lane traffic is modelled as a random busy mask, and a bank that was not read by the
-    // rate matcher shows random data, so a wrong bank or third select cannot pass.
+    // rate matcher shows random data, so a wrong bank or third select cannot pass. Only the
+    // thirds that a read enables are returned.
     reg [383:0] bank_mem [0:1023];
     reg [3:0]   enc_req;
+    integer     read_errors;
 
-    assign rm_grant = rm_req & ~enc_req[rm_bank];
+    assign rm_free = ~enc_req;
 
     integer b;
+    integer t;
     always @(posedge clk) begin
         for (b = 0; b < 4; b = b + 1) begin
             enc_req[b] <= ($urandom % 100) < refuse_percent;
             bank_rdata[384*b +: 384] <= {12{$urandom}};
-        end
-        if (rm_grant) begin
-            bank_rdata[384*rm_bank +: 384] <= bank_mem[256*rm_bank + rm_row];
+            if (rm_req[b]) begin
+                if (enc_req[b]) begin
+                    read_errors = read_errors + 1;
+                end
+                for (t = 0; t < 3; t = t + 1) begin
+                    if (rm_thirds[3*b + t]) begin
+                        bank_rdata[384*b + 128*t +: 128] <= bank_mem[256*b + rm_row[8*b +: 8]][128*t +: 128];
+                    end
+                end
+            end
         end
     end
 
@@ -168,9 +176,9 @@ module tb_rate_matcher;
         if (rst) begin
             reads   <= 0;
             refused <= 0;
-        end else if (rm_req) begin
-            reads   <= reads + rm_grant;
-            refused <= refused + !rm_grant;
+        end else if (|u_dut.u_walker.held_valid) begin
+            reads   <= reads + (rm_req != 4'd0);
+            refused <= refused + (rm_req == 4'd0);
         end
     end
 
@@ -299,6 +307,7 @@ module tb_rate_matcher;
 
         cycle = 0;
         overflows = 0;
+        read_errors = 0;
         repeat (5) @(posedge clk);
         rst <= 1'b0;
 
@@ -329,7 +338,10 @@ module tb_rate_matcher;
         if (overflows != 0) begin
             $display("queue over-reserved in %0d cycles", overflows);
         end
-        if (case_index < cases || released != cases || overflows != 0) begin
+        if (read_errors != 0) begin
+            $display("%0d reads on a bank that was not free", read_errors);
+        end
+        if (case_index < cases || released != cases || overflows != 0 || read_errors != 0) begin
             failed = failed + cases - case_index;
             if (failed == 0) begin
                 failed = 1;

@@ -50,7 +50,6 @@ module tb_top_front;
     wire [255:0] beat_data;
     wire         beat_user;
     wire         beat_last;
-    wire         header_release;
 
     in_port u_in_port (
         .clk            (clk),
@@ -66,8 +65,7 @@ module tb_top_front;
         .beat_ready     (beat_ready),
         .beat_data      (beat_data),
         .beat_user      (beat_user),
-        .beat_last      (beat_last),
-        .header_release (header_release)
+        .beat_last      (beat_last)
     );
 
     wire        param_start;
@@ -142,7 +140,6 @@ module tb_top_front;
         .beat_data          (beat_data),
         .beat_user          (beat_user),
         .beat_last          (beat_last),
-        .header_release     (header_release),
         .param_start        (param_start),
         .param_done         (param_done),
         .param_reject       (param_reject),
@@ -247,7 +244,7 @@ module tb_top_front;
         repeat (6) @(posedge clk);
         rst_n = 1'b1;
         repeat (6) @(posedge clk);
-        if ($isunknown({s_tready, beat_valid, header_release, param_start, param_done, dsp_valid, dsp_last,
+        if ($isunknown({s_tready, beat_valid, param_start, param_done, dsp_valid, dsp_last,
                         ord_push, ord_valid, credit_restore, event_bad_header, event_short_packet,
                         event_long_packet, event_discard, event_header, event_block})) begin
             $display("ERROR: unknown control output after reset");
