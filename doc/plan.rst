@@ -125,16 +125,24 @@ rate matcher. Column ``c`` of slot ``s`` lives in bank ``bank(bg, c)`` at row
 are always granted. The packer announces the bank of its next column write a cycle ahead
 (``pk_announce[3:0]``, ``pk_urgent``) and the encoder answers with ``pk_accept``; a booked write
 (``pk_booked``, ``pk_bank[1:0]``, ``pk_row[7:0]``, ``pk_wdata[383:0]``) always gets its bank.
-The rate matcher's read (``rm_req``, ``rm_bank[1:0]``, ``rm_row[7:0]``, ``rm_third[1:0]``,
-``rm_grant``) is granted when its bank is left free. ``cb_bank`` has ``ce[2:0]``, ``we``, ``addr[7:0]``, ``wdata[383:0]`` and
+The arbiter tells the rate matcher which banks are left free (``rm_free[3:0]``), and the rate
+matcher then reads only free banks (``rm_req[3:0]`` one-hot, ``rm_row[31:0]`` and
+``rm_thirds[11:0]`` per bank), so its reads are never refused. ``cb_bank`` has ``ce[2:0]``, ``we``, ``addr[7:0]``, ``wdata[383:0]`` and
 ``rdata[383:0]``, three ``cb_sram`` side by side (bits 127:0, 255:128, 383:256).
 
 ``rate_matcher`` takes descriptors in slot order (``desc_valid``, ``desc_ready``,
 ``desc[127:0]``, ``desc_slot[3:0]``) and starts a block only after the encoder has reported it
-done (it counts ``enc_done`` pulses). It reads 128-bit words through the arbiter, sees the
-banks' outputs on ``bank_rdata[1535:0]``, pulses ``slot_release`` once it has read the last word
-of a block, and returns the block on ``out_valid``, ``out_ready``, ``out_data[127:0]``,
+done (it counts ``enc_done`` pulses and shows ``encoded_waiting``). It reads through the arbiter,
+sees the banks' outputs on ``bank_rdata[1535:0]``, pulses ``slot_release`` once it has read the
+last word of a block, and returns the block on ``out_valid``, ``out_ready``, ``out_data[127:0]``,
 ``out_last`` in the return format of the interface document.
+
+The packer hands blocks to the encoder through a two-block start queue. The encoder starts a
+block only while the return port holds the rate matcher back or the rate matcher has no encoded
+block waiting, and not while a block is arriving (a 7-cycle timeout keeps a stalled dispatch
+stream from holding it for ever). Encoding then falls in the other partition's turn on the
+return bus, because the lanes hold all four banks in about half of their cycles and would starve
+the rate matcher in its own turn.
 
 ``ctl_slave`` synchronizes the control handshake, holds the registers of the interface document
 and drives the encoder's table access.
@@ -327,12 +335,14 @@ no write is refused.
 
 The rate matcher derives each block's row lengths, buffer boundaries and the start of each of
 the Qm rows with two dividers of two quotient bits a cycle, in 53 cycles, while the rows of the
-previous block finish. A shared planner issues one 128-bit word read per cycle, and each row keeps
-a 384-bit bit queue from which 16 bits are taken per step. The steps are interleaved and packed
-into 128-bit beats, into a 16-beat output FIFO. The first beat of a block leaves 17 cycles after
-its start. With every bank free it returns 0.929 beats per cycle at Qm = 8, because the word
-shared by two adjacent rows is read twice, so a partition needs the other partition's turn to
-refill its FIFO and the return buffers.
+previous block finish. A shared planner keeps one waiting read per bank and issues the oldest on
+a free bank. A read covers the rest of its 128-bit word and, when its row has room, the next word
+of the same column, stopping at the column end, the fillers or N_cb. Each row keeps a 384-bit bit
+queue from which 16 bits are taken per step. The steps are interleaved and packed into 128-bit
+beats, into a 16-beat output FIFO. The first beat of a block leaves 17 cycles after its start.
+With every bank free it returns 0.949 beats per cycle at Qm = 8 (0.786 with 30% of bank cycles
+refused at random), so a partition needs the other partition's turn to refill its FIFO and the
+return buffers.
 
 Throughput
 ----------

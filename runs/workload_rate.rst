@@ -49,9 +49,26 @@ workload:
      - 12.12
      - 12.36
      - 105
+   * - encode starts in the other partition's turn; rate matcher reads free banks, two words at a time (0663028)
+     - 10,790
+     - 456
+     - 15.34
+     - 14.82
+     - 106
 
-The encode cycles stay within the 128-cycle limit. Two further experiments were not kept: starting an encode
-only while the rate matcher is held by its port or has nothing encoded (12.5), and an 8-deep
-buffer behind the dispatch port, which halved the dispatch stalls but lowered the rate to 11.8.
-The rate matcher's own limits remain: 0.929 beats per cycle with every bank free, and a read
-that cannot see which bank the lanes leave free.
+The last step came from per-cycle traces. The collector stalled 60 to 115 cycles on the third
+and fourth block of each codeword, because the same partition was encoding the next transport
+block's blocks during its own turn, and while the lanes ran they held all four banks in 55% of
+cycles, leaving the rate matcher 0.27 reads per cycle against 0.51 otherwise. Encodes now start
+only while the return port holds the rate matcher back or it has nothing encoded, and not while a
+block arrives; the rate matcher sees which banks are free and can read two words of a column in
+one access. On their own, starting encodes that way gave 12.5 and an 8-deep buffer behind the
+dispatch port 11.8, so neither was kept alone.
+
+The input is now the limit: about 270 cycles per packet where the outputs allow 264. Each header
+costs 13 cycles of input and each packet's first block about 17 more, because it cannot drain to
+its partition before its descriptor exists, and the dispatch ports still stall while their
+encoder runs (456 cycles for u_part0 over 40 packets). The encode cycles stay within the
+128-cycle limit. The first output beat now comes 374 cycles after the first input beat (286
+before), and a single partition whose return is always ready encodes only when its rate matcher
+has run dry (1,068 beats in 1,920 cycles in the partition's rate test).
