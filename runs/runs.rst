@@ -96,3 +96,14 @@ standard-cell area of the synthesized netlist (SRAMs, 19,663 um2, come on top). 
      - not run
      - 19,388
      - ``balsam_cluster_floorplan.rst``
+   * - part-0663028
+     - ``balsam_part``
+     - 0663028
+     - placement
+     - -59.0 (place)
+     - -12.2 (place)
+     - not checked
+     - not run
+     - not run
+     - 18,076
+     - worst path inside a shift lane's rotator

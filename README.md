@@ -16,7 +16,7 @@ The design is **not signed off**. The state of each target is below, and the ope
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C with OCV and 20 ps uncertainty | 714 ps, WNS >= 0 | partition: WNS -78.7 ps after placement, -115.6 ps after the clock tree; cluster: see `runs/` | `runs/balsam_part_floorplan.rst` (part-run8) |
+| core clock, setup at SS 0.63 V 100 C with OCV and 20 ps uncertainty | 714 ps, WNS >= 0 | partition: WNS -59.0 ps after placement (0663028); cluster: +14.6 ps after placement, -461.4 ps after the clock tree (bfd1682) | `runs/runs.rst` |
 | hold at SS and FF, 8 ps uncertainty | met | not checked yet | |
 | partition routability | no global-route overflow | 155,514 tracks of overflow in the band at 58% | `runs/balsam_part_floorplan.rst` |
 | encode time, base graph 1, Z = 384 | at most 128 cycles | 106 cycles (`FIGURE encode_cycles`) | bench `workload`, 0663028 |
