@@ -92,7 +92,7 @@ module balsam_part (
     wire         pk_booked;
     wire [3:0]   pk_announce;
     wire         pk_urgent;
-    wire         pk_accept;
+    wire [3:0]   pk_accept;
     wire [1:0]   pk_bank;
     wire [7:0]   pk_row;
     wire [383:0] pk_wdata;
@@ -113,7 +113,6 @@ module balsam_part (
     wire         slot_release;
     wire [3:0]   slots_used;
     wire         packer_idle;
-    wire         packer_receiving;
 
     col_packer u_col_packer (
         .clk          (clk_core),
@@ -144,8 +143,7 @@ module balsam_part (
         .desc_slot    (packed_slot),
         .slot_release (slot_release),
         .slots_used   (slots_used),
-        .idle         (packer_idle),
-        .receiving    (packer_receiving)
+        .idle         (packer_idle)
     );
 
     // START QUEUE
@@ -175,14 +173,14 @@ module balsam_part (
 
     // START GATE
     // The lanes take nearly every bank cycle while they run, which leaves the rate matcher
-    // too few reads to keep up with the return bus and slows the packer to about half the
-    // dispatch rate. A block is therefore started only while the return port holds the rate
-    // matcher back, or once the rate matcher has no encoded block left to take, and never
-    // while the packer takes a block.
+    // too few reads to keep up with the return bus. A block is therefore started only while
+    // the return port holds the rate matcher back, or once the rate matcher has no encoded
+    // block left to take. The packer writes into the banks that the lanes leave free, so a
+    // block that is arriving does not hold the start back.
     wire out_valid;
     wire out_ready;
     wire encoded_waiting;
-    wire start_go = ((out_valid & ~out_ready) | ~encoded_waiting) & ~packer_receiving;
+    wire start_go = (out_valid & ~out_ready) | ~encoded_waiting;
 
     wire start_valid = queued_valid & start_go;
     wire start_ready;

@@ -1,6 +1,6 @@
 // Column packer that assembles dispatched beats into Z-bit columns of the circular buffer.
 module col_packer #(
-    parameter URGENT_WAIT = 1       // refused announcements before the write takes a lane's bank
+    parameter URGENT_WAIT = 0       // refusals before a column may pause the lanes
 ) (
     input  wire         clk,
     input  wire         rst,
@@ -19,9 +19,9 @@ module col_packer #(
     output wire [7:0]   pk_row,
     output wire [383:0] pk_wdata,
     input  wire         pk_grant,
-    output wire [3:0]   pk_announce,    // bank of the write in the next cycle
+    output wire [3:0]   pk_announce,    // banks of the columns held in the next cycle
     output wire         pk_urgent,
-    input  wire         pk_accept,
+    input  wire [3:0]   pk_accept,      // announced banks left free in the next cycle
 
     // ENCODER START
     output wire         start_valid,
@@ -40,8 +40,7 @@ module col_packer #(
     // SLOTS
     input  wire         slot_release,
     output wire [3:0]   slots_used,
-    output wire         idle,
-    output wire         receiving       // a block is arriving on the dispatch stream
+    output wire         idle
 );
 
     localparam PHASE_DESC    = 2'd0;
@@ -69,15 +68,18 @@ module col_packer #(
     reg [2:0]   mid_fine;
     reg [1:0]   mid_bank;
     reg [7:0]   mid_row;
-    reg         mid_final;
+    reg [3:0]   mid_onehot;
 
-    reg         col_valid;
-    reg         col_booked;
+    reg [1:0]   col_valid;
+    reg [1:0]   col_booked;     // at most one, written this cycle
+    reg         col_older;      // entry that holds the earlier column
+    reg [3:0]   held_banks;     // banks of the entries that wait unbooked
+    reg         both_held;
     reg [1:0]   refused;
-    reg [383:0] col_data;
-    reg [1:0]   col_bank;
-    reg [7:0]   col_row;
-    reg         col_final;
+
+    wire [383:0] col_data [0:1];
+    wire [1:0]   col_bank [0:1];
+    wire [7:0]   col_row  [0:1];
 
     // DESCRIPTOR FIELDS
     wire [8:0]  z         = descriptor[8:0];
@@ -109,24 +111,54 @@ module col_packer #(
 
     assign in_ready = desc_open | real_open;
 
-    // PIPELINE CONTROL
-    wire col_free     = ~col_valid | pk_grant;
-    wire mid_move     = mid_valid & col_free;
-    wire mid_free     = ~mid_valid | col_free;
+    // COLUMN ENTRIES
+    // Two finished columns wait for their banks. A booked entry is written and
+    // leaves this cycle, the others stay, and the column in stage 2 moves into a
+    // free entry.
+    wire [1:0] col_write = col_valid & col_booked;
+    wire [1:0] col_stay  = col_valid & ~col_booked;
+
+    wire mid_move     = mid_valid & ~both_held;
+    wire mid_free     = ~mid_valid | mid_move;
+    wire mid_entry    = col_stay[0];
+    wire [1:0] col_load = {2{mid_move}} & {mid_entry, ~mid_entry};
+
     wire column_ready = (phase == PHASE_DATA) & (column != columns) & (beat_count > column_end[13:7]);
     wire extract      = column_ready & mid_free;
-    wire block_done   = col_valid & col_final & pk_grant;
+    wire block_done   = (phase == PHASE_DATA) & (column == columns) & ~mid_valid & (col_write != 2'd0) & (col_stay == 2'd0);
 
     // BANK BOOKING
-    // The bank of the column that will sit in the write register next cycle is
-    // announced now, and the column is written only once the encoder has kept that
-    // bank free for it. A refused column stays and is announced again.
-    wire       announce_held = col_valid & ~col_booked;
-    wire       announce_next = mid_valid & (~col_valid | col_booked);
-    wire [1:0] announce_bank = announce_held ? col_bank : mid_bank;
+    // The banks of the columns held in the next cycle are announced now. The
+    // encoder offers those it leaves free, and one column is booked on an offered
+    // bank, the earlier one first, to be written in the next cycle. A column
+    // that is not booked stays and is announced again.
+    wire [1:0] next_valid = col_stay | col_load;
+    wire [1:0] next_bank0 = col_load[0] ? mid_bank : col_bank[0];
+    wire [1:0] next_bank1 = col_load[1] ? mid_bank : col_bank[1];
+    wire       next_older = (col_stay == 2'b11) ? col_older : col_stay[1];
 
-    assign pk_announce = {4{announce_held | announce_next}} & (4'b0001 << announce_bank);
-    assign pk_urgent   = (refused >= URGENT_WAIT);
+    wire [1:0] offered = next_valid & {pk_accept[next_bank1], pk_accept[next_bank0]};
+    wire [1:0] book;
+
+    assign book[1] = offered[1] & (~offered[0] | next_older);
+    assign book[0] = offered[0] & ~book[1];
+
+    wire [1:0] next_held = next_valid & ~book;
+
+    // The held banks are kept decoded in registers because the announcement
+    // reaches the lane issue logic in the same cycle.
+    assign pk_announce = held_banks | ({4{mid_valid & ~both_held}} & mid_onehot);
+
+    // With no wait an announced column pauses the lanes at once, at most once
+    // every six cycles. That costs a block up to 18 cycles but keeps the
+    // dispatch bus moving while the encoder runs.
+    generate
+        if (URGENT_WAIT == 0) begin : g_urgent_now
+            assign pk_urgent = 1'b1;
+        end else begin : g_urgent_wait
+            assign pk_urgent = (refused >= URGENT_WAIT);
+        end
+    endgenerate
 
     wire start_done = start_sent | start_ready;
     wire desc_done  = desc_sent | desc_ready;
@@ -140,13 +172,20 @@ module col_packer #(
             start_sent <= 1'b0;
             desc_sent  <= 1'b0;
             mid_valid  <= 1'b0;
-            col_valid  <= 1'b0;
-            col_booked <= 1'b0;
+            col_valid  <= 2'd0;
+            col_booked <= 2'd0;
+            col_older  <= 1'b0;
+            held_banks <= 4'd0;
+            both_held  <= 1'b0;
             refused    <= 2'd0;
         end else begin
-            col_booked <= pk_accept;
+            col_valid  <= next_valid;
+            col_booked <= book;
+            col_older  <= next_older;
+            held_banks <= ({4{next_held[0]}} & (4'b0001 << next_bank0)) | ({4{next_held[1]}} & (4'b0001 << next_bank1));
+            both_held  <= (next_held == 2'b11);
 
-            if (pk_announce == 4'd0 || pk_accept) begin
+            if (pk_announce == 4'd0 || book != 2'd0) begin
                 refused <= 2'd0;
             end else if (!pk_urgent) begin
                 refused <= refused + 2'd1;
@@ -176,25 +215,6 @@ module col_packer #(
             if (mid_free) begin
                 mid_valid <= extract;
             end
-
-            if (col_free) begin
-                col_valid <= mid_valid;
-            end
-        end
-    end
-
-    // RECENT TAKES
-    // A block counts as arriving only while its beats keep coming, so a stream that pauses in
-    // mid-block lets the encoder start seven cycles later.
-    reg [2:0] since_take;
-
-    always @(posedge clk) begin
-        if (rst) begin
-            since_take <= 3'd0;
-        end else if (in_valid & in_ready) begin
-            since_take <= 3'd7;
-        end else if (since_take != 3'd0) begin
-            since_take <= since_take - 3'd1;
         end
     end
 
@@ -293,40 +313,57 @@ module col_packer #(
     );
 
     always @(posedge mid_clk) begin
-        mid_data  <= coarse[390:0];
-        mid_fine  <= column_start[2:0];
-        mid_bank  <= map_bank;
-        mid_row   <= row;
-        mid_final <= (column == columns - 5'd1);
+        mid_data   <= coarse[390:0];
+        mid_fine   <= column_start[2:0];
+        mid_bank   <= map_bank;
+        mid_onehot <= 4'b0001 << map_bank;
+        mid_row    <= row;
     end
 
     // STAGE 2: BIT STEPS AND Z MASK
     wire [390:0] fine   = mid_data >> mid_fine;
     wire [383:0] z_mask = ~({384{1'b1}} << z);
 
-    wire col_clk;
+    wire [383:0] column_data = fine[383:0] & z_mask;
 
-    clock_gate u_col_gate (
-        .clk     (clk),
-        .rst     (rst),
-        .enable  (mid_move),
-        .scan_en (scan_en),
-        .gclk    (col_clk)
-    );
+    genvar c;
+    generate
+        for (c = 0; c < 2; c = c + 1) begin : g_column
+            reg  [383:0] data;
+            reg  [1:0]   bank;
+            reg  [7:0]   bank_row;
+            wire         entry_clk;
 
-    always @(posedge col_clk) begin
-        col_data  <= fine[383:0] & z_mask;
-        col_bank  <= mid_bank;
-        col_row   <= mid_row;
-        col_final <= mid_final;
-    end
+            clock_gate u_gate (
+                .clk     (clk),
+                .rst     (rst),
+                .enable  (col_load[c]),
+                .scan_en (scan_en),
+                .gclk    (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                data     <= column_data;
+                bank     <= mid_bank;
+                bank_row <= mid_row;
+            end
+
+            assign col_data[c] = data;
+            assign col_bank[c] = bank;
+            assign col_row[c]  = bank_row;
+        end
+    endgenerate
 
     // OUTPUTS
-    assign pk_req    = col_valid;
-    assign pk_booked = col_booked;
-    assign pk_bank   = col_bank;
-    assign pk_row    = col_row;
-    assign pk_wdata  = col_data;
+    // The write port shows the booked entry, or else a held one, so the row
+    // always belongs to the block being packed.
+    wire write_entry = col_booked[1] | (~col_booked[0] & ~col_valid[0]);
+
+    assign pk_req    = col_valid != 2'd0;
+    assign pk_booked = col_booked != 2'd0;
+    assign pk_bank   = col_bank[write_entry];
+    assign pk_row    = col_row[write_entry];
+    assign pk_wdata  = col_data[write_entry];
 
     assign start_valid = (phase == PHASE_HANDOFF) & ~start_sent;
     assign start_slot  = slot;
@@ -340,14 +377,14 @@ module col_packer #(
 
     assign slots_used = used;
     assign idle       = (phase == PHASE_DESC) & (used == 4'd0);
-    assign receiving  = (since_take != 3'd0) & ((phase == PHASE_DATA) | ((phase == PHASE_DESC) & in_valid));
 
     // CHECKS
     always @(posedge clk) begin
         if (!rst) begin
             assert (!beat_take || (in_last == last_real));
             assert (!(slot_release && (used == 4'd0)));
-            assert (!(col_valid && col_booked) || pk_grant);
+            assert ((col_write == 2'd0) || pk_grant);
+            assert (col_booked != 2'd3);
         end
     end
 

@@ -26,7 +26,7 @@ module encoder #(
     input  wire [1535:0] bank_rdata,
     input  wire [3:0]    pk_announce,
     input  wire          pk_urgent,
-    output wire          pk_accept,
+    output wire [3:0]    pk_accept,
 
     // TABLE ACCESS
     input  wire          tbl_valid,

@@ -51,7 +51,7 @@ module sched_seq #(
     // PACKER BOOKING
     input  wire [3:0]           pk_announce,
     input  wire                 pk_urgent,
-    output wire                 pk_accept
+    output wire [3:0]           pk_accept       // banks left free next cycle
 );
 
     localparam IDLE  = 2'd0;
@@ -312,14 +312,14 @@ module sched_seq #(
     reg  [LANES-1:0] candidate;
     reg  [LANES-1:0] issue_up;
     reg  [LANES-1:0] issue_down;
-    reg  [3:0]       head_wanted;
 
     // An urgent packer write holds every lane and every pending parity write for
     // one cycle, so the rest of the block runs exactly one cycle later. Holding a
     // single lane instead moves the lanes out of the order that the tables were
     // built for and costs far more. A delayed extension write takes its row sum
     // from the copy that the encoder holds for one row, so holds are kept six
-    // cycles apart and no write is delayed twice.
+    // cycles apart and no write is delayed twice. The first step is never held,
+    // so the encode cycles still count from a step that reads the banks.
     reg  [2:0] hold_gap;
     reg        hold_ready;
     wire [3:0] pk_free = pk_announce & ~resv_valid[0];
@@ -341,13 +341,6 @@ module sched_seq #(
                          & ~pk_hold
                          & ~(head_core[l] & ~core_ready)
                          & ~(ext_end[l] & |(write_onehot[l] & resv_valid[5]));
-        end
-
-        head_wanted = 4'd0;
-        for (l = 0; l < LANES; l = l + 1) begin
-            if (issuing && count[l] != 4'd0 && !lane_done[l]) begin
-                head_wanted = head_wanted | read_onehot[l];
-            end
         end
 
         taken = 4'd0;
@@ -421,9 +414,20 @@ module sched_seq #(
     end
 
     // PACKER BOOKING
-    // A column write is booked on a bank that no lane head wants, or under a
-    // hold. Parity writes are fixed by the schedule, so they refuse it.
-    assign pk_accept = ((pk_free & ~head_wanted) != 4'd0) | pk_hold;
+    // An announced bank is offered when no candidate lane reads it and no
+    // parity write takes it. Candidates rather than issued lanes keep the lane
+    // priority chain off this path, at the cost of an occasional missed offer.
+    reg [3:0] candidate_wanted;
+
+    always @(*) begin : candidate_banks
+        integer l;
+        candidate_wanted = 4'd0;
+        for (l = 0; l < LANES; l = l + 1) begin
+            candidate_wanted = candidate_wanted | ({4{candidate[l]}} & read_onehot[l]);
+        end
+    end
+
+    assign pk_accept = pk_free & ~candidate_wanted;
 
     // SEQUENCE
     assign done_now = issuing && (&lane_done) && core_ready
@@ -449,7 +453,7 @@ module sched_seq #(
             end
         end else if (state == INDEX) begin
             hold_gap <= 3'd0;
-            hold_ready <= 1'b1;
+            hold_ready <= 1'b0;
             issuing <= 1'b0;
             done_valid <= 1'b0;
             core_ready <= 1'b0;
@@ -481,6 +485,8 @@ module sched_seq #(
             end else if (hold_gap != 3'd0) begin
                 hold_gap <= hold_gap - 3'd1;
                 hold_ready <= (hold_gap == 3'd1);
+            end else if (issuing) begin
+                hold_ready <= 1'b1;
             end
 
             if (issuing) begin

@@ -42,7 +42,7 @@ module tb_encoder #(
     wire [63:0]   tbl_rdata;
     wire [3:0]    pk_announce;
     wire          pk_urgent;
-    wire          pk_accept;
+    wire [3:0]    pk_accept;
 
     encoder #(
         .LANES (LANES)
@@ -98,9 +98,10 @@ module tb_encoder #(
 
     // PACKER MODEL
     // Writes the information columns of the next slot while a block encodes.
-    // Each column is announced one cycle ahead, and an accepted column is
-    // written in the following cycle, when the encoder must leave its bank alone.
-    // As in the packer, a column turns urgent after urgent_wait refusals.
+    // The two earliest unwritten columns are announced one cycle ahead, and the
+    // earlier one on an offered bank is written in the following cycle, when the
+    // encoder must leave that bank alone. As in the packer, the columns turn
+    // urgent after urgent_wait cycles without a booking.
     bit         pk_run;
     integer     urgent_wait;
     integer     pk_run_refused = 0;
@@ -112,26 +113,61 @@ module tb_encoder #(
     reg [1:0]   pk_col_bank [0:21];
     reg [7:0]   pk_col_row  [0:21];
     reg [383:0] pk_col_data [0:21];
+    reg [21:0]  pk_done;
     reg         pk_write_valid = 1'b0;
     reg [1:0]   pk_write_bank;
     reg [7:0]   pk_write_row;
     reg [383:0] pk_write_data;
+    integer     pk_first;
+    integer     pk_second;
+    integer     pk_booked;
 
-    assign pk_announce = (pk_run && pk_head < pk_total && pk_wait == 0) ? (4'b0001 << pk_col_bank[pk_head]) : 4'd0;
+    always @(*) begin
+        pk_first = -1;
+        pk_second = -1;
+        for (int col = 0; col < 22; col = col + 1) begin
+            if (col < pk_total && !pk_done[col]) begin
+                if (pk_first < 0) begin
+                    pk_first = col;
+                end else if (pk_second < 0) begin
+                    pk_second = col;
+                end
+            end
+        end
+        if (!pk_run || pk_wait != 0) begin
+            pk_first = -1;
+            pk_second = -1;
+        end
+        pk_booked = -1;
+        if (pk_second >= 0 && pk_accept[pk_col_bank[pk_second]]) begin
+            pk_booked = pk_second;
+        end
+        if (pk_first >= 0 && pk_accept[pk_col_bank[pk_first]]) begin
+            pk_booked = pk_first;
+        end
+    end
+
+    assign pk_announce = (pk_first < 0 ? 4'd0 : 4'b0001 << pk_col_bank[pk_first])
+                       | (pk_second < 0 ? 4'd0 : 4'b0001 << pk_col_bank[pk_second]);
     assign pk_urgent   = (pk_run_refused >= urgent_wait);
 
     always @(posedge clk) begin
-        pk_write_valid <= pk_accept;
-        if (pk_accept) begin
-            pk_write_bank <= pk_col_bank[pk_head];
-            pk_write_row <= pk_col_row[pk_head];
-            pk_write_data <= pk_col_data[pk_head];
+        pk_write_valid <= (pk_booked >= 0);
+        if (pk_booked >= 0) begin
+            pk_write_bank <= pk_col_bank[pk_booked];
+            pk_write_row <= pk_col_row[pk_booked];
+            pk_write_data <= pk_col_data[pk_booked];
+            pk_done[pk_booked] <= 1'b1;
             pk_head <= pk_head + 1;
             pk_wait <= (pk_gap < 0) ? $urandom_range(3) : pk_gap;
         end else if (pk_wait > 0) begin
             pk_wait <= pk_wait - 1;
         end
-        if (pk_announce != 4'd0 && !pk_accept) begin
+        if ((pk_accept & ~pk_announce) != 4'd0) begin
+            $display("ERROR: encoder offers bank %b that was not announced", pk_accept & ~pk_announce);
+            errors = errors + 1;
+        end
+        if (pk_announce != 4'd0 && pk_booked < 0) begin
             pk_refused <= pk_refused + 1;
             pk_run_refused <= pk_urgent ? pk_run_refused : pk_run_refused + 1;
         end else begin
@@ -281,6 +317,7 @@ module tb_encoder #(
                 written[256 * pk_col_bank[col] + pk_col_row[col]] = 1'b0;
             end
             pk_head = pk_total;
+            pk_done = {22{1'b1}};
             pk_wait = 0;
 
             start_valid = 1'b1;
@@ -301,6 +338,7 @@ module tb_encoder #(
             start_valid = 1'b0;
             start_time = $time;
             pk_head = 0;
+            pk_done = 22'd0;
             latency = 1;
             while (bank_req == 4'd0 && latency < 100) begin
                 @(negedge clk);
@@ -403,7 +441,7 @@ module tb_encoder #(
         end
         xfill = $test$plusargs("xfill");
         if (!$value$plusargs("urgent_wait=%d", urgent_wait)) begin
-            urgent_wait = 1;
+            urgent_wait = 0;
         end
         $readmemh({folder, "/cases.hex"}, case_mem);
         $readmemh({folder, "/table.hex"}, table_mem);

@@ -21,7 +21,7 @@ module tb_col_packer;
     logic         pk_booked;
     logic [3:0]   pk_announce;
     logic         pk_urgent;
-    logic         pk_accept;
+    logic [3:0]   pk_accept;
 
     logic         start_valid;
     logic         start_ready;
@@ -170,47 +170,84 @@ module tb_col_packer;
     bit desc_seen;
 
     // BANK BOOKING
-    // The encoder side accepts an announcement at random and always grants a
-    // booked write. The write must land on the bank that was announced, and a
-    // column turns urgent only after a refusal.
-    logic [1:0] booked_bank;
+    // The encoder side offers each announced bank at random and always grants a
+    // booked write. The write must land on a bank that was offered, an offer
+    // must be taken, and the columns turn urgent only after URGENT_WAIT refusals.
+    logic [3:0] offered;
     int         refusals = 0;
 
     assign pk_grant = pk_req & pk_booked;
 
     always @(posedge clk) begin
         if (!rst) begin
-            if (pk_announce != 4'd0 && $countones(pk_announce) != 1) begin
-                $display("ERROR announcement %b names more than one bank", pk_announce);
+            if ($countones(pk_announce) > 2) begin
+                $display("ERROR announcement %b names more than two banks", pk_announce);
                 errors++;
             end
             if (pk_booked && !pk_req) begin
                 $display("ERROR booking without a column");
                 errors++;
             end
-            if (pk_req && pk_booked && pk_bank != booked_bank) begin
-                $display("ERROR column written to bank %0d, bank %0d was booked", pk_bank, booked_bank);
+            if (pk_booked != (offered != 4'd0)) begin
+                $display("ERROR booking %0d after offer %b", pk_booked, offered);
                 errors++;
             end
-            if (pk_urgent && refusals < 1) begin
+            if (pk_req && pk_booked && !offered[pk_bank]) begin
+                $display("ERROR column written to bank %0d, offered %b", pk_bank, offered);
+                errors++;
+            end
+            if (pk_urgent && refusals < dut.URGENT_WAIT) begin
                 $display("ERROR urgent after %0d refusals", refusals);
                 errors++;
             end
         end
-        booked_bank <= pk_announce[3] ? 2'd3 : pk_announce[2] ? 2'd2 : pk_announce[1] ? 2'd1 : 2'd0;
-        refusals <= (rst || pk_announce == 4'd0 || pk_accept) ? 0 : refusals + 1;
+        offered  <= rst ? 4'd0 : (pk_accept & pk_announce);
+        refusals <= (rst || pk_announce == 4'd0 || (pk_accept & pk_announce) != 4'd0) ? 0 : refusals + 1;
     end
 
+    // COLUMN OF A WRITE
+    // Columns can be written out of order, so each write is traced back to its
+    // column through the column map.
+    logic       map_bg;
+    logic [1:0] map_bank  [22];
+    logic [4:0] map_index [22];
+
+    assign map_bg = blocks[current].bg;
+
+    for (genvar c = 0; c < 22; c++) begin : g_map
+        column_map u_map (
+            .bg    (map_bg),
+            .col   (7'(c)),
+            .bank  (map_bank[c]),
+            .index (map_index[c])
+        );
+    end
+
+    function automatic int written_column(logic [1:0] bank, logic [7:0] row);
+        int columns;
+        columns = blocks[current].bg ? 10 : 22;
+        for (int c = 0; c < columns; c++) begin
+            if (map_bank[c] == bank && map_index[c] == 5'(row % 17)) begin
+                return c;
+            end
+        end
+        return -1;
+    endfunction
+
     always @(negedge clk) begin
-        pk_accept   = (pk_announce != 4'd0) && ($urandom_range(0, 99) < grant_percent);
+        for (int b = 0; b < 4; b++) begin
+            pk_accept[b] = pk_announce[b] && ($urandom_range(0, 99) < grant_percent);
+        end
         start_ready = full_speed ? 1'b1 : ($urandom_range(0, 3) == 0);
         desc_ready  = full_speed ? 1'b1 : ($urandom_range(0, 2) == 0);
 
         if (!rst && pk_req && pk_grant) begin
             bit [383:0] expect_data;
-            expect_data = expected_column(current, column_seen);
-            if (pk_wdata !== expect_data) begin
-                $display("ERROR block %0d column %0d data mismatch (Z %0d, K' %0d) got %h want %h", current, column_seen, blocks[current].z, blocks[current].kprime, pk_wdata[15:0], expect_data[15:0]);
+            int         column;
+            column = written_column(pk_bank, pk_row);
+            expect_data = expected_column(current, column);
+            if (column < 0 || pk_wdata !== expect_data) begin
+                $display("ERROR block %0d column %0d data mismatch (Z %0d, K' %0d) got %h want %h", current, column, blocks[current].z, blocks[current].kprime, pk_wdata[15:0], expect_data[15:0]);
                 errors++;
             end
             if (pk_row / 17 != current % 15) begin

@@ -147,7 +147,7 @@ module tb_part_smoke;
     int matcher_waits = 0;
     int packer_writes = 0;
     int packer_encoding = 0;
-    int packer_urgent = 0;
+    int packer_paused = 0;
     int matcher_reads = 0;
 
     always @(posedge clk_core) begin
@@ -156,7 +156,7 @@ module tb_part_smoke;
         matcher_waits       <= matcher_waits + ((dut.u_rate_matcher.u_walker.held_valid != 0) && (dut.rm_req == 0));
         packer_writes       <= packer_writes + (dut.pk_req && dut.pk_grant);
         packer_encoding     <= packer_encoding + (dut.pk_req && dut.pk_grant && dut.encoder_busy);
-        packer_urgent       <= packer_urgent + (dut.pk_accept && dut.pk_urgent);
+        packer_paused       <= packer_paused + dut.u_encoder.u_sched_seq.pk_hold;
         matcher_reads       <= matcher_reads + (dut.rm_req != 0);
     end
 
@@ -419,7 +419,7 @@ module tb_part_smoke;
         $display("%0d beats in %0d cycles from the first return beat", returned, last_return - first_return + 1);
         $display("bank cycles: encoder %0d, rate matcher %0d reads and %0d refused, packer %0d writes and %0d waiting",
                  encoder_bank_cycles, matcher_reads, matcher_waits, packer_writes, packer_waits);
-        $display("packer writes while encoding %0d, %0d of them urgent", packer_encoding, packer_urgent);
+        $display("packer writes while encoding %0d, %0d of them under a lane pause", packer_encoding, packer_paused);
         $display("%0d feedthrough beats checked", through_seen);
         if (errors == 0 && returned == EXPECT_BEATS && done_count == BLOCKS) begin
             $display("PASS part smoke %0d blocks, %0d return beats", BLOCKS, returned);
