@@ -207,6 +207,8 @@ def derive(header):
         return None, f"NL = {NL} out of range"
     if G == 0 or G % (NL * Qm):
         return None, f"G = {G} is 0 or not a multiple of NL * Qm"
+    if G > MAX_G:
+        return None, f"G = {G} above {MAX_G}"
     if header["I_LBRM"] and header["TBS_LBRM"] == 0:
         return None, "I_LBRM is 1 with TBS_LBRM 0"
 
@@ -224,11 +226,6 @@ def derive(header):
     if max(tb.E) > MAX_E:
         return None, f"E = {max(tb.E)} above {MAX_E}"
 
-    # Headers past the G range are not among the rejection rules, so the model
-    # refuses to predict them rather than guess.
-    if G > MAX_G:
-        raise ModelError(f"G = {G} is above {MAX_G} and no rejection rule covers it")
-
     # LIFTING AND BUFFER
     tb.K_b = info_columns_for_size(tb.B, tb.bg)
     tb.Z = lifting_size(tb.K_prime, tb.K_b)
@@ -238,8 +235,7 @@ def derive(header):
     tb.N = CODEWORD_COLUMNS[tb.bg] * tb.Z
     tb.N_cb = limited_buffer(tb.N, tb.C, header["I_LBRM"], header["TBS_LBRM"])
     if tb.N_cb == 0:
-        raise ModelError(
-            f"N_cb is 0 (TBS_LBRM = {header['TBS_LBRM']}, C = {tb.C}) and no rejection rule covers it")
+        return None, f"N_ref is 0 (TBS_LBRM = {header['TBS_LBRM']}, C = {tb.C})"
     tb.k0 = start_position(tb.bg, rv, tb.N_cb, tb.Z)
     tb.c_init = scrambling_init(header["n_RNTI"], header["q"], header["n_ID"])
     return tb, None

@@ -112,8 +112,7 @@ def test_header_round_trip():
     {"A": 9000, "R": 900, "I_LBRM": 1, "TBS_LBRM": 1},
     {"A": 1277992, "R": 948, "Qm": 8, "G": 1 << 24},
 ])
-def test_headers_without_a_stated_outcome(fields):
-    # N_cb = 0 and G above its range pass every rejection rule, so the model
-    # refuses them instead of predicting an output.
-    with pytest.raises(ModelError):
-        derive(_header(**fields))
+def test_limited_buffer_of_zero_and_long_g_are_rejected(fields):
+    tb, reason = derive(_header(**fields))
+    assert tb is None
+    assert reason

@@ -296,7 +296,6 @@ def test_real_table(tmp_path):
     (json.dumps(_case([_packet(send_beats=500)])), "send_beats = 500"),
     (json.dumps(_case([_packet(raw={"bits": [3, 5], "value": 0})])), "raw.bits"),
     (json.dumps(_case([_packet(raw={"bits": [3, 0], "value": 16})])), "raw.value"),
-    (json.dumps(_case([_packet(I_LBRM=1, TBS_LBRM=1, A=9000, R=900)])), "N_cb is 0"),
 ])
 def test_malformed_case_fails(tmp_path, monkeypatch, capsys, text, message):
     code, error, _ = _make(tmp_path, text, name="bad", monkeypatch=monkeypatch, capsys=capsys)

@@ -521,7 +521,7 @@ module tb_params (
         S_CHECK: begin
             e_small <= e_small_wide[19:0];
             e_large <= e_large_wide[19:0];
-            reject  <= range_bad | blocks_bad | none_fits | kprime_overflow
+            reject  <= range_bad | blocks_bad | none_fits | kprime_overflow | (ncb == 15'd0)
                      | (g_remainder != 6'd0) | e_overflow
                      | (e_small_wide == 25'd0) | (e_large_wide[24:20] != 5'd0);
         end
