@@ -32,6 +32,13 @@ step designs make designs-check
 step lint make lint
 step vectors make vectors
 
+# UNIT TESTBENCHES
+step unit-encoder make -C tests/unit/encoder
+step unit-part make -C tests/unit/part
+step unit-rate-matcher make -C tests/unit/rate_matcher
+step unit-top-front make -C tests/unit/top_front
+step unit-output-path sh tests/unit/output_path/run.sh
+
 # SIGN-OFF FUNCTION GROUPS
 for level in balsam_part balsam_cluster; do
     step "signoff-bench-$level" signoff run "signoff/$level.toml" -j "$threads" --only lock,design,bench --out "build/signoff/$level.bench"

@@ -10,26 +10,32 @@ VERILATOR_FLAGS := --binary --timing --assert -j 2 -Wno-fatal -Wno-SPECIFYIGN -W
 
 .PHONY: all col_packer ctl_slave smoke rate reset
 
+# A run passes only when its log ends in a PASS line and holds no FAIL line.
+PASSED = sh -c 'cat "$$0"; ! grep -q FAIL "$$0" && grep -q "^PASS" "$$0"'
+
 all: col_packer ctl_slave smoke reset
 
 col_packer:
 	mkdir -p $(BUILD)/col_packer
 	verilator $(VERILATOR_FLAGS) --Mdir $(BUILD)/col_packer --top-module tb_col_packer \
 		tb_col_packer.sv $(RTL)/part/col_packer.v $(COLUMN_MAP) $(RTL)/common/clock_gate.v $(KIT_CELLS)
-	$(BUILD)/col_packer/Vtb_col_packer
+	$(BUILD)/col_packer/Vtb_col_packer > $(BUILD)/col_packer.log
+	$(PASSED) $(BUILD)/col_packer.log
 
 ctl_slave:
 	mkdir -p $(BUILD)/ctl_slave
 	verilator $(VERILATOR_FLAGS) --Mdir $(BUILD)/ctl_slave --top-module tb_ctl_slave \
 		tb_ctl_slave.sv $(RTL)/part/ctl_slave.v $(RTL)/common/bit_sync.v
-	$(BUILD)/ctl_slave/Vtb_ctl_slave
+	$(BUILD)/ctl_slave/Vtb_ctl_slave > $(BUILD)/ctl_slave.log
+	$(PASSED) $(BUILD)/ctl_slave.log
 
 smoke:
 	mkdir -p $(BUILD)/smoke/obj
 	python3 make_smoke.py --out $(BUILD)/smoke
 	verilator $(VERILATOR_FLAGS) --Mdir $(BUILD)/smoke/obj -I$(BUILD)/smoke --top-module tb_part_smoke \
 		tb_part_smoke.sv $(wildcard $(RTL)/common/*.v) $(wildcard $(RTL)/part/*.v) $(wildcard $(MODELS)/*.v) $(KIT_CELLS)
-	$(BUILD)/smoke/obj/Vtb_part_smoke +smoke=$(BUILD)/smoke
+	$(BUILD)/smoke/obj/Vtb_part_smoke +smoke=$(BUILD)/smoke > $(BUILD)/smoke.log
+	$(PASSED) $(BUILD)/smoke.log
 
 # maximum blocks with the return always ready, SPACING cycles apart (0 for back to back)
 rate:
@@ -41,4 +47,5 @@ rate:
 
 # the smoke blocks again after a core reset in the middle of traffic
 reset: smoke
-	$(BUILD)/smoke/obj/Vtb_part_smoke +smoke=$(BUILD)/smoke +reset_mid
+	$(BUILD)/smoke/obj/Vtb_part_smoke +smoke=$(BUILD)/smoke +reset_mid > $(BUILD)/reset.log
+	$(PASSED) $(BUILD)/reset.log
