@@ -405,11 +405,12 @@ Where requests meet
 - Broadcast writes reach the four partitions in any order; the access completes when all four
   have acknowledged.
 - Inside a partition the circular-buffer banks are shared by the lanes' reads and parity writes,
-  the rate matcher's reads and the column packer's writes. The packer books the bank of its next
-  column write a cycle ahead; the booking is granted when no lane needs that bank, and after one
-  refusal the lanes pause for a cycle to let it through, unless a parity write needs the bank. A
-  granted booking comes before the rate matcher, which takes the banks that are left. Which
-  requester waits changes no output, only the cycles taken.
+  the rate matcher's reads and the column packer's writes. The packer announces the banks of up
+  to two finished columns a cycle ahead and books one that the lanes leave free; an announced
+  column pauses the lanes for a cycle, at most once every six cycles and never on a block's
+  first step, unless a parity write needs its bank. The columns of a block can be written in any
+  order. A booked write comes before the rate matcher, which reads only the banks that are left.
+  Which requester waits changes no output, only the cycles taken.
 
 Partition ports
 ---------------

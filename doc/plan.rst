@@ -122,9 +122,11 @@ rate matcher. Column ``c`` of slot ``s`` lives in bank ``bank(bg, c)`` at row
      - read data, the cycle after ``tbl_valid``
 
 ``bank_arbiter`` (combinational) drives the four ``cb_bank`` instances. The encoder's requests
-are always granted. The packer announces the bank of its next column write a cycle ahead
-(``pk_announce[3:0]``, ``pk_urgent``) and the encoder answers with ``pk_accept``; a booked write
-(``pk_booked``, ``pk_bank[1:0]``, ``pk_row[7:0]``, ``pk_wdata[383:0]``) always gets its bank.
+are always granted. The packer announces the banks of up to two finished columns a cycle ahead
+(``pk_announce[3:0]``, ``pk_urgent``) and the encoder answers with ``pk_accept[3:0]``, the
+announced banks that no candidate lane reads and no parity write takes. The packer books one,
+the earlier column first, and the booked write (``pk_booked``, ``pk_bank[1:0]``, ``pk_row[7:0]``,
+``pk_wdata[383:0]``) always gets its bank.
 The arbiter tells the rate matcher which banks are left free (``rm_free[3:0]``), and the rate
 matcher then reads only free banks (``rm_req[3:0]`` one-hot, ``rm_row[31:0]`` and
 ``rm_thirds[11:0]`` per bank), so its reads are never refused. ``cb_bank`` has ``ce[2:0]``, ``we``, ``addr[7:0]``, ``wdata[383:0]`` and
@@ -139,10 +141,9 @@ last word of a block, and returns the block on ``out_valid``, ``out_ready``, ``o
 
 The packer hands blocks to the encoder through a two-block start queue. The encoder starts a
 block only while the return port holds the rate matcher back or the rate matcher has no encoded
-block waiting, and not while a block is arriving (a 7-cycle timeout keeps a stalled dispatch
-stream from holding it for ever). Encoding then falls in the other partition's turn on the
-return bus, because the lanes hold all four banks in about half of their cycles and would starve
-the rate matcher in its own turn.
+block waiting. Encoding then falls in the other partition's turn on the return bus, because the
+lanes hold all four banks in about half of their cycles and would starve the rate matcher in its
+own turn.
 
 ``ctl_slave`` synchronizes the control handshake, holds the registers of the interface document
 and drives the encoder's table access.
@@ -233,10 +234,10 @@ can only slow the encoder, never cause a bank conflict:
 - each lane takes its rows in a fixed order, from a row mask in its own table, so a lane that
   waits never changes which rows the others take.
 
-A packer write refused once pauses all four lanes and the pending parity writes for one cycle,
-at most once every six cycles, and a parity write that a pause has delayed reads a held copy of
-its row sum. A block therefore takes at most its schedule's cycles plus one per packer column,
-90 + 22 = 112 for base graph 1; the workload measured 104 to 106.
+An announced packer column pauses all four lanes and the pending parity writes for one cycle,
+at most once every six cycles and never on a block's first step, and a parity write that a pause
+has delayed reads a held copy of its row sum. A block therefore takes at most 108 cycles for
+base graph 1 and 81 for base graph 2; the workload measured 107 to 108.
 
 The column-to-bank map puts core parity column ``kb + k`` in bank ``k``, so the four core parity
 columns are written in one cycle. The bank loads, reads and writes together, are 79, 77, 79 and
@@ -329,8 +330,8 @@ Column packer and rate matcher
 
 The packer keeps a window of four dispatch beats and extracts each column in two register stages
 (a whole-beat rotate with a byte shift, then a bit shift with the Z mask) ahead of the column
-register that requests the bank. Past K' the window fills with zero beats, so fillers come out of
-the same path. At Z = 384 a block takes 70 cycles from its descriptor to the encoder start when
+registers that request the bank; two finished columns can wait there, and they may be written in
+either order. Past K' the window fills with zero beats, so fillers come out of the same path. At Z = 384 a block takes 70 cycles from its descriptor to the encoder start when
 no write is refused.
 
 The rate matcher derives each block's row lengths, buffer boundaries and the start of each of

@@ -55,6 +55,12 @@ workload:
      - 15.34
      - 14.82
      - 106
+   * - packer offers two finished columns and writes whichever bank is left free
+     - 10,379
+     - 410
+     - 15.79
+     - 15.11
+     - 108
 
 The last step came from per-cycle traces. The collector stalled 60 to 115 cycles on the third
 and fourth block of each codeword, because the same partition was encoding the next transport
@@ -65,10 +71,19 @@ block arrives; the rate matcher sees which banks are free and can read two words
 one access. On their own, starting encodes that way gave 12.5 and an 8-deep buffer behind the
 dispatch port 11.8, so neither was kept alone.
 
-The input is now the limit: about 270 cycles per packet where the outputs allow 264. Each header
+Before the last step the input was the limit: about 270 cycles per packet where the outputs
+allow 264. Each header
 costs 13 cycles of input and each packet's first block about 17 more, because it cannot drain to
 its partition before its descriptor exists, and the dispatch ports still stall while their
 encoder runs (456 cycles for u_part0 over 40 packets). The encode cycles stay within the
 128-cycle limit. The first output beat now comes 374 cycles after the first input beat (286
 before), and a single partition whose return is always ready encodes only when its rate matcher
 has run dry (1,068 beats in 1,920 cycles in the partition's rate test).
+
+The last step lets the packer hold two finished columns and write whichever bank the lanes leave
+free, which took the input to 259.5 cycles a packet and the workload to 15.11 symbols per cycle
+(15.79 over 40 packets), with 108 encode cycles. A shorter header decode (14 cycles instead of
+29, with radix-16 dividers and about 3,900 more cells) was tried on top and not kept: the
+workload fell to 14.65 (15.68 over 40 packets), because the partitions' intake, not the decode,
+now sets the input's pace. Most of u_part0's remaining hold-off is the packer waiting for a
+block's last columns before it takes the next descriptor.

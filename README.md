@@ -19,8 +19,8 @@ The design is **not signed off**. The state of each target is below, and the ope
 | core clock, setup at SS 0.63 V 100 C with OCV and 20 ps uncertainty | 714 ps, WNS >= 0 | partition: WNS -59.0 ps after placement (0663028); cluster: +14.6 ps after placement, -461.4 ps after the clock tree (bfd1682) | `runs/runs.rst` |
 | hold at SS and FF, 8 ps uncertainty | met | not checked yet | |
 | partition routability | no global-route overflow | 155,514 tracks of overflow in the band at 58% | `runs/balsam_part_floorplan.rst` |
-| encode time, base graph 1, Z = 384 | at most 128 cycles | 106 cycles (`FIGURE encode_cycles`) | bench `workload`, 0663028 |
-| symbols per output | at least 16 per cycle | 14.82 (`FIGURE symbols_per_cycle`) | bench `workload`, 0663028; `runs/workload_rate.rst` |
+| encode time, base graph 1, Z = 384 | at most 128 cycles | 108 cycles (`FIGURE encode_cycles`) | bench `workload` |
+| symbols per output | at least 16 per cycle | 15.11 (`FIGURE symbols_per_cycle`); 15.79 over 40 packets | bench `workload`; `runs/workload_rate.rst` |
 | testbench runs | all pass | 6 of 7 pass (workload fails on its rate) | `make check`, sign-off bench group |
 | partition utilization | 58% | 58.1% (core 254.6 um square from 17,975 um2 of cells and 19,663 um2 of SRAM) | part-run8 |
 | SLVT share | at most 25% of cells | 0% (synthesis maps to LVT and RVT only) | partition synthesis |
