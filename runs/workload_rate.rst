@@ -55,7 +55,7 @@ workload:
      - 15.34
      - 14.82
      - 106
-   * - packer offers two finished columns and writes whichever bank is left free
+   * - packer offers two finished columns and writes whichever bank is left free (c3aa472)
      - 10,379
      - 410
      - 15.79
