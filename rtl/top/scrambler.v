@@ -158,6 +158,17 @@ module scrambler (
     always @(posedge clk) begin
         if (advance & beat_valid) begin
             out_data <= beat_data ^ x1[127:0] ^ x2[127:0];
+        end
+    end
+
+    // The mapper derives tkeep and tlast from these while the output is idle,
+    // so they are reset to keep the symbol ports defined.
+    always @(posedge clk) begin
+        if (rst) begin
+            out_bits <= 8'd0;
+            out_qm   <= 4'd0;
+            out_last <= 1'b0;
+        end else if (advance & beat_valid) begin
             out_bits <= beat_bits;
             out_qm   <= beat_qm;
             out_last <= beat_last;
