@@ -207,3 +207,4 @@ endif
 abstract-views: $(ABSTRACT_VIEWS)
 
 endif
+include $(TOOLS_DIR)/checks.mk
