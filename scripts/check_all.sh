@@ -47,11 +47,16 @@ done
 # FLOW AT FULL SIZE
 step part-flow make balsam_part-groute NUM_CORES="$threads"
 step part-def make balsam_part-def NUM_CORES="$threads"
+step part-scan make balsam_part-scan-sim
 step part-early signoff run signoff/balsam_part.toml -j "$threads" --early build/balsam_part/balsam_part_placed.def --out build/signoff/balsam_part.early
 step cluster-flow make balsam_cluster-place NUM_CORES="$threads"
 step cluster-def make balsam_cluster-def NUM_CORES="$threads"
+step cluster-scan make balsam_cluster-scan-sim
 step floorplan make check-floorplan NUM_CORES="$threads"
 step cluster-early signoff run signoff/balsam_cluster.toml -j "$threads" --early build/balsam_cluster/balsam_cluster_placed.def --out build/signoff/balsam_cluster.early
+
+# RESET STATE
+step xcheck make balsam_part-xcheck balsam_cluster-xcheck
 
 echo
 if [ "$failed" -ne 0 ]; then
