@@ -208,3 +208,4 @@ abstract-views: $(ABSTRACT_VIEWS)
 
 endif
 include $(TOOLS_DIR)/checks.mk
+include $(TOOLS_DIR)/targets.mk

@@ -1,0 +1,93 @@
+ifeq ($(LEVEL),)
+
+# INPUTS
+# The checks read what the sign-off run leaves for each level: its final netlist
+# and its extracted parasitics per corner. TARGET_SOURCE=grt reads the netlists and
+# estimated parasitics written by grt-views from the global-route databases instead.
+TARGET_SOURCE   ?= signoff
+TARGETS_DIR     := $(PROJECT_DIR)/build/targets
+SIGNOFF_OUT     := $(PROJECT_DIR)/build/signoff
+TARGET_PLATFORM := $(FLOW_HOME)/platforms/asap7
+TARGET_VTS      := LVT RVT SLVT
+TARGET_CORNERS  := SS FF
+GRT_DIR         := $(TARGETS_DIR)/grt
+
+grt_netlist = $(GRT_DIR)/$(1)/$(1).v
+grt_spef    = $(GRT_DIR)/$(1)/$(1).spef
+
+ifeq ($(TARGET_SOURCE),grt)
+level_netlist = $(call grt_netlist,$(1))
+level_spef    = $(call grt_spef,$(1))
+else
+level_netlist = $(SIGNOFF_OUT)/$(1)/layout/final.v
+level_spef    = $(SIGNOFF_OUT)/$(1)/parasitics/$(2).spef
+endif
+
+TOP_NETLIST  := $(call level_netlist,balsam_cluster)
+PART_NETLIST := $(call level_netlist,balsam_part)
+
+SRAM_NAMES    := fakeram_256x128 fakeram_256x64
+TARGET_LEFS   := $(foreach vt,L R SL,$(TARGET_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach sram,$(SRAM_NAMES),$(TARGET_PLATFORM)/lef/$(sram).lef)
+SRAM_LIBS     := $(foreach sram,$(SRAM_NAMES),$(TARGET_PLATFORM)/lib/NLDM/$(sram).lib)
+corner_libs    = $(filter-out %FAKE.lib %250407.lib.gz,$(foreach vt,$(TARGET_VTS), \
+	$(sort $(wildcard $(TARGET_PLATFORM)/lib/NLDM/asap7sc7p5t_*_$(vt)_$(1)_nldm_*.lib*)))) $(SRAM_LIBS)
+SEQUENTIAL_LIBS := $(foreach vt,$(TARGET_VTS),$(TARGET_PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+
+.PHONY: targets bus-latency vt-share ir-share flat-timing grt-views $(addprefix flat-timing-,$(TARGET_CORNERS))
+
+targets: bus-latency vt-share flat-timing ir-share
+
+# BUS LATENCY
+# The packer takes a block's length from its descriptor and reads dsp_last only in
+# an assertion, so synthesis drops that bit's port register and the pin ends unloaded.
+bus-latency: $(TOP_NETLIST) $(PART_NETLIST)
+	python3 $(PROJECT_DIR)/scripts/bus_latency.py --netlist $(TOP_NETLIST) $(PART_NETLIST) \
+		--lef $(TARGET_LEFS) --liberty $(SEQUENTIAL_LIBS) --unloaded dsp_last
+
+# THRESHOLD-VOLTAGE SHARE
+vt-share: $(TOP_NETLIST) $(PART_NETLIST)
+	python3 $(PROJECT_DIR)/scripts/vt_share.py --netlist $(TOP_NETLIST) $(PART_NETLIST) --max-slvt 25
+
+# IR DROP OVER BOTH LEVELS
+# Missing reports are not a prerequisite, so that the script itself fails on them.
+ir-share:
+	python3 $(PROJECT_DIR)/scripts/ir_share.py --part $(SIGNOFF_OUT)/balsam_part/report.json \
+		--top $(SIGNOFF_OUT)/balsam_cluster/report.json --limit 3.0
+
+# FLAT TIMING
+FLAT_DIR := $(TARGETS_DIR)/flat_$(TARGET_SOURCE)
+
+flat-timing: $(addprefix flat-timing-,$(TARGET_CORNERS))
+
+$(addprefix flat-timing-,$(TARGET_CORNERS)): flat-timing-%: $(TOP_NETLIST) $(PART_NETLIST) \
+		$(call level_spef,balsam_cluster,%) $(call level_spef,balsam_part,%)
+	mkdir -p $(FLAT_DIR)
+	@echo "flat timing at $*, log in $(FLAT_DIR)/$*.log"
+	@CORNER=$* OUT_DIR=$(FLAT_DIR) LIB_FILES="$(call corner_libs,$*)" \
+	TOP_NETLIST=$(TOP_NETLIST) PART_NETLIST=$(PART_NETLIST) \
+	TOP_SPEF=$(call level_spef,balsam_cluster,$*) PART_SPEF=$(call level_spef,balsam_part,$*) \
+	TOP_SDC=$(PROJECT_DIR)/constraints/balsam_cluster.func.sdc PART_SDC=$(PROJECT_DIR)/constraints/balsam_part.func.sdc \
+		$(LAYPNR) -exit -no_init -threads 2 $(PROJECT_DIR)/flow/common/flat_timing.tcl > $(FLAT_DIR)/$*.log 2>&1; \
+	status=$$?; grep -E "^($*|Found|PASS|FAIL)" $(FLAT_DIR)/$*.log || tail -20 $(FLAT_DIR)/$*.log; exit $$status
+
+# VIEWS FROM GLOBAL ROUTE
+# Each level's global-route database is only read here, never made.
+grt_db       = $(PROJECT_DIR)/build/$(1)/orfs/results/asap7/$(1)/base/5_1_grt.odb
+GRT_PART_DB ?= $(call grt_db,balsam_part)
+GRT_TOP_DB  ?= $(call grt_db,balsam_cluster)
+GRT_PART_LIB ?= $(PROJECT_DIR)/build/balsam_part/abstract/balsam_part_slow.lib
+GRT_WRITE    = PLATFORM_DIR=$(TARGET_PLATFORM) $(LAYPNR) -exit -no_init -threads 2 \
+	$(PROJECT_DIR)/flow/common/write_grt_parasitics.tcl
+
+grt-views: $(GRT_PART_DB) $(GRT_TOP_DB) $(GRT_PART_LIB)
+	mkdir -p $(GRT_DIR)/balsam_part $(GRT_DIR)/balsam_cluster
+	DB_IN=$(GRT_PART_DB) LIB_FILES_IN="$(call corner_libs,SS)" \
+	SPEF_OUT=$(call grt_spef,balsam_part) VERILOG_OUT=$(call grt_netlist,balsam_part) \
+		$(GRT_WRITE) > $(GRT_DIR)/balsam_part/write.log 2>&1 || (tail -20 $(GRT_DIR)/balsam_part/write.log; exit 1)
+	DB_IN=$(GRT_TOP_DB) LIB_FILES_IN="$(call corner_libs,SS) $(GRT_PART_LIB)" \
+	SPEF_OUT=$(call grt_spef,balsam_cluster) VERILOG_OUT=$(call grt_netlist,balsam_cluster) \
+		$(GRT_WRITE) > $(GRT_DIR)/balsam_cluster/write.log 2>&1 || (tail -20 $(GRT_DIR)/balsam_cluster/write.log; exit 1)
+	ls -l $(GRT_DIR)/*/*.v $(GRT_DIR)/*/*.spef
+
+endif
