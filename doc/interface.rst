@@ -164,7 +164,8 @@ and BAD_HEADER_COUNT counts it. The beats of a rejected packet are not counted i
 Timing of the input
 ~~~~~~~~~~~~~~~~~~~
 
-The parameters of a header take 29 cycles to derive. Meanwhile the cluster already takes up to
+The parameters of a header take 23 cycles to derive, or 29 when I_LBRM is 1. Meanwhile the
+cluster already takes up to
 min(floor(A/256), 16) beats of the first block (7 when R is at most 256), so ``s_axis_tready`` is
 low for at most 28 cycles per header on that account. Data beats are taken at up to one per
 cycle. ``s_axis_tready`` is also low while the cluster's ENABLE bit is 0, while the destination

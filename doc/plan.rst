@@ -140,10 +140,15 @@ last word of a block, and returns the block on ``out_valid``, ``out_ready``, ``o
 ``out_last`` in the return format of the interface document.
 
 The packer hands blocks to the encoder through a two-block start queue. The encoder starts a
-block only while the return port holds the rate matcher back or the rate matcher has no encoded
-block waiting. Encoding then falls in the other partition's turn on the return bus, because the
-lanes hold all four banks in about half of their cycles and would starve the rate matcher in its
-own turn.
+block while the return port holds the rate matcher back (the other partition's turn on the
+return bus), or once every encoded block has been returned. In the second case the next queued
+block may follow at once, until the first one starts to return, so an idle partition gets a
+block ahead of its turns. Encoding otherwise stays out of the partition's own turn, because the
+lanes hold all four banks in about half of their cycles and would starve the rate matcher. A
+4-bit count of encoded blocks not yet returned and two flags make this decision. The start rule
+is what limits the workload, not the input: a partition receives three blocks in a burst, and
+starting whenever nothing encoded waits ran them back to back through its own turn, so that one
+block took 242 cycles to return its 88 beats.
 
 ``ctl_slave`` synchronizes the control handshake, holds the registers of the interface document
 and drives the encoder's table access.
@@ -356,7 +361,7 @@ lost cycle, handing the gearbox the partial last beat of one block and the first
 together.
 
 The input must supply 192 bits per cycle for both outputs. A packet of six maximum blocks is one
-header beat and 198 data beats. The header's 29 cycles of decode overlap the first rows of its
+header beat and 198 data beats. The header's 23 cycles of decode (29 with I_LBRM) overlap the first rows of its
 first block, and a block of 33 input beats needs about 35 cycles because its staging buffer holds
 half of it and drains at 128 bits per cycle. With partitions that take every beat, a pair of such
 packets (one for each output) took 478 cycles in the input unit test, against 529 cycles in which

@@ -3,8 +3,9 @@ Workload symbol rate
 
 The workload run of the testbench (base graph 1, Z = 384, 256QAM, six code blocks per transport
 block, E = 11,280 and 11,288, transport blocks alternating between the outputs) must deliver 16
-symbols per cycle on each output. The first complete RTL delivered 11.1, and the run stays a
-listed miss.
+symbols per cycle on each output. The first complete RTL delivered 11.1. The start rule of the
+last step below brought it to 16.000 on the bench's 12 packets and on 40 packets, and the run
+now passes.
 
 Findings, from a monitored copy of the bench that counts stalls per partition and prints the
 arrival, encode, rate-matcher and return events of each block, on a 40-packet version of the
@@ -87,3 +88,67 @@ free, which took the input to 259.5 cycles a packet and the workload to 15.11 sy
 workload fell to 14.65 (15.68 over 40 packets), because the partitions' intake, not the decode,
 now sets the input's pace. Most of u_part0's remaining hold-off is the packer waiting for a
 block's last columns before it takes the next descriptor.
+
+The start rule
+--------------
+
+Traces of the last RTL above showed that the loss was a start-up effect and not a steady rate.
+Both the 12-packet and the 40-packet workload lost the same 124 output stall cycles, all in
+codewords 2 and 3, and none from the fourth codeword on. A much faster input (34-row staging
+buffers, 209 input cycles a packet, about 17,000 more flops, measured and not kept) still gave
+15.985, and holding the first output back by up to 200 cycles gave 15.11 to 15.32. So the input
+was not the cause.
+
+The cause was the encoder's start rule. A partition receives three blocks in a burst, and
+"start whenever no encoded block waits" encoded them back to back through the partition's own
+turn on the return bus. The rate matcher then starved, and one block took 242 cycles to return
+its 88 beats. A block now starts while the return port holds the rate matcher back, or once
+every encoded block has been returned, and in that case the next queued block may follow at
+once until the first starts to return. Without the follow-on the workload fell to 13.35, and
+"at most one block owed" gave 15.78. The header decode was also shortened to 23 cycles (29 with
+I_LBRM) by dividing G by the odd factor of NL times Qm, which is 1, 3 or 9, four bits a cycle.
+It was compared with the old divider on 20,000 random headers with every output and reject flag
+equal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - symbols per cycle, 12 packets
+     - symbols per cycle, 40 packets
+     - encode cycles
+     - input cycles, 12 packets
+     - first output beat
+   * - before (c3aa472 with 77b49fd)
+     - 15.114
+     - 15.794
+     - 108
+     - 3,076
+     - 272
+   * - start rule alone
+     - 16.000
+     - 16.000
+     - 108
+     - 3,086
+     - 272
+   * - shorter decode alone
+     - 15.306
+     - 15.840
+     - 108
+     - 3,000
+     - 266
+   * - both (kept)
+     - 16.000
+     - 16.000
+     - 108
+     - 3,026
+     - 266
+
+With the kept RTL all seven runs of the testbench pass. The return buffer being read never fell
+below 13 of its 16 beats during a block in the window. Transport blocks of 3, 4 and 5 code blocks
+give 15.956, 15.989 and 15.998 (13.65, 14.48 and 15.08 before), the best that those sizes allow in
+the window. A partition whose return is always ready now returns 1,068 beats in 2,138 cycles in
+the partition's rate test, against 1,920 before, because it is never held back and so encodes
+only from idle. The cost is six registers in each partition; the top's header decode grew by
+about 260 cells.
+

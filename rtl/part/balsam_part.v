@@ -172,20 +172,61 @@ module balsam_part (
     );
 
     // START GATE
-    // The lanes take nearly every bank cycle while they run, which leaves the rate matcher
-    // too few reads to keep up with the return bus. A block is therefore started only while
-    // the return port holds the rate matcher back, or once the rate matcher has no encoded
-    // block left to take. The packer writes into the banks that the lanes leave free, so a
-    // block that is arriving does not hold the start back.
+    // The lanes take nearly every bank cycle while they run, which leaves the rate matcher too
+    // few reads to keep up with the return bus. A block is therefore started while the return
+    // port holds the rate matcher back (the other partition's turn), or once every encoded
+    // block has been returned. In the second case the next queued block may follow at once,
+    // until the first starts to return, which puts an idle partition a block ahead of its turns.
+    // Starting whenever nothing encoded waits runs the lanes through the partition's own turn
+    // after each burst of arrivals, and the output then stalls for several transport blocks.
     wire out_valid;
     wire out_ready;
-    wire encoded_waiting;
-    wire start_go = (out_valid & ~out_ready) | ~encoded_waiting;
+    wire out_last;
+    wire done_valid;
+    wire beat_out  = out_valid & out_ready;
+    wire block_out = beat_out & out_last;
+    wire held_back = out_valid & ~out_ready;
+
+    reg [3:0] blocks_owed;   // encoded blocks with beats still to return
+    reg       returning;     // a block has beats out and its last still to go
+    reg       follow;        // the next block may start behind one started from idle
+
+    always @(posedge clk_core) begin
+        if (rst) begin
+            blocks_owed <= 4'd0;
+        end else begin
+            blocks_owed <= blocks_owed + {3'd0, done_valid} - {3'd0, block_out};
+        end
+    end
+
+    always @(posedge clk_core) begin
+        if (rst) begin
+            returning <= 1'b0;
+        end else if (beat_out) begin
+            returning <= ~out_last;
+        end
+    end
+
+    wire none_owed  = (blocks_owed == 4'd0);
+    wire one_owed   = (blocks_owed == 4'd1);
+    wire may_follow = follow & (none_owed | one_owed) & ~returning;
+    wire start_go   = held_back | none_owed | may_follow;
 
     wire start_valid = queued_valid & start_go;
     wire start_ready;
+    wire start_take  = queued_valid & queued_ready;
 
     assign queued_ready = start_ready & start_go;
+
+    always @(posedge clk_core) begin
+        if (rst) begin
+            follow <= 1'b0;
+        end else if (start_take) begin
+            follow <= ~held_back & none_owed & ~follow;
+        end else if (returning) begin
+            follow <= 1'b0;
+        end
+    end
 
     // DESCRIPTOR FIFO
     // Only the fields that the rate matcher reads are queued (Z, base graph, Qm, F, E,
@@ -233,7 +274,6 @@ module balsam_part (
 
     // ENCODER
     wire          enable;
-    wire          done_valid;
     wire [15:0]   done_cycles;
     wire          encoder_busy;
 
@@ -353,7 +393,6 @@ module balsam_part (
 
     // RATE MATCHER
     wire [127:0] out_data;
-    wire         out_last;
 
     rate_matcher u_rate_matcher (
         .clk          (clk_core),
@@ -364,7 +403,7 @@ module balsam_part (
         .desc         (desc),
         .desc_slot    (desc_slot),
         .enc_done     (done_valid),
-        .encoded_waiting (encoded_waiting),
+        .encoded_waiting (),
         .rm_free      (rm_free),
         .rm_req       (rm_req),
         .rm_row       (rm_row),
@@ -426,7 +465,18 @@ module balsam_part (
 
     // ARBITER CHECKS
     // The packer, the encoder and the rate matcher each work on a slot of their own, so two
-    // requests in one cycle never address rows of the same slot.
+    // requests in one cycle never address rows of the same slot. A simulation can start from
+    // a random or unknown state, so the checks wait until a reset has been applied and released.
+    reg checks_armed = 1'b0;   // simulation only, no logic reads it
+
+    always @(posedge clk_core) begin
+        if (rst) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
+    wire checking = checks_armed & ~rst;
+
     wire [7:0] rm_read_row = ({8{rm_req[0]}} & rm_row[7:0])   | ({8{rm_req[1]}} & rm_row[15:8]) |
                              ({8{rm_req[2]}} & rm_row[23:16]) | ({8{rm_req[3]}} & rm_row[31:24]);
 
@@ -436,13 +486,13 @@ module balsam_part (
             wire [7:0] enc_bank_row = enc_row[8*b+7:8*b];
 
             always @(posedge clk_core) begin
-                if (!rst && enc_req[b]) begin
+                if (checking && enc_req[b]) begin
                     assert (enc_bank_row != 8'd255);
                     assert (!pk_req || (enc_bank_row / 17 != pk_row / 17));
                     assert (!(pk_req && pk_booked && pk_bank == b));
                     assert (!(|rm_req) || (enc_bank_row / 17 != rm_read_row / 17));
                 end
-                if (!rst && rm_req[b]) begin
+                if (checking && rm_req[b]) begin
                     assert (!enc_req[b] && !(pk_req && pk_booked && pk_bank == b));
                     assert ((rm_thirds[3*b+2:3*b] != 3'd0) && (rm_row[8*b+7:8*b] != 8'd255));
                 end
@@ -451,7 +501,7 @@ module balsam_part (
     endgenerate
 
     always @(posedge clk_core) begin
-        if (!rst) begin
+        if (checking) begin
             assert ((rm_req & (rm_req - 4'd1)) == 4'd0);
             assert (!pk_req || (pk_row != 8'd255));
             assert (!((|rm_req) && pk_req) || (rm_read_row / 17 != pk_row / 17));

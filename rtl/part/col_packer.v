@@ -379,8 +379,18 @@ module col_packer #(
     assign idle       = (phase == PHASE_DESC) & (used == 4'd0);
 
     // CHECKS
+    // A simulation can start from a random or unknown state, so the checks wait until a
+    // reset has been applied and released.
+    reg checks_armed = 1'b0;   // simulation only, no logic reads it
+
     always @(posedge clk) begin
-        if (!rst) begin
+        if (rst) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (checks_armed && !rst) begin
             assert (!beat_take || (in_last == last_real));
             assert (!(slot_release && (used == 4'd0)));
             assert ((col_write == 2'd0) || pk_grant);

@@ -65,6 +65,7 @@ module tb_params (
     reg [13:0] k_info;
     reg [17:0] k0_low;          // N_cb times the low three bits of the factor
     reg [17:0] k0_high;         // N_cb times the high three bits
+    reg [5:0]  k0_multiple;     // k0 / Z
     reg [20:0] k0_numerator;
     reg [24:0] e_small_wide;
     reg        e_uneven;
@@ -150,11 +151,6 @@ module tb_params (
     endfunction
 
     // DIVIDERS
-    wire        g_done;
-    wire        g_overflow;
-    wire [23:0] g_quotient;
-    wire [5:0]  g_remainder;
-
     wire        c_done;
     wire        c_overflow;
     wire [9:0]  c_quotient;
@@ -188,25 +184,76 @@ module tb_params (
     wire start_g      = (state == S_DECODE);
     wire start_c      = (state == S_SEGMENT) & ~segment_started;
     wire start_kprime = (state == S_KPRIME) & ~kprime_started;
-    wire start_e      = e_pending & g_done;
     wire start_k0     = (state == S_K0) & ~k0_started;
 
     // G' = G / (NL * Qm)
-    param_divider #(
-        .NUMERATOR_WIDTH (25),
-        .DIVISOR_WIDTH   (6),
-        .QUOTIENT_WIDTH  (24)
-    ) u_div_g (
-        .clk       (clk),
-        .rst       (rst),
-        .start     (start_g),
-        .numerator ({1'b0, coded_bits[23:0]}),
-        .divisor   (symbol_bits),
-        .done      (g_done),
-        .overflow  (g_overflow),
-        .quotient  (g_quotient),
-        .remainder (g_remainder)
-    );
+    // For every valid NL and Qm the product is 2^a times 1, 3 or 9, so G is shifted right by a
+    // and then divided by the odd factor four quotient bits a cycle. Other NL and Qm values are
+    // rejected, so their quotient does not matter.
+    wire [2:0]  qm_twos     = (qm == 4'd4) ? 3'd2 : (qm == 4'd8) ? 3'd3 : 3'd1;
+    wire [2:0]  layer_twos  = (layers == 3'd2) ? 3'd1 : (layers == 3'd4) ? 3'd2 : 3'd0;
+    wire        qm_three    = (qm == 4'd6);
+    wire        layer_three = (layers == 3'd3);
+    wire [3:0]  odd_factor  = (qm_three & layer_three) ? 4'd9 : (qm_three | layer_three) ? 4'd3 : 4'd1;
+    wire [2:0]  g_shift     = qm_twos + layer_twos;
+    wire [23:0] g_shifted   = coded_bits[23:0] >> g_shift;
+    wire        g_dropped   = |(coded_bits[23:0] & ~({24{1'b1}} << g_shift));
+
+    reg  [23:0] g_quotient;   // numerator bits leave at the top, quotient digits enter below
+    reg  [3:0]  g_partial;
+    reg  [3:0]  g_divisor;
+    reg  [2:0]  g_steps;
+    reg         g_inexact;
+
+    wire [7:0]  g_trial = {g_partial, g_quotient[23:20]};
+    reg  [3:0]  g_digit;
+    reg  [7:0]  g_taken;
+    reg  [7:0]  g_multiple;
+    integer     digit;
+
+    always @(*) begin
+        g_digit = 4'd0;
+        g_taken = 8'd0;
+        for (digit = 1; digit < 16; digit = digit + 1) begin
+            case (g_divisor)
+            4'd9:    g_multiple = digit[7:0] * 8'd9;
+            4'd3:    g_multiple = digit[7:0] * 8'd3;
+            default: g_multiple = digit[7:0];
+            endcase
+            if (g_trial >= g_multiple) begin
+                g_digit = digit[3:0];
+                g_taken = g_multiple;
+            end
+        end
+    end
+
+    wire [7:0] g_rest = g_trial - g_taken;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            g_steps <= 3'd0;
+        end else if (start_g) begin
+            g_steps <= 3'd6;
+        end else if (g_steps != 3'd0) begin
+            g_steps <= g_steps - 3'd1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (start_g) begin
+            g_quotient <= g_shifted;
+            g_partial  <= 4'd0;
+            g_divisor  <= odd_factor;
+            g_inexact  <= g_dropped;
+        end else if (g_steps != 3'd0) begin
+            g_quotient <= {g_quotient[19:0], g_digit};
+            g_partial  <= g_rest[3:0];
+        end
+    end
+
+    wire g_done      = (g_steps == 3'd0);
+    wire g_uneven    = g_inexact | (g_partial != 4'd0);
+    wire start_e     = e_pending & g_done;
 
     // C = ceil(B / (Kcb - 24))
     param_divider #(
@@ -394,8 +441,15 @@ module tb_params (
             S_Z_PICK: begin
                 state <= S_NCB;
             end
+            // Without limited buffer rate matching N_cb is N, so k0 / Z is the factor itself and
+            // the k0 division is skipped.
             S_NCB: begin
-                state <= S_K0_PART;
+                if (lbrm) begin
+                    state <= S_K0_PART;
+                end else begin
+                    state      <= S_K0;
+                    k0_started <= 1'b1;
+                end
             end
             S_K0_PART: begin
                 state <= S_K0_SET;
@@ -510,8 +564,11 @@ module tb_params (
         S_K0_SET: begin
             k0_numerator <= {3'd0, k0_low} + {k0_high, 3'b000};
         end
+        S_K0: begin
+            k0_multiple <= lbrm ? k0_quotient : k0_factor;
+        end
         S_PRODUCTS: begin
-            k0           <= k0_quotient * lift_z;
+            k0           <= k0_multiple * lift_z;
             e_small_wide <= symbol_bits * e_quotient;
             e_uneven     <= (e_remainder != 9'd0);
             small_blocks <= block_count[7:0] - e_remainder[7:0];
@@ -522,7 +579,7 @@ module tb_params (
             e_small <= e_small_wide[19:0];
             e_large <= e_large_wide[19:0];
             reject  <= range_bad | blocks_bad | none_fits | kprime_overflow | (ncb == 15'd0)
-                     | (g_remainder != 6'd0) | e_overflow
+                     | g_uneven | e_overflow
                      | (e_small_wide == 25'd0) | (e_large_wide[24:20] != 5'd0);
         end
         default: begin
