@@ -7,7 +7,13 @@ import os
 import re
 import sys
 
-SRAM_ORIENTATION = {0: "FN", 1: "N", 2: "S", 3: "FS"}
+# Circular-buffer pairs from west to east in each row, as (third, west bank,
+# east bank). The middle third stands in the north row alone, and the south
+# row keeps its ends, so that the core between them is open below the band.
+NORTH_PAIRS = [(0, 0, 1), (1, 0, 1), (1, 2, 3), (2, 0, 1)]
+SOUTH_PAIRS = [(0, 2, 3), (2, 2, 3)]
+PAIR_ORIENTATION = {("north", "west"): "FN", ("north", "east"): "N", ("south", "west"): "S", ("south", "east"): "FS"}
+BACK_GAP_MAX = 1.2
 TABLE_ORIENTATIONS = ["FN", "N"]
 PIN_GROUPS = [
     ("fti", r"^fti_"),
@@ -185,41 +191,75 @@ def check_macros(layout, sizes, settings, core, report):
             tables.append((name, status, x, y, orient))
     report.check(len(banks) == 12 and len(tables) == 4, "12 circular-buffer and 4 table SRAMs found")
     if len(banks) != 12 or len(tables) != 4:
-        return []
+        return [], None
 
     width, height = sizes["fakeram_256x128"]
     for (bank, third), (name, status, x, y, orient) in sorted(banks.items()):
-        report.check(status in ("FIXED", "FIRM") and orient == SRAM_ORIENTATION[bank],
-                     "bank %d third %d is %s %s" % (bank, third, status, orient))
         # The pins of an SRAM flipped in y sit half a track higher in its own frame.
         track_offset = TRACK_M4 / 2 if orient in ("S", "FS") else 0.0
-        report.check(on_grid(x, SITE_WIDTH) and on_grid(y, TRACK_M4, track_offset),
-                     "bank %d third %d at (%.3f, %.3f) is on the site grid and its pins on M4 tracks" % (bank, third, x, y))
+        report.check(status in ("FIXED", "FIRM") and on_grid(x, SITE_WIDTH) and on_grid(y, TRACK_M4, track_offset),
+                     "bank %d third %d %s at (%.3f, %.3f) is on the site grid and its pins on M4 tracks" % (bank, third, status, x, y))
 
-    for third in range(3):
-        left_north, left_south = banks[(0, third)], banks[(2, third)]
-        right_north, right_south = banks[(1, third)], banks[(3, third)]
-        report.check(abs(left_north[2] - left_south[2]) < 1e-3 and abs(right_north[2] - right_south[2]) < 1e-3,
-                     "third %d: north and south SRAMs share their x" % third)
-        channel = right_north[2] - (left_north[2] + width)
-        expected = float(settings.get("SRAM_CHANNEL", "15"))
-        report.check(abs(channel - expected) < 0.1, "third %d: pin channel %.2f um (planned %.1f)" % (third, channel, expected))
-    north_y = min(banks[(bank, third)][3] for bank in (0, 1) for third in range(3))
-    south_top = max(banks[(bank, third)][3] + height for bank in (2, 3) for third in range(3))
+    # PAIRS AND ROWS
+    channel_planned = float(settings.get("SRAM_CHANNEL", "15"))
+    rows = {}
+    for row, pairs in (("north", NORTH_PAIRS), ("south", SOUTH_PAIRS)):
+        rows[row] = []
+        for third, west_bank, east_bank in pairs:
+            west, east = banks[(west_bank, third)], banks[(east_bank, third)]
+            report.check(west[4] == PAIR_ORIENTATION[(row, "west")] and east[4] == PAIR_ORIENTATION[(row, "east")],
+                         "%s pair of third %d: bank %d %s and bank %d %s face each other" % (row, third, west_bank, west[4], east_bank, east[4]))
+            channel = east[2] - (west[2] + width)
+            report.check(abs(channel - channel_planned) < 0.1 and abs(west[3] - east[3]) < 1e-3,
+                         "%s pair of third %d: pin channel %.2f um (planned %.1f)" % (row, third, channel, channel_planned))
+            rows[row].append((west[2], east[2] + width, west[3]))
+    north_y = min(entry[2] for entry in rows["north"])
+    south_top = max(entry[2] for entry in rows["south"]) + height
+    report.check(all(abs(entry[2] - north_y) < 1e-3 for entry in rows["north"]) and core[3] - (north_y + height) < 2.2,
+                 "north row at y %.2f, within a track step of the core's top" % north_y)
+    south_gap = float(settings.get("SOUTH_ROW_GAP", "0"))
+    south_clear = rows["south"][0][2] - core[1]
+    report.check(all(abs(entry[2] + height - south_top) < 1e-3 for entry in rows["south"]) and south_gap - 1e-3 <= south_clear < south_gap + 2.17,
+                 "south row at y %.2f, %.2f um clear of the core's bottom (at least %.2f)" % (south_top - height, south_clear, south_gap))
     band = north_y - south_top
     report.check(band >= 30.0, "central band %.1f um between the rows" % band)
 
-    block_x1 = max(entry[2] + width for entry in banks.values())
-    orients = sorted(entry[4] for entry in tables)
-    report.check(orients == sorted(TABLE_ORIENTATIONS * 2), "table SRAMs are two face-to-face pairs (%s)" % " ".join(orients))
-    report.check(all(entry[2] >= block_x1 for entry in tables), "table SRAMs stand east of the circular-buffer block")
+    north = rows["north"]
+    gaps = [north[i + 1][0] - north[i][1] for i in range(len(north) - 1)]
+    report.check(abs(north[0][0] - core[0]) < 0.1 and all(0 <= gap <= BACK_GAP_MAX for gap in gaps),
+                 "north row pairs stand back to back from the core's west edge (gaps %s um)" % " ".join("%.2f" % gap for gap in gaps))
+    first_south, last_south = rows["south"]
+    report.check(abs(first_south[0] - north[0][0]) < 1e-3,
+                 "first third: north and south pairs share their x, so its 4:1 select is local")
+    strip = float(settings.get("FT_STRIP_WIDTH", "5.4"))
+    east_gap = core[2] - strip - last_south[1]
+    report.check(0 <= east_gap <= BACK_GAP_MAX, "last third: south pair %.2f um short of the feedthrough strip" % east_gap)
+    report.check(last_south[0] - first_south[1] >= north[2][1] - north[1][0],
+                 "open area %.1f um wide below the band, under the middle third" % (last_south[0] - first_south[1]))
+
+    block_x1 = north[-1][1]
+    # The upper table pair may be flipped to fit under the core's top.
+    pairs = {}
+    for entry in tables:
+        pairs.setdefault(round(entry[3], 3), []).append(entry)
+    facing = len(pairs) == 2 and all(
+        sorted(entry[4] for entry in pair) in (sorted(TABLE_ORIENTATIONS), ["FS", "S"]) for pair in pairs.values())
+    for pair in pairs.values():
+        pair.sort(key=lambda entry: entry[2])
+        facing = facing and len(pair) == 2 and pair[0][4] in ("FN", "S") and pair[1][4] in ("N", "FS")
+    report.check(facing, "table SRAMs are two face-to-face pairs (%s)" % " ".join(sorted(entry[4] for entry in tables)))
+    off_track = [entry[0] for entry in tables if entry[1] not in ("FIXED", "FIRM") or not on_grid(entry[2], SITE_WIDTH)
+                 or not on_grid(entry[3], TRACK_M4, TRACK_M4 / 2 if entry[4] in ("S", "FS") else 0.0)]
+    report.check(not off_track, "table SRAMs fixed on the site grid with their pins on M4 tracks%s" % ((" (not: %s)" % " ".join(off_track)) if off_track else ""))
+    report.check(all(entry[2] >= block_x1 and entry[3] >= north_y - 1e-3 for entry in tables),
+                 "table SRAMs stand in the north row east of the circular-buffer pairs")
 
     boxes = []
     for master, status, x, y, orient in layout["components"].values():
         if master in ("fakeram_256x128", "fakeram_256x64"):
             w, h = sizes[master]
             boxes.append((x, y, x + w, y + h))
-    return boxes
+    return boxes, (south_top, north_y)
 
 
 def check_keepouts(layout, sizes, settings, core, macro_boxes, report):
@@ -253,7 +293,7 @@ def check_keepouts(layout, sizes, settings, core, macro_boxes, report):
     report.check(not intruders, "no other logic in the east strip%s" % ((" (%d, first %s)" % (len(intruders), intruders[0])) if intruders else ""))
 
 
-def check_pins(layout, settings, report):
+def check_pins(layout, settings, band, report):
     die_x1 = layout["die"][2]
     groups = [[] for _ in PIN_GROUPS]
     wrong_side, wrong_layer, orphans = [], [], []
@@ -280,6 +320,13 @@ def check_pins(layout, settings, report):
     ordered = all(groups[i] and groups[i + 1] and max(groups[i]) < min(groups[i + 1]) for i in range(len(groups) - 1))
     spans = ", ".join("%s %.0f-%.0f" % (PIN_GROUPS[i][0], min(g), max(g)) for i, g in enumerate(groups) if g)
     report.check(ordered, "pin groups run south to north: %s um" % spans)
+    # Only the feedthrough station, in the east strip, meets the fti and fto
+    # pins, so they face the SRAM rows, and every other pin faces the band.
+    if band and all(groups):
+        band_y0, band_y1 = band
+        facing = max(groups[0]) < band_y0 and min(groups[4]) > band_y1 \
+            and all(band_y0 < y < band_y1 for group in groups[1:4] for y in group)
+        report.check(facing, "fti below y %.1f, fto above y %.1f, the rest between them facing the band" % (band_y0, band_y1))
 
 
 def check_layers(layout, settings, report):
@@ -546,9 +593,9 @@ def main():
         check_cluster_layers(layout, settings, report)
     else:
         core = check_utilization(layout, sizes, settings, args.outline_log, report)
-        macro_boxes = check_macros(layout, sizes, settings, core, report)
+        macro_boxes, band = check_macros(layout, sizes, settings, core, report)
         check_keepouts(layout, sizes, settings, core, macro_boxes, report)
-        check_pins(layout, settings, report)
+        check_pins(layout, settings, band, report)
         check_layers(layout, settings, report)
     check_chains(layout, settings, report)
     print("%d failed" % report.failures)

@@ -22,13 +22,27 @@ set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set row 0.27
 set side [expr {round(sqrt($core_area) / $row) * $row}]
 set margin 1.08
-set die [expr {$side + 2 * $margin}]
+
+# The north row stands on a 2.16 um step below the core's top, and the address
+# and control pins at the far end of its channels are wired over it. The
+# height grows by whole rows, at most one step, until that strip is TOP_STRIP
+# tall.
+set sram_height [expr {double([[[ord::get_db] findMaster fakeram_256x128] getHeight]) / $dbu}]
+set height $side
+for {set step 0} {$step < 8} {incr step} {
+    set top [expr {$margin + $height}]
+    set north_y [expr {floor(($top - $sram_height) / 2.16 + 1e-6) * 2.16}]
+    if {$top - $north_y - $sram_height >= $::env(TOP_STRIP) - 1e-6} {
+        break
+    }
+    set height [expr {$height + $row}]
+}
 
 puts [format "standard cells %.0f um2, macros %.0f um2" $cell_area $macro_area]
-puts [format "core side %.2f um, core area %.0f um2, utilization %.1f%%" \
-    $side [expr {$side * $side}] [expr {100.0 * ($cell_area + $macro_area) / ($side * $side)}]]
+puts [format "core side %.2f um by %.2f um, core area %.0f um2, utilization %.1f%%" \
+    $side $height [expr {$side * $height}] [expr {100.0 * ($cell_area + $macro_area) / ($side * $height)}]]
 
 set out [open $::env(OUTLINE_MK) w]
-puts $out [format "DIE_AREA  = 0 0 %.3f %.3f" $die $die]
-puts $out [format "CORE_AREA = %.3f %.3f %.3f %.3f" $margin $margin [expr {$margin + $side}] [expr {$margin + $side}]]
+puts $out [format "DIE_AREA  = 0 0 %.3f %.3f" [expr {$side + 2 * $margin}] [expr {$height + 2 * $margin}]]
+puts $out [format "CORE_AREA = %.3f %.3f %.3f %.3f" $margin $margin [expr {$margin + $side}] [expr {$margin + $height}]]
 close $out

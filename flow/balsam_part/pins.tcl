@@ -1,6 +1,3 @@
-# Every signal pin is on the east edge, on M4, south to north in the order of
-# the bus plan: feedthrough in, dispatch, control with clock, reset and scan,
-# return, feedthrough out.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set die [$block getDieArea]
@@ -32,6 +29,9 @@ proc port_order {names first} {
 }
 
 # GROUPS
+# Every signal pin is on the east edge, on M4, south to north in the order of
+# the bus plan: feedthrough in, dispatch, control with clock, reset and scan,
+# return, feedthrough out.
 set groups {
     {^fti_   {fti_valid fti_ready fti_last fti_data}}
     {^dsp_   {dsp_valid dsp_ready dsp_last dsp_data}}
@@ -61,24 +61,38 @@ foreach name $signal_ports {
 }
 
 # SPACING
-# Pins sit on M4 tracks (0.048 um pitch, 0.012 um offset), with a gap of
-# twelve slots between groups.
-set track 0.048
-set offset 0.012
-set gap 12
-set pin_count [llength $placed]
-set slots [expr {$pin_count + $gap * ([llength $groups] - 1)}]
-set usable [expr {$die_y1 - $die_y0 - 4.0}]
-set pitch [expr {floor($usable / $slots / $track) * $track}]
-set span [expr {$pitch * ($slots - 1)}]
-set y [expr {$die_y0 + ($die_y1 - $die_y0 - $span) / 2.0}]
-set y [expr {$offset + round(($y - $offset) / $track) * $track}]
-puts [format "east edge: %d pins at %.3f um pitch over %.1f um" $pin_count $pitch $span]
-
-foreach names $ordered {
-    foreach name $names {
-        place_pin -pin_name $name -layer M4 -location [list $die_x1 $y] -pin_size {0.192 0.024} -force_to_die_boundary
-        set y [expr {$y + $pitch}]
+# Only the feedthrough station, in the east strip, meets the fti and fto pins,
+# so they face the south and north SRAM rows. The other pins face the band,
+# where the logic behind them is reached on M4. Pins sit on M4 tracks (0.048
+# um pitch, 0.012 um offset), evenly over their span, with a gap of twelve
+# slots between groups.
+proc place_span {groups y0 y1 x} {
+    set track 0.048
+    set offset 0.012
+    set gap 12
+    set pin_count 0
+    foreach names $groups {
+        incr pin_count [llength $names]
     }
-    set y [expr {$y + $gap * $pitch}]
+    set slots [expr {$pin_count + $gap * ([llength $groups] - 1)}]
+    set pitch [expr {floor(($y1 - $y0) / $slots / $track) * $track}]
+    set span [expr {$pitch * ($slots - 1)}]
+    set y [expr {$y0 + ($y1 - $y0 - $span) / 2.0}]
+    set y [expr {$offset + round(($y - $offset) / $track) * $track}]
+    puts [format "east edge: %d pins at %.3f um pitch from y %.1f to %.1f" $pin_count $pitch $y [expr {$y + $span}]]
+    foreach names $groups {
+        foreach name $names {
+            place_pin -pin_name $name -layer M4 -location [list $x $y] -pin_size {0.192 0.024} -force_to_die_boundary
+            set y [expr {$y + $pitch}]
+        }
+        set y [expr {$y + $gap * $pitch}]
+    }
 }
+
+source [file join [file dirname [info script]] rows.tcl]
+lassign [sram_rows $block] south_y north_y height
+set band_y0 [expr {$south_y + $height}]
+set edge_gap 1.0
+place_span [lrange $ordered 0 0] [expr {$die_y0 + 2.0}] [expr {$band_y0 - $edge_gap}] $die_x1
+place_span [lrange $ordered 1 3] [expr {$band_y0 + $edge_gap}] [expr {$north_y - $edge_gap}] $die_x1
+place_span [lrange $ordered 4 4] [expr {$north_y + $edge_gap}] [expr {$die_y1 - 2.0}] $die_x1
