@@ -140,26 +140,67 @@ images: def
 		--congestion $(REPORTS)/congestion.rpt --out $(IMAGE_DIR)/congestion.png
 
 # EQUIVALENCE
-# The reference and the netlist lie one folder below the working folder, which
-# must be a real path.
-EQ_DIR      := $(realpath $(dir $(BUILD_DIR)))/$(notdir $(BUILD_DIR))/eqcheck
-EQ_NETLIST  ?= $(NETLIST)
-EQ_LIBS      = $(SYNTH_LIB_FILES)
+# The proof runs in the real build folder, with its inputs one folder below,
+# because eqcheck refuses a path through a link and inputs beside its job.
+# EQ_STAGE names a layout database (3_place, 5_1_grt, 6_final) whose netlist is
+# proved with scan held off and the scan outputs taken off both designs, or is
+# "last" for the latest stage that is newer than the one before it. Without it
+# the synthesized netlist, or EQ_NETLIST, is proved.
+EQ_STAGE    ?=
+EQ_STAGES   := 3_place 4_cts 5_1_grt 5_2_route 5_route 6_final
+ifeq ($(EQ_STAGE),last)
+override EQ_STAGE := $(shell stage=; \
+	for candidate in $(EQ_STAGES); do \
+		if [ -f $(RESULTS)/$$candidate.odb ] && { [ -z "$$stage" ] || [ $(RESULTS)/$$candidate.odb -nt $(RESULTS)/$$stage.odb ]; }; \
+		then stage=$$candidate; else break; fi; \
+	done; echo $$stage)
+ifeq ($(EQ_STAGE),)
+$(error no placed database in $(RESULTS))
+endif
+endif
+EQ_DIR      := $(realpath $(dir $(BUILD_DIR)))/$(notdir $(BUILD_DIR))/eqcheck$(if $(EQ_STAGE),_$(EQ_STAGE))
+EQ_LIBS      = $(SYNTH_LIB_FILES) $(SYNTH_MACRO_LIBS)
 EQ_CLOCKS   ?= clk_core
 EQ_RESET    ?=
+EQ_GOLDEN_X ?= auto
+EQ_THREADS  ?= 4
+EQ_BUDGET   ?= 600
 
-eqcheck: $(NETLIST)
+ifneq ($(EQ_STAGE),)
+EQ_DB            := $(RESULTS)/$(EQ_STAGE).odb
+EQ_DB_NETLIST    := $(EQ_DIR)/$(EQ_STAGE).v
+EQ_NETLIST       ?= $(EQ_DB_NETLIST)
+EQ_CONSTANTS     ?= scan_en=0 test_mode=0
+EQ_REMOVED_PORTS ?= scan_out
+EQ_PHYSICAL      ?= TAPCELL* FILLER* DECAP*
+endif
+EQ_NETLIST ?= $(NETLIST)
+
+# The layout database is only read here, never made: a missing stage fails, and
+# so does one laid out from another netlist, which would leave the proof with
+# no answer after its whole budget.
+eqcheck: $(NETLIST) $(EQ_DB)
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
-	$(GATESYN) ref --top $(DESIGN_NAME) $(foreach lib,$(SYNTH_LIB_FILES) $(SYNTH_MACRO_LIBS),--lib $(lib)) \
+ifneq ($(EQ_STAGE),)
+	cmp -s $(NETLIST) $(RESULTS)/1_2_yosys.v || \
+		{ echo "$(EQ_STAGE) was laid out from another netlist: run the flow again"; exit 1; }
+endif
+	$(GATESYN) ref --top $(DESIGN_NAME) $(foreach lib,$(EQ_LIBS),--lib $(lib)) \
 		$(foreach box,$(SYNTH_BLACKBOXES),--blackbox $(box)) \
 		$(foreach port,$(EQ_REMOVED_PORTS),--remove-port $(port)) \
-		-o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/in/ref.findings $(VERILOG_FILES) > $(EQ_DIR)/ref.log 2>&1
-	cp $(EQ_NETLIST) $(EQ_DIR)/in/net.v
+		-o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/in/ref.findings $(VERILOG_FILES) \
+		> $(EQ_DIR)/ref.log 2>&1 || (cat $(EQ_DIR)/ref.log; exit 1)
+ifneq ($(EQ_STAGE),)
+	echo "write_verilog -remove_cells {$(EQ_PHYSICAL)} $(EQ_DB_NETLIST)" | \
+		$(LAYPNR) -exit -no_init -threads 1 -db $(EQ_DB) /dev/stdin > $(EQ_DIR)/write_verilog.log 2>&1 \
+		|| (cat $(EQ_DIR)/write_verilog.log; exit 1)
+endif
 	cp -r $(SYNTH_DIR)/hints $(EQ_DIR)/in/hints
-	python3 $(TOOLS_DIR)/eqcheck_job.py --out $(EQ_DIR)/job.yaml --top $(DESIGN_NAME) \
-		--libs "$(EQ_LIBS) $(SYNTH_MACRO_LIBS)" --clocks "$(EQ_CLOCKS)" --constants "$(EQ_CONSTANTS)" \
-		--reset "$(EQ_RESET)"
-	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; exit $$status
+	python3 $(TOOLS_DIR)/eqcheck_job.py --dir $(EQ_DIR) --top $(DESIGN_NAME) --netlist $(EQ_NETLIST) \
+		--libs "$(EQ_LIBS)" --clocks "$(EQ_CLOCKS)" --reset "$(EQ_RESET)" --constants "$(EQ_CONSTANTS)" \
+		--remove-ports "$(EQ_REMOVED_PORTS)" --golden-x $(EQ_GOLDEN_X) --threads $(EQ_THREADS) --budget $(EQ_BUDGET)
+	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
+		grep -h "Verdict" eqcheck.log || tail -5 eqcheck.log; exit $$status
 
 # ABSTRACT
 # The views are written from the latest database of the level, so that the top
