@@ -444,28 +444,45 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-The partition outline is square and sized from 58% utilization of standard cells and SRAMs over
-the core. The SRAMs take 19,663 um2 (twelve of 16.72 x 84 um and four of 16.72 x 42 um); with the
-planned 10,500 um2 of cells the core is about 52,000 um2, or 228 um on a side. The outline is
-frozen from the synthesized area at RTL freeze. The first full-size synthesis gives about 18,000
-um2 of cells, so the core is 254.6 um square and the band 86 um tall. Global route of that
-floorplan overflows in the band, so the arrangement below is not yet confirmed (see the run
-record of the partition floorplan).
+The partition outline is near square and sized from 58% utilization of standard cells and SRAMs
+over the core. The SRAMs take 19,663 um2 (twelve of 16.72 x 84 um and four of 16.72 x 42 um).
+With the planned 10,500 um2 of cells the core would be about 52,000 um2, or 228 um on a side.
+Synthesis gives about 18,150 um2 of cells, so the core is 255.4 um square (die 257.6 um). The
+outline may grow by one 2.16 um step in height so that at least 1.8 um stays free above the
+north row, whose far pins are wired from there. The outline is frozen from the synthesized area
+at RTL freeze.
 
-- The twelve circular-buffer SRAMs sit in a north row and a south row of six, each row three
-  face-to-face pairs, because a fakeram has all its pins on one side edge. The north row holds
-  banks 0 and 1, the south row banks 2 and 3, and the SRAMs holding the same third of a column
-  are at the same x, so each third's 4:1 select is local.
-- The south row is flipped so that its pins face the central band.
-- The channels between facing SRAMs carry 534 nets each and are about 15 um wide.
-- The central band between the rows, about 60 um tall, holds only the lanes and the bank
-  selects. M1 to M4 are blocked over the SRAMs and the partition stops at M5, so every horizontal
-  wire between the lanes and the channels runs in the band: about 1,670 M2 and 1,250 M4 tracks.
-- The four table SRAMs sit in the east part as two stacked face-to-face pairs beside
-  ``sched_seq``, with the packer, the rate matcher and the port logic around them.
-- The pins are on the east edge, south to north ``fti_*``, ``dsp_*``, ``ctl_*`` and ``scan_*``,
-  ``ret_*``, ``fto_*``, on M4 (about 640 pins over 228 um). A strip along the east edge is kept
-  for the feedthrough station.
+Each lane reads all three thirds of a column and rotates the 384-bit column, so its two shifters
+cross every cut between the thirds with about 770 wires. With the thirds side by side in two
+rows of three pairs, the 86 um band between the rows carried about 2,700 horizontal tracks
+against 3,724 nets at its worst cut, and global route overflowed by 167,000 tracks. The
+arrangement was therefore changed so that the lanes sit in an open area with room in both
+directions:
+
+- The north row holds eight circular-buffer SRAMs, back to back from the west edge as
+  face-to-face pairs, because a fakeram has all its pins on one side edge. From west to east they
+  are third 0 of banks 0 and 1, third 1 of banks 0 and 1, third 1 of banks 2 and 3, and third 2 of
+  banks 0 and 1. The four table SRAMs follow as two stacked face-to-face pairs beside ``sched_seq``.
+- The south row holds two flipped pairs, so that their pins face north. Third 0 of banks 2 and 3
+  sits under its north pair, so its 4:1 select stays local, and third 2 of banks 2 and 3 sits in
+  the south-east corner, next to the feedthrough strip.
+- Each pair is 48.44 um wide with a 15 um channel between its SRAMs, at a pitch of 49.52 um. The
+  rows stand at y 3.24 um and 170.64 um, which leaves an 83.4 um band under the north row.
+- Between the two south pairs the core is open from the band to the south edge, 152 um wide and
+  170 um tall. Placement puts the four lanes there as a 2 x 2 grid around ``core_solve``. The
+  router gives about 31.6 horizontal and 36.8 vertical tracks per um there.
+- Keep-outs cover the pin channels with 8 um aprons in front of their mouths, 10 um pads at the
+  inner top corners of the south pairs, a 2.16 um strip under the south row and the strips above
+  the north row and between the table stack and the feedthrough strip.
+- The pins are on the east edge on M4, south to north ``fti_*``, ``dsp_*``, ``ctl_*`` and
+  ``scan_*``, ``ret_*``, ``fto_*``. The 131 ``fti_*`` pins face the south row (y 3.6 to 84.7 um,
+  0.624 um pitch), the 381 ``dsp_*``, control, scan and ``ret_*`` pins face the band (y 90.2 to
+  167.7 um, 0.192 um pitch) and the 131 ``fto_*`` pins face the north row (y 173.1 to 254.2 um).
+  A 5.4 um strip along the east edge is fenced for the feedthrough station.
+
+On one netlist the change took global-route overflow from 167,308 to 1,802 tracks and
+placement WNS from -82.9 to -14.5 ps (see the run record of the partition floorplan). The band
+cuts now carry at most 91% of their tracks and the open area's horizontal cuts 85%.
 
 Cluster
 ~~~~~~~
@@ -494,29 +511,30 @@ Partitions route on M1 to M5. The top routes up to M7, and M8 and M9 carry power
 Clocks and resets
 -----------------
 
-``clk_core`` enters at the south end of the spine and runs a trunk up the spine to the top's
-registers and to each partition's clock pin, where the partition's own tree starts. ``clk_ctl``
-drives only ``ctl_master``. Port budgets count from the mean clock arrival at the registers, so
-insertion delay comes out of the output budgets. The symbol outputs have 409 ps for insertion,
-clock-to-output and driver, and ``s_axis_tready`` 374 ps. Allowing about 100 ps for the flop and
-the port driver, the tree must reach the symbol-output flops within 300 ps and the input port's
-flops within 270 ps at SS. We share that as:
+``clk_core`` enters at the south end of the spine. ``clk_ctl`` drives only ``ctl_master``. The
+partitions and the top's registers are clocked by two trees from the port:
 
-.. list-table::
-   :header-rows: 1
+- The four partition clock pins are taken off the register tree and get a trunk of their own,
+  built with BUFx24, BUFx16f and BUFx12f. It reaches the pins at about 260 ps at SS (153 ps at FF),
+  within 1 ps of each other. The north pins are about 450 um of wire from the port, and each
+  buffer stage takes 35 to 75 ps at SS, so no trunk we built came below 207 ps from its root.
+- Inside a partition the tree is the partition's own. Its views give 374 ps of insertion at SS
+  and 192 ps at FF for 25,000 sinks.
+- The top's 42,500 registers hang on one register tree of about 400 ps. The flow adds delay
+  buffers at the root of whichever tree is earlier until the top's partition-facing registers are
+  in step with the partitions' own registers (the trunk arrival at the pin plus the views'
+  insertion), within 15 ps at SS and at FF. The partition insertion is read from the views, so a
+  new partition layout moves the top's tree with it.
+- The port registers stay on the register tree. The sign-off command counts port budgets from
+  the mean clock arrival at the registers and fails a port register more than 35.7 ps from that
+  mean, so an early tap for the port registers would fail that check and would not buy budget.
 
-   * - part of the tree
-     - insertion at SS
-   * - trunk from ``clk_core`` to each partition's clock pin
-     - at most 120 ps
-   * - tree inside a partition
-     - at most 180 ps
-   * - taps for the top's port flops (input port at the south end, output ports at the north end)
-     - at most 250 ps, taken from the trunk ahead of the partition branches
-
-The output port flops take their clock from an early trunk tap, and a register stage ahead of
-them absorbs the skew to the rest of the output path. The clock-tree stage of the flow reports
-these insertion delays against the table.
+The budget we first set (trunk 120 ps, partition tree 180 ps, port taps 250 ps) assumed that
+insertion came out of the port budgets. It does not, and neither the trunk nor the partition
+tree can meet it at this size. The cluster's insertion is about 650 ps at SS and 340 ps at FF,
+for the top and the partitions alike, and it falls one for one with the partitions' own tree.
+Its cost is on-chip variation on the uncommon part of the clock paths. The clock-tree stage of
+the cluster writes the insertion of each sink group to ``4_cts_clock.rpt``.
 
 Each reset pin is sampled by ``reset_sync`` in its own clock, in the top and in every
 partition: a two-stage synchronizer, then a port-hold flop and a reset flop. The reset asserts

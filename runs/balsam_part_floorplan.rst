@@ -79,3 +79,107 @@ Open
   change, with regions that keep each lane beside the SRAM thirds it reads.
 - Placement WNS is above the -36 ps aim; the paths above need RTL work.
 - Not run: detailed route, hold, IR drop, the power-grid check on the split vias.
+
+The open-area arrangement
+-------------------------
+
+Before changing anything we counted the nets that cross vertical cuts of the band, from the
+global-route guides of the first arrangement. The worst cut, at x = 140 um over the middle SRAM
+pairs, is crossed by 3,724 nets, against about 2,700 horizontal tracks (M2 and M4) in the 85.6 um
+band:
+
+.. list-table::
+   :header-rows: 1
+
+   * - nets crossing x = 140 um
+     - count
+   * - the lanes' own rotator, accumulator and select nets
+     - about 1,930 (52%)
+   * - SRAM read data to the lanes and the rate matcher's fetch
+     - about 750
+   * - SRAM write data and write multiplexers
+     - about 500
+   * - sequencer
+     - 77
+   * - core solve
+     - 69
+
+Each lane reads all three thirds of a column, and the thirds sat at three different x, so each
+lane's two 384-bit shifters cross every cut between thirds with about 770 wires. Four lanes need
+about 3,100 tracks, more than the band has at any density. So the lanes needed an area with room
+in both directions. The north row now holds eight SRAMs and the table stack, the south row only
+two pairs (third 0 of banks 2 and 3 under its north pair, third 2 of banks 2 and 3 in the
+south-east corner), and the core between them is open from the band to the south edge. The plan's
+floorplan section gives the sizes.
+
+All runs below used one netlist (synthesized at 11:08, 120,710 cells) at 58.0% utilization
+unless marked; the placed utilization was 61.6 to 62.4%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - arrangement
+     - overflow (M2 / M3 / M4 / M5)
+     - total
+     - placement WNS / TNS (ps)
+   * - base
+     - two rows of three pairs
+     - 63,059 / 18,997 / 69,120 / 16,132
+     - 167,308
+     - -82.9 / -13,845
+   * - b
+     - middle third facing a 60 um full-height slab
+     - 4,858 / 20,999 / 5,013 / 20,069
+     - 50,939
+     - -41.8 / -3,839
+   * - c
+     - middle third in the north row, open area 100 um wide
+     - 8,927 / 6,636 / 10,931 / 7,132
+     - 33,626
+     - -38.4 / -1,912
+   * - e
+     - c with the third-2 south pair in the south-east corner
+     - 3,960 / 4,754 / 3,609 / 4,080
+     - 16,403
+     - -21.4 / -1,184
+   * - f
+     - e with the pins spread to face the rows, south-east pair at the strip
+     - 1,477 / 503 / 1,258 / 435
+     - 3,673
+     - -36.1 / -3,334
+   * - h2
+     - f with the south row raised 2 um, corner pads and 4 um aprons
+     - 731 / 123 / 531 / 93
+     - 1,478
+     - -8.3 / -34
+   * - final4
+     - the scripts as committed (10 um pads, 8 um aprons, top strip)
+     - 863 / 42 / 871 / 26
+     - 1,802
+     - -14.5 / -639
+   * - fresh5
+     - the same scripts on the RTL of 12:44
+     - 792 / 335 / 731 / 250
+     - 2,108
+     - +5.0 / 0
+
+Lane regions (GPL-0301, the placer takes a region as a fence) and a 40% density cap over the west
+band (DPL-0033 on the fixed taps) could not be run. Results moved by about 30% with small changes
+of placement (a second seed of h2 gave 1,622 and -74.6 ps), so single differences of that size
+mean little. The worst placement paths are inside units (sequencer booking, the rate matcher's
+walker, set-up and fetch) and swing between -3 and -75 ps from run to run. SRAM read paths have
+114 to 191 ps of slack at placement and paths into the SRAM pins 16 ps.
+
+.. image:: images/balsam_part_open_congestion.png
+   :width: 480
+
+What remains of the overflow sits in the dead-end band over the south-west pair and its corner,
+where the third-0 selects and write multiplexers gather, under the channel mouth of third 1 of
+banks 0 and 1, and in the strip under the south-east pair. On the later RTL, a rotator built from
+radix-3 stages raised each lane's crossing of a cut between thirds from about 770 to about 1,000
+wires, and the band cuts reached 97%. A rotator that moves whole thirds first would cut the
+wiring most.
+
+Not run in this study: detailed route, hold and IR drop.
+

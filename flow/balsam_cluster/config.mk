@@ -95,9 +95,16 @@ export HOLD_SLACK_MARGIN        = 0.010
 export TNS_END_PERCENT          = 100
 
 # CLOCK TREE
+# The register tree is built without the partitions (cts.tcl). They get a
+# trunk of their own, and the earlier of the two trees gets delay at its root
+# until the partitions' registers, at the insertion that their views give, are
+# in step with the top's registers that face them (post_cts.tcl).
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(COMMON_FLOW)/post_cts.tcl
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export PRE_CTS_TCL        = $(CLUSTER_FLOW)/cts.tcl
+export POST_CTS_TCL       = $(CLUSTER_FLOW)/post_cts.tcl
+export CTS_BUF_LIST       = BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export CTS_TRUNK_BUF_LIST = BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_DELAY_BUFFER   = BUFx2_ASAP7_75t_L
 
 # GLOBAL ROUTE
 export GLOBAL_ROUTE_ARGS        = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
@@ -105,3 +112,7 @@ export ROUTING_LAYER_ADJUSTMENT = 0.25
 export SKIP_INCREMENTAL_REPAIR  = 1
 export SKIP_REPORT_METRICS      = 1
 export POST_GLOBAL_ROUTE_TCL    = $(COMMON_FLOW)/post_grt.tcl
+
+# EQUIVALENCE
+# Both clocks are listed, so the proof runs without the control rule.
+EQ_CLOCKS = clk_core clk_ctl
