@@ -19,7 +19,7 @@ ifeq ($(LEVEL),)
 # TARGETS BY LEVEL
 # A from-STAGE target removes the results of that stage and every later one, so
 # that the next run starts there.
-LEVEL_STEPS := netlist synth floorplan place groute def check images eqcheck views abstract \
+LEVEL_STEPS := netlist synth floorplan place groute def check images eqcheck views abstract clock-report \
 	from-floorplan from-place from-cts from-groute
 LEVEL_TARGETS := $(foreach level,$(LEVELS),$(addprefix $(level)-,$(LEVEL_STEPS)))
 
@@ -138,6 +138,16 @@ images: def
 		--out $(IMAGE_DIR)/placement.png
 	python3 $(PROJECT_DIR)/flow/common/draw_layout.py --def $(RESULTS)/5_1_grt.def --lef $(IMAGE_LEF_FILES) \
 		--congestion $(REPORTS)/congestion.rpt --out $(IMAGE_DIR)/congestion.png
+
+# CLOCK REPORT
+# Insertion of each sink group from a saved database, as the tree stage prints it
+CLOCK_STAGE ?= 4_cts
+
+.PHONY: clock-report
+clock-report:
+	DB_IN=$(RESULTS)/$(CLOCK_STAGE).odb SDC_IN=$(RESULTS)/$(CLOCK_STAGE).sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+		ESTIMATE=$(if $(filter 4_cts,$(CLOCK_STAGE)),placement,global_routing) \
+		$(LAYPNR) -exit -no_init $(PROJECT_DIR)/flow/common/clock_report_db.tcl
 
 # EQUIVALENCE
 # The proof runs in the real build folder, with its inputs one folder below,
