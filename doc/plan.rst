@@ -134,7 +134,7 @@ matcher then reads only free banks (``rm_req[3:0]`` one-hot, ``rm_row[31:0]`` an
 
 ``rate_matcher`` takes descriptors in slot order (``desc_valid``, ``desc_ready``,
 ``desc[127:0]``, ``desc_slot[3:0]``) and starts a block only after the encoder has reported it
-done (it counts ``enc_done`` pulses and shows ``encoded_waiting``). It reads through the arbiter,
+done (it counts ``enc_done`` pulses). It reads through the arbiter,
 sees the banks' outputs on ``bank_rdata[1535:0]``, pulses ``slot_release`` once it has read the
 last word of a block, and returns the block on ``out_valid``, ``out_ready``, ``out_data[127:0]``,
 ``out_last`` in the return format of the interface document.

@@ -13,10 +13,13 @@ module skid_buffer #(
     output wire [WIDTH-1:0] out_data
 );
 
+    // Both data registers hold the complement of the beat. The kit's flops have only an
+    // inverted output, so the port is driven straight from the flop and the input needs one
+    // inverter per bit, not two. The names stay, as the bus checks find the stations by them.
     reg             main_valid;
-    reg [WIDTH-1:0] main_data;
+    reg [WIDTH-1:0] main_data;      // inverted
     reg             skid_valid;
-    reg [WIDTH-1:0] skid_data;
+    reg [WIDTH-1:0] skid_data;      // inverted
 
     // The hold gates only the two port-facing outputs, to keep its fan-out small.
     // It rises one cycle before the logic reset, so an entry moved inside during
@@ -46,15 +49,15 @@ module skid_buffer #(
 
     always @(posedge clk) begin
         if (out_fire | ~main_valid) begin
-            main_data <= skid_valid ? skid_data : in_data;
+            main_data <= skid_valid ? skid_data : ~in_data;
         end
         if (in_fire & main_valid & ~out_fire) begin
-            skid_data <= in_data;
+            skid_data <= ~in_data;
         end
     end
 
     assign in_ready  = accept & ~hold;
     assign out_valid = main_valid & ~hold;
-    assign out_data  = main_data;
+    assign out_data  = ~main_data;
 
 endmodule

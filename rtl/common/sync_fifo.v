@@ -51,9 +51,24 @@ module sync_fifo #(
         end
     end
 
+    // READ SELECT
+    // Only stored entries are selected, so a pointer value past the last entry, which
+    // never occurs, reads zero rather than a value past the end of the store.
+    reg [WIDTH-1:0] read_data;
+
+    always @(*) begin : read_select
+        integer i;
+        read_data = {WIDTH{1'b0}};
+        for (i = 0; i < DEPTH; i = i + 1) begin
+            if (read_pointer == i[POINTER_WIDTH-1:0]) begin
+                read_data = store[i];
+            end
+        end
+    end
+
     assign in_ready  = (fill != FULL);
     assign out_valid = (fill != 0);
-    assign out_data  = store[read_pointer];
+    assign out_data  = read_data;
     assign count     = fill;
 
 endmodule

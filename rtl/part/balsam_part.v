@@ -403,7 +403,6 @@ module balsam_part (
         .desc         (desc),
         .desc_slot    (desc_slot),
         .enc_done     (done_valid),
-        .encoded_waiting (),
         .rm_free      (rm_free),
         .rm_req       (rm_req),
         .rm_row       (rm_row),

@@ -38,13 +38,19 @@ module core_solve #(
     end
 
     // CAPTURE OF THE ROW SUMS
-    // Rows 0, 1 and 3 are kept, and the sum of all four builds up in total.
-    // The registers of rows 0, 1 and 3 then turn into parity columns 1, 2 and
-    // 3, and total into parity column 0.
-    reg  [383:0] row0;
-    reg  [383:0] row1;
-    reg  [383:0] row3;
-    reg  [383:0] total;
+    // The four row sums are kept until all are in. Their sum then turns the
+    // register of row 2 into parity column 0, and the registers of rows 0, 1
+    // and 3 turn into parity columns 1, 2 and 3.
+    // The four registers are stored inverted. The kit's flops have only an
+    // inverted output, and the parity columns leave this unit as true values.
+    reg  [383:0] row0_n;
+    reg  [383:0] row1_n;
+    reg  [383:0] row2_n;
+    reg  [383:0] row3_n;
+    wire [383:0] row0 = ~row0_n;
+    wire [383:0] row1 = ~row1_n;
+    wire [383:0] row2 = ~row2_n;
+    wire [383:0] row3 = ~row3_n;
     reg  [383:0] pick [0:3];
     reg  [3:0]   found;
     reg  [3:0]   have;
@@ -81,47 +87,58 @@ module core_solve #(
     end
 
     // FIRST PARITY COLUMN
+    // The bit that moves from Z - 1 to 0 comes from a 384-bit select behind the
+    // sum, so it is registered in solve1 and put in at solve2.
+    wire [383:0] total = row0 ^ row1 ^ row2 ^ row3;
     wire [383:0] z_last = z_mask & ~{1'b0, z_mask[383:1]};
-    wire         total_top = |(total & z_last);
-    wire [383:0] total_back = ({total[382:0], 1'b0} & z_mask) | {383'd0, total_top};
+    wire [383:0] total_back = {total[382:0], 1'b0} & z_mask;
     wire [383:0] total_208 = {176'd0, total[102:0], total[207:103]};
-    wire [383:0] parity0 = total;
+    reg          total_top;
+
+    always @(posedge clk) begin
+        if (solve1) begin
+            total_top <= |(total & z_last);
+        end
+    end
+
+    wire         parity0_low = (solve2 && back_one) ? total_top : row2[0];
+    wire [383:0] parity0 = {row2[383:1], parity0_low};
 
     // OTHER PARITY COLUMNS
     wire [383:0] parity0_on = {1'b0, parity0[383:1]} | (parity0[0] ? z_last : 384'd0);
     wire [383:0] rotated0 = shift_a ? parity0_on : parity0;
 
     always @(posedge clk) begin
-        if (block_start) begin
-            total <= 384'd0;
-        end else if (solve1) begin
-            total <= back_208 ? total_208 : back_one ? total_back : total;
-        end else begin
-            total <= total ^ pick[0] ^ pick[1] ^ pick[2] ^ pick[3];
-        end
-
         if (found[0]) begin
-            row0 <= pick[0];
+            row0_n <= ~pick[0];
         end else if (solve2) begin
-            row0 <= row0 ^ rotated0;
+            row0_n <= ~(row0 ^ rotated0);
         end
 
         // base graph 1 adds the sum of the core rows into parity column 2
         if (found[1]) begin
-            row1 <= pick[1];
+            row1_n <= ~pick[1];
         end else if (solve1 && !bg) begin
-            row1 <= row1 ^ total;
+            row1_n <= ~(row1 ^ total);
         end else if (solve2) begin
-            row1 <= row1 ^ row0 ^ rotated0;
+            row1_n <= ~(row1 ^ row0 ^ rotated0);
+        end
+
+        if (found[2]) begin
+            row2_n <= ~pick[2];
+        end else if (solve1) begin
+            row2_n <= ~(back_208 ? total_208 : back_one ? total_back : total);
+        end else if (solve2) begin
+            row2_n[0] <= ~parity0_low;
         end
 
         if (found[3]) begin
-            row3 <= pick[3];
+            row3_n <= ~pick[3];
         end else if (solve2) begin
-            row3 <= row3 ^ rotated0;
+            row3_n <= ~(row3 ^ rotated0);
         end
     end
 
-    assign parity = {row3, row1, row0, parity0};
+    assign parity = {row3, row1, row0, row2};
 
 endmodule

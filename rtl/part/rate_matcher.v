@@ -12,7 +12,6 @@ module rate_matcher #(
     input  wire [127:0]  desc,
     input  wire [3:0]    desc_slot,
     input  wire          enc_done,
-    output wire          encoded_waiting,  // an encoded block is not yet admitted
 
     // CIRCULAR BUFFER
     input  wire [3:0]    rm_free,
@@ -88,8 +87,6 @@ module rate_matcher #(
     reg        admitted;
     reg [59:0] params_0;
     reg [59:0] params_1;
-
-    assign encoded_waiting = (done_count != 4'd0);
 
     wire admit       = setup_valid & ~admitted & (done_count != 4'd0) & ~set_busy[next_set] & admit_ready;
     wire release_now = set_busy[oldest_set] & set_empty[oldest_set];
@@ -181,9 +178,8 @@ module rate_matcher #(
 
     // WORD READS
     wire [7:0]   wr_en;
-    wire [255:0] wr_data;
-    wire [383:0] wr_mask;
-    wire [383:0] wr_second;
+    wire [383:0] wr_data;
+    wire [23:0]  wr_chunks;
     wire [8:0]   wr_count;
 
     rm_fetch u_fetch (
@@ -200,8 +196,7 @@ module rate_matcher #(
         .bank_rdata (bank_rdata),
         .wr_en      (wr_en),
         .wr_data    (wr_data),
-        .wr_mask    (wr_mask),
-        .wr_second  (wr_second),
+        .wr_chunks  (wr_chunks),
         .wr_count   (wr_count)
     );
 
@@ -224,8 +219,7 @@ module rate_matcher #(
                 .space_two   (row_space_two[r]),
                 .wr_en       (wr_en[r]),
                 .wr_data     (wr_data),
-                .wr_mask     (wr_mask),
-                .wr_second   (wr_second),
+                .wr_chunks   (wr_chunks),
                 .wr_count    (wr_count),
                 .take        (take[r]),
                 .has_chunk   (has_chunk[r]),

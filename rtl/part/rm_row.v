@@ -13,9 +13,8 @@ module rm_row (
 
     // QUEUE WRITE
     input  wire         wr_en,
-    input  wire [255:0] wr_data,
-    input  wire [383:0] wr_mask,
-    input  wire [383:0] wr_second,
+    input  wire [383:0] wr_data,
+    input  wire [23:0]  wr_chunks,
     input  wire [8:0]   wr_count,
 
     // QUEUE READ
@@ -33,8 +32,11 @@ module rm_row (
     reg [8:0] available;   // written bits not yet taken
     reg [8:0] reserved;    // issued bits not yet taken
 
-    wire [9:0] wp_sum        = {1'b0, wp} + {1'b0, issue_count};
-    wire [8:0] reserved_next = reserved + (issue ? issue_count : 9'd0) - (take ? 9'd16 : 9'd0);
+    // The wrapped sum is formed beside the plain one, and the carry of wp + count + 640
+    // tells whether the sum passed 384.
+    wire [8:0]  wp_sum        = wp + issue_count;
+    wire [10:0] wp_wrapped    = {2'b0, wp} + {2'b0, issue_count} + 11'd640;
+    wire [8:0]  reserved_next = reserved + (issue ? issue_count : 9'd0) - (take ? 9'd16 : 9'd0);
 
     always @(posedge clk) begin
         if (rst) begin
@@ -46,7 +48,7 @@ module rm_row (
             space_two <= 1'b0;
         end else begin
             if (issue) begin
-                wp <= (wp_sum >= 10'd384) ? wp_sum[8:0] - 9'd384 : wp_sum[8:0];
+                wp <= wp_wrapped[10] ? wp_wrapped[8:0] : wp_sum[8:0];
             end
             if (take) begin
                 rp <= (rp == 5'd23) ? 5'd0 : rp + 5'd1;
@@ -59,26 +61,32 @@ module rm_row (
     end
 
     // QUEUE
-    wire queue_clk;
+    // Each 16-bit chunk has a clock gate of its own, so a write needs no hold path per bit.
+    // The queue is stored inverted, which saves an inverter per bit behind the kit's flops,
+    // whose only output is inverted.
+    wire [383:0] queue;
 
-    clock_gate u_queue_gate (
-        .clk     (clk),
-        .rst     (rst),
-        .enable  (wr_en),
-        .scan_en (scan_en),
-        .gclk    (queue_clk)
-    );
+    genvar g;
+    generate
+        for (g = 0; g < 24; g = g + 1) begin : g_chunk
+            wire        chunk_clk;
+            reg  [15:0] chunk_n;
 
-    reg [383:0] queue;
+            clock_gate u_chunk_gate (
+                .clk     (clk),
+                .rst     (rst),
+                .enable  (wr_en & wr_chunks[g]),
+                .scan_en (scan_en),
+                .gclk    (chunk_clk)
+            );
 
-    integer b;
-    always @(posedge queue_clk) begin
-        for (b = 0; b < 384; b = b + 1) begin
-            if (wr_mask[b]) begin
-                queue[b] <= wr_second[b] ? wr_data[128 + b % 128] : wr_data[b % 128];
+            always @(posedge chunk_clk) begin
+                chunk_n <= ~wr_data[16*g +: 16];
             end
+
+            assign queue[16*g +: 16] = ~chunk_n;
         end
-    end
+    endgenerate
 
     // CHUNK READ
     reg [15:0] selected;

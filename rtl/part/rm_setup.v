@@ -45,23 +45,6 @@ module rm_setup (
 
     // POSITION ARITHMETIC
     // A position is {column, offset} with offset below Z, in d-space columns.
-    function [15:0] add_pos;
-        input [15:0] a;
-        input [15:0] b;
-        input [8:0]  z;
-        reg   [9:0]  sum;
-        reg   [10:0] over;
-        begin
-            sum  = {1'b0, a[8:0]} + {1'b0, b[8:0]};
-            over = {1'b0, sum} - {2'b00, z};
-            if (!over[10]) begin
-                add_pos = {a[15:9] + b[15:9] + 7'd1, over[8:0]};
-            end else begin
-                add_pos = {a[15:9] + b[15:9], sum[8:0]};
-            end
-        end
-    endfunction
-
     function [15:0] sub_pos;
         input [15:0] a;
         input [15:0] b;
@@ -73,6 +56,42 @@ module rm_setup (
                 sub_pos = {a[15:9] - b[15:9] - 7'd1, diff[8:0] + z};
             end else begin
                 sub_pos = {a[15:9] - b[15:9], diff[8:0]};
+            end
+        end
+    endfunction
+
+    // The same sums with the offset of b less Z, or Z less the offset of b, formed ahead,
+    // so that only one carry chain is left in the cycle.
+    function [15:0] add_pos_ahead;
+        input [15:0] a;
+        input [15:0] b;
+        input [10:0] b_less_z;
+        reg   [9:0]  sum;
+        reg   [10:0] over;
+        begin
+            sum  = {1'b0, a[8:0]} + {1'b0, b[8:0]};
+            over = {2'b00, a[8:0]} + b_less_z;
+            if (!over[10]) begin
+                add_pos_ahead = {a[15:9] + b[15:9] + 7'd1, over[8:0]};
+            end else begin
+                add_pos_ahead = {a[15:9] + b[15:9], sum[8:0]};
+            end
+        end
+    endfunction
+
+    function [15:0] sub_pos_ahead;
+        input [15:0] a;
+        input [15:0] b;
+        input [8:0]  z_less_b;
+        reg   [9:0]  diff;
+        reg   [8:0]  wrapped;
+        begin
+            diff    = {1'b0, a[8:0]} - {1'b0, b[8:0]};
+            wrapped = a[8:0] + z_less_b;
+            if (diff[9]) begin
+                sub_pos_ahead = {a[15:9] - b[15:9] - 7'd1, wrapped};
+            end else begin
+                sub_pos_ahead = {a[15:9] - b[15:9], diff[8:0]};
             end
         end
     endfunction
@@ -114,12 +133,16 @@ module rm_setup (
     reg [14:0] m_length;
     reg        ncb_below_fs;
     reg        ncb_below_fe;
+    reg        k0_below_fs;
+    reg        k0_below_fe;
 
     always @(posedge clk) begin
         fe_length    <= setup_bg ? {3'b000, z, 3'b000} : ({2'b00, z, 4'b0000} + {4'b0000, z, 2'b00});
         fs_length    <= fe_length - filler_length;
         ncb_below_fs <= (ncb <= fs_length);
         ncb_below_fe <= (ncb < fe_length);
+        k0_below_fs  <= (k0 < fs_length);
+        k0_below_fe  <= (k0 < fe_length);
         m_length     <= ncb_below_fs ? ncb :
                         ncb_below_fe ? fs_length :
                                        ncb - filler_length;
@@ -148,26 +171,45 @@ module rm_setup (
                                                      {5'd0, k0};
     wire [19:0] div_b_divisor  = (state == S_IDLE) ? {11'd0, desc[8:0]} : {11'd0, z};
 
-    rm_divider #(.WIDTH(20)) u_div_a (
-        .clk       (clk),
-        .rst       (rst),
-        .start     (div_start),
-        .dividend  (div_a_dividend),
-        .divisor   (div_a_divisor),
-        .done      (div_a_done),
-        .quotient  (div_a_quotient),
-        .remainder (div_a_remainder)
+    // Three times each divisor. Those of the lengths are formed ahead, so that the start of a
+    // division has no wide carry chain behind the descriptor queue.
+    reg  [16:0] m_length_three;
+    reg  [10:0] z_three;
+
+    always @(posedge clk) begin
+        m_length_three <= {2'b00, m_length} + {1'b0, m_length, 1'b0};
+        z_three        <= {2'b00, z} + {1'b0, z, 1'b0};
+    end
+
+    wire [5:0]  qm_three      = {2'b00, desc[19:16]} + {1'b0, desc[19:16], 1'b0};
+    wire [10:0] desc_z_three  = {2'b00, desc[8:0]} + {1'b0, desc[8:0], 1'b0};
+    wire [21:0] div_a_three   = (state == S_IDLE) ? {16'd0, qm_three} :
+                                (state == S_DIV1) ? {5'd0, m_length_three} :
+                                                    {11'd0, z_three};
+    wire [21:0] div_b_three   = (state == S_IDLE) ? {11'd0, desc_z_three} : {11'd0, z_three};
+
+    rm_divider #(.WIDTH(20), .DIVISOR_WIDTH(15)) u_div_a (
+        .clk           (clk),
+        .rst           (rst),
+        .start         (div_start),
+        .dividend      (div_a_dividend),
+        .divisor       (div_a_divisor),
+        .divisor_three (div_a_three),
+        .done          (div_a_done),
+        .quotient      (div_a_quotient),
+        .remainder     (div_a_remainder)
     );
 
-    rm_divider #(.WIDTH(20)) u_div_b (
-        .clk       (clk),
-        .rst       (rst),
-        .start     (div_start),
-        .dividend  (div_b_dividend),
-        .divisor   (div_b_divisor),
-        .done      (div_b_done),
-        .quotient  (div_b_quotient),
-        .remainder (div_b_remainder)
+    rm_divider #(.WIDTH(20), .DIVISOR_WIDTH(9)) u_div_b (
+        .clk           (clk),
+        .rst           (rst),
+        .start         (div_start),
+        .dividend      (div_b_dividend),
+        .divisor       (div_b_divisor),
+        .divisor_three (div_b_three),
+        .done          (div_b_done),
+        .quotient      (div_b_quotient),
+        .remainder     (div_b_remainder)
     );
 
     // CONTROL
@@ -238,6 +280,26 @@ module rm_setup (
 
     wire [15:0] k0_pos = {k0_col, 9'd0};
 
+    // OPERANDS FORMED AHEAD
+    // Each is steady for several cycles before its use: filler_pos from the first division,
+    // ncb_pos from the second, step_pos from the third and m_pos from S_M.
+    reg [10:0] step_less_z;
+    reg [10:0] filler_less_z;
+    reg [8:0]  z_less_m;
+    reg [9:0]  ncb_diff;
+    reg [6:0]  ncb_cols;
+
+    always @(posedge clk) begin
+        step_less_z   <= {2'b00, step_pos[8:0]} - {2'b00, z};
+        filler_less_z <= {2'b00, filler_pos[8:0]} - {2'b00, z};
+        z_less_m      <= z - m_pos[8:0];
+        ncb_diff      <= {1'b0, ncb_pos[8:0]} - {1'b0, filler_pos[8:0]};
+        ncb_cols      <= ncb_pos[15:9] - filler_pos[15:9];
+    end
+
+    // N_cb less the fillers, from the differences above
+    wire [15:0] ncb_less_filler = ncb_diff[9] ? {ncb_cols - 7'd1, ncb_diff[8:0] + z} : {ncb_cols, ncb_diff[8:0]};
+
     always @(posedge clk) begin
         if (state == S_DIV1 && div_a_done) begin
             setup_length <= div_a_quotient[18:0];
@@ -256,13 +318,13 @@ module rm_setup (
         if (state == S_M) begin
             m_pos <= ncb_below_fs ? ncb_pos :
                      ncb_below_fe ? fs_pos :
-                                    sub_pos(ncb_pos, filler_pos, z);
+                                    ncb_less_filler;
         end
 
         case (state)
             S_U0: begin
-                u_pos <= (k0 < fs_length) ? k0_pos :
-                         (k0 < fe_length) ? fs_pos :
+                u_pos <= k0_below_fs ? k0_pos :
+                         k0_below_fe ? fs_pos :
                                             sub_pos(k0_pos, filler_pos, z);
             end
             S_WRAP: begin
@@ -272,10 +334,10 @@ module rm_setup (
                 end
             end
             S_ROWA: begin
-                sum_pos <= add_pos(u_pos, step_pos, z);
+                sum_pos <= add_pos_ahead(u_pos, step_pos, step_less_z);
             end
             S_ROWB: begin
-                u_pos <= less_pos(sum_pos, m_pos) ? sum_pos : sub_pos(sum_pos, m_pos, z);
+                u_pos <= less_pos(sum_pos, m_pos) ? sum_pos : sub_pos_ahead(sum_pos, m_pos, z_less_m);
             end
             default: begin
             end
@@ -283,7 +345,7 @@ module rm_setup (
     end
 
     // ROW STARTS
-    wire [15:0] row_start = less_pos(u_pos, fs_pos) ? u_pos : add_pos(u_pos, filler_pos, z);
+    wire [15:0] row_start = less_pos(u_pos, fs_pos) ? u_pos : add_pos_ahead(u_pos, filler_pos, filler_less_z);
 
     always @(posedge clk) begin
         if (state == S_WRAP) begin
@@ -291,11 +353,21 @@ module rm_setup (
         end else if (state == S_ROWB) begin
             row <= row + 1'b1;
         end
-        if (state == S_ROWA) begin
-            setup_start_col[7*row +: 7]    <= row_start[15:9] + 7'd2;
-            setup_start_offset[9*row +: 9] <= row_start[8:0];
-        end
     end
+
+    // Each row's field has its own write enable. A part-select indexed by row was read by the
+    // sign-off mutation flow as a write to row 0 only.
+    genvar r;
+    generate
+        for (r = 0; r < 8; r = r + 1) begin : g_row_start
+            always @(posedge clk) begin
+                if ((state == S_ROWA) && (row == r)) begin
+                    setup_start_col[7*r +: 7]    <= row_start[15:9] + 7'd2;
+                    setup_start_offset[9*r +: 9] <= row_start[8:0];
+                end
+            end
+        end
+    endgenerate
 
     // RESULTS
     assign setup_slot_base  = {slot, 4'b0000} + {4'b0000, slot};
