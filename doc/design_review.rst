@@ -132,8 +132,9 @@ far dispatch hop is taken as 170 um rather than 140 um in the partition port bud
 Changes after the review
 ------------------------
 
-These changes to the plan came from measurements during the first implementation. They have
-not yet had a review of their own by reviewers outside the work.
+These changes to the plan came from measurements during the implementation. C1 to C7 then had a
+review of their own, by a reviewer outside the work who read only the requirements, the plan and
+the interface document. Its findings follow the table.
 
 .. list-table::
    :header-rows: 1
@@ -149,8 +150,9 @@ not yet had a review of their own by reviewers outside the work.
        times in three while a block was encoded, the dispatch ports stalled 14% of the time and
        the input fell behind the outputs (10.7 symbols per cycle).
      - high
-     - The packer books its bank a cycle ahead and, after one refusal, pauses the lanes for a
-       cycle; encode time rises to at most 112 cycles for base graph 1.
+     - The packer books its bank a cycle ahead and pauses the lanes for a cycle, at most once
+       every six cycles and never on the first step; encode time rises to at most 108 cycles
+       for base graph 1.
      - encoder unit test with packer traffic; ``workload`` (still below 16, listed open)
    * - C2
      - Pausing one lane made the sequencer hand out rows in the order lanes finished them, while
@@ -171,3 +173,93 @@ not yet had a review of their own by reviewers outside the work.
      - medium
      - The port hold always comes from its flop, with one copy for each end of the spine.
      - ``reset_core``; placement timing of the cluster
+   * - C5
+     - The workload stayed at 15.1 symbols per cycle. A partition receives three blocks in a
+       burst, and starting an encode whenever no encoded block waited ran them back to back
+       through the partition's own turn on the return bus, so one block took 242 cycles to
+       return its 88 beats.
+     - high
+     - A block starts while the return port holds the rate matcher back, or once every encoded
+       block has been returned, and then the next queued block may follow until the first starts
+       to return. The header decode takes 23 cycles (29 with I_LBRM).
+     - ``workload`` (16.000, passes); the same rule on 40 packets
+   * - C6
+     - With the thirds of a column side by side in two rows of three pairs, each lane's shifters
+       crossed every cut between thirds with about 770 wires, and global route overflowed by
+       167,308 tracks in the band (the plan's own risk, review finding 7).
+     - high
+     - Eight SRAMs and the table stack in the north row, two pairs in the south row, the lanes in
+       an open area between them, pins spread along the east edge.
+     - global route of the partition (1,802 tracks on one netlist); detailed route
+   * - C7
+     - The first clock budget (trunk 120 ps, partition tree 180 ps, port taps 250 ps) cannot be
+       built: the trunk reaches the north partitions in 260 ps at SS and a partition's own tree
+       takes 374 ps. Early taps for the port registers would fail the sign-off command's check
+       of port registers against the mean arrival.
+     - medium
+     - A trunk of its own for the partition clock pins, the top's register tree delayed at its
+       root until the top's partition-facing registers match the partitions' registers as their
+       views give them, port registers on the register tree.
+     - the clock report of the cluster's tree stage; flat timing across both levels
+
+The review of C1 to C7 found no fault in C2, C4 and the start rule of C5, and these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 44 8 28 16
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - C-F1
+     - The far dispatch hop runs from ``fto`` pins at y 173 to 254 um of ``u_part0`` to ``dsp``
+       pins at y 90 to 115 um of ``u_part1``, 175 to 185 um rather than the 121 um of the bus
+       plan, and the two partition trees add at least 37 ps of on-chip variation. The top then
+       needs about 222 ps against its 206 ps share.
+     - medium
+     - Open. The budgets are to be split again from the routed pin positions; flat timing shows
+       the far hops at -47 to -69 ps on global-route parasitics.
+     - flat timing across both levels (listed in ``signoff/pending``)
+   * - C-F2
+     - The top's acknowledge and read-data registers of C3 are now clocked 634 ps late, which
+       would break the 714 ps bound of the crossing into ``clk_ctl``.
+     - medium
+     - No fault in the constraints: the bound is a ``set_max_delay -ignore_clock_latency`` on the
+       data path, so clock insertion does not count against it.
+     - the cluster's constraints; sign-off ``constrained`` and ``crossings``
+   * - C-F3
+     - The cluster floorplan's derived sizes (about 500 x 470 um, a 30 to 40 um spine) were not
+       redone for the measured partition and top. 42,500 top registers do not fit a 40 um spine.
+     - medium
+     - The outline script sizes the spine and die from the synthesized top and the partition
+       LEF (spine about 97 um, die about 612 x 523 um); the plan's floorplan section gives the
+       measured sizes.
+     - the cluster's floorplan check
+   * - C-F4
+     - A packet of one code block with I_LBRM = 1 costs a header (1 beat), a 29-cycle decode and
+       33 beats, 47 cycles, against 44 cycles per packet for both outputs, so each output gets
+       about 15 symbols per cycle.
+     - medium
+     - The rate statement of the interface now names six code blocks per transport block and
+       gives the single-block limit. The decode is not shortened further.
+     - interface, "Rates"
+   * - C-F5
+     - No level holds a minimum-delay budget for the hops across the partition boundary, where
+       the whole clock insertion is uncommon at FF.
+     - low
+     - Open. Flat timing at FF measured +26.7 ps of hold across partition edges on global-route
+       parasitics; the hops are to get a hold budget when the port budgets are split again.
+     - flat timing across both levels
+   * - C-F6
+     - The 5.4 um feedthrough strip holds 112 M5 tracks for 131 feedthrough nets, the north row
+       had 0.78 um free above it, the band pins end at 163.2 um rather than 167.7 um, and C1 named
+       112 encode cycles where the rule gives 108.
+     - low
+     - The outline grows by one 2.16 um step when the north row would have less than 1.8 um
+       free. The band pins stand in three groups with gaps between them (``dsp_*`` at 90 to
+       115 um, ``ret_*`` at 143 to 168 um), which the plan now says. C1 is corrected. The strip's
+       capacity is open: the routed partition shows whether the feedthrough nets leave it.
+     - detailed route of the partition
+

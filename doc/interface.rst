@@ -220,8 +220,11 @@ S is 2, 10, 42 and 170 for QPSK, 16QAM, 64QAM and 256QAM.
 Rates
 ~~~~~
 
-With base graph 1, Z = 384, Qm = 8 and E of 11,264 bits or more, each output delivers 16 symbols
-per cycle while its ``tready`` is high, and a partition encodes a block in at most 128 cycles
+With base graph 1, Z = 384, Qm = 8, E of 11,264 bits or more and six code blocks per transport
+block, each output delivers 16 symbols per cycle while its ``tready`` is high. With four and with
+three code blocks the testbench measured 15.99 and 15.96 over the same window. Packets of a
+single code block cost a header decode each, which limits each output to about 15 symbols per
+cycle when I_LBRM is 1. A partition encodes a block in at most 128 cycles
 from its first schedule step to its last parity write. Smaller lifting sizes take the same
 number of schedule steps for fewer bits, so the encode rate in bits falls in proportion to Z,
 and the rate matcher needs a circular-buffer word for every 128 or fewer bits that it returns,

@@ -476,8 +476,8 @@ directions:
   the north row and between the table stack and the feedthrough strip.
 - The pins are on the east edge on M4, south to north ``fti_*``, ``dsp_*``, ``ctl_*`` and
   ``scan_*``, ``ret_*``, ``fto_*``. The 131 ``fti_*`` pins face the south row (y 3.6 to 84.7 um,
-  0.624 um pitch), the 381 ``dsp_*``, control, scan and ``ret_*`` pins face the band (y 90.2 to
-  167.7 um, 0.192 um pitch) and the 131 ``fto_*`` pins face the north row (y 173.1 to 254.2 um).
+  0.624 um pitch), the 381 ``dsp_*``, control, scan and ``ret_*`` pins face the band in three groups
+  at a 0.192 um pitch (``dsp_*`` at y 90 to 115 um, ``ret_*`` at 143 to 168 um) and the 131 ``fto_*`` pins face the north row (y 173.1 to 254.2 um).
   A 5.4 um strip along the east edge is fenced for the feedthrough station.
 
 On one netlist the change took global-route overflow from 167,308 to 1,802 tracks and
@@ -491,8 +491,11 @@ The cluster is a vertical spine between two pairs of partitions. ``u_part0`` (so
 ``u_part1`` (north-west) are placed R0, ``u_part2`` (south-east) and ``u_part3`` (north-east) MY,
 so every partition's pins face the spine. The channel between the north and south partitions is
 at most 10 um. The top's planned 35,000 cells, with 17,000 flip-flops in the staging buffers,
-take about 12,000 um2, which at 65% density over the spine's 466 um height gives a spine about
-40 um wide. The die is then about 500 x 470 um.
+would take about 12,000 um2, and at 65% density over a 466 um spine that gives a spine about
+40 um wide. The top synthesizes to about 100,000 cells with 42,500 registers, 19,400 um2, or
+about 22,500 um2 once its flops are scan flops, so the outline script sizes the spine from the
+synthesized top at 45% density: about 97 um wide. With the 8.1 um channel and the measured
+partition outline the die is about 612 x 523 um.
 
 .. list-table::
    :header-rows: 1
