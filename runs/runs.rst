@@ -107,3 +107,47 @@ standard-cell area of the synthesized netlist (SRAMs, 19,663 um2, come on top). 
      - not run
      - 18,076
      - worst path inside a shift lane's rotator
+   * - part-fp-final4
+     - ``balsam_part``
+     - RTL of 11:08 (one netlist for the floorplan study)
+     - global route
+     - -14.5 (place)
+     - -0.6 (place)
+     - not checked
+     - 1,802
+     - not run
+     - 18,151
+     - ``balsam_part_floorplan.rst``
+   * - part-size-17
+     - ``balsam_part``
+     - 253ff32 (working tree)
+     - placement
+     - +4.4 (place)
+     - 0 (place)
+     - not checked
+     - not run
+     - not run
+     - 17,475
+     - ``balsam_part_size.rst``
+   * - cluster-cts-verify
+     - ``balsam_cluster``
+     - RTL of 11:30, partition views from the 08:32 partition
+     - global route
+     - -28.9 (place), -40.3 (tree), -43.1 (global route)
+     - -2.9 (place), -2.8 (tree), -1.6 (global route)
+     - -8.3 ps WNS, -0.2 ns TNS (global route)
+     - 89
+     - not run
+     - 19,388
+     - ``balsam_cluster_clock_tree.rst``
+   * - bench-workload-2
+     - ``balsam_cluster``
+     - 1281353
+     - RTL simulation
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``workload_rate.rst`` (16.000 symbols per cycle)
