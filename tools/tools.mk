@@ -19,8 +19,8 @@ ifeq ($(LEVEL),)
 # TARGETS BY LEVEL
 # A from-STAGE target removes the results of that stage and every later one, so
 # that the next run starts there.
-LEVEL_STEPS := netlist synth floorplan place groute def check images eqcheck views abstract clock-report \
-	from-floorplan from-place from-cts from-groute
+LEVEL_STEPS := netlist synth floorplan place groute route final def check images eqcheck views abstract clock-report \
+	from-floorplan from-place from-cts from-groute from-route
 LEVEL_TARGETS := $(foreach level,$(LEVELS),$(addprefix $(level)-,$(LEVEL_STEPS)))
 
 .PHONY: $(LEVEL_TARGETS) check-floorplan
@@ -76,7 +76,7 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
 	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 .PHONY: synth netlist floorplan place groute def images check eqcheck views abstract
-.PHONY: from-floorplan from-place from-cts from-groute
+.PHONY: route final from-floorplan from-place from-cts from-groute from-route
 
 from-floorplan:
 	rm -f $(RESULTS)/[2-6]_*
@@ -86,6 +86,8 @@ from-cts:
 	rm -f $(RESULTS)/[4-6]_*
 from-groute:
 	rm -f $(RESULTS)/[5-6]_*
+from-route:
+	rm -f $(RESULTS)/5_[2-3]_* $(RESULTS)/5_route* $(RESULTS)/6_*
 
 netlist: $(NETLIST)
 
@@ -115,6 +117,20 @@ place: floorplan
 
 groute: place
 	$(ORFS) grt
+
+# Detailed route and fill, then the final report and the GDS merge. The sign-off
+# configuration reads the final DEF and GDS from FINAL_DIR.
+FINAL_DIR := $(BUILD_DIR)/final
+
+route: groute
+	$(ORFS) route
+
+final: route
+	$(ORFS) finish
+	mkdir -p $(FINAL_DIR)
+	DB_IN=$(RESULTS)/6_final.odb DEF_OUT=$(FINAL_DIR)/$(DESIGN_NAME).def \
+		$(LAYPNR) -exit -no_init $(PROJECT_DIR)/flow/common/write_def.tcl > $(FINAL_DIR)/write_def.log 2>&1
+	cp $(RESULTS)/6_final.gds $(FINAL_DIR)/$(DESIGN_NAME).gds
 
 # Placed DEF for the early sign-off run and the floorplan check
 PLACED_DEF := $(BUILD_DIR)/$(DESIGN_NAME)_placed.def
