@@ -43,6 +43,26 @@ signoff-bench: vectors
 	  signoff run signoff/$$level.toml --only lock,design,bench --out build/signoff/$$level.bench || exit 1; \
 	done
 
+# FULL SIGN-OFF
+# Both levels are rebuilt to GDS from the checkout, the sign-off command runs on
+# each in turn, and then the project's own checks run. Every step runs even if
+# an earlier one failed, and the target fails if any did.
+SIGNOFF_JOBS ?= 4
+
+.PHONY: signoff
+signoff: vectors
+	$(MAKE) balsam_part-final balsam_part-def
+	$(MAKE) balsam_cluster-final balsam_cluster-def
+	status=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out build/signoff/$$level || status=1; \
+	done; \
+	for check in check-floorplan scan-sim xcheck balsam_cluster-clock-report; do \
+	  $(MAKE) $$check || status=1; \
+	done; \
+	$(MAKE) -k targets || status=1; \
+	exit $$status
+
 include tools/tools.mk
 
 clean:

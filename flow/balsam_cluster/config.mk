@@ -116,3 +116,9 @@ export POST_GLOBAL_ROUTE_TCL    = $(COMMON_FLOW)/post_grt.tcl
 # EQUIVALENCE
 # Both clocks are listed, so the proof runs without the control rule.
 EQ_CLOCKS = clk_core clk_ctl
+
+# FINISH
+# The partitions' layout comes from their own final GDS; their fakerams have none.
+export ADDITIONAL_GDS       = $(PROJECT_DIR)/build/balsam_part/final/balsam_part.gds
+export GDS_ALLOW_EMPTY      = fakeram_.*
+export PRE_FINAL_REPORT_TCL = $(CLUSTER_FLOW)/final_report.tcl

@@ -100,3 +100,7 @@ export ROUTING_LAYER_ADJUSTMENT = 0.25
 export SKIP_INCREMENTAL_REPAIR  = 1
 export SKIP_REPORT_METRICS      = 1
 export POST_GLOBAL_ROUTE_TCL    = $(COMMON_FLOW)/post_grt.tcl
+
+# FINISH
+# The kit's fakeram macros come with LEF and Liberty but no layout.
+export GDS_ALLOW_EMPTY = fakeram_.*
