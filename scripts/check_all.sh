@@ -41,19 +41,27 @@ step unit-output-path sh tests/unit/output_path/run.sh
 
 # SIGN-OFF FUNCTION GROUPS
 for level in balsam_part balsam_cluster; do
-    step "signoff-bench-$level" signoff run "signoff/$level.toml" -j "$threads" --only lock,design,bench --out "build/signoff/$level.bench"
+    step "signoff-bench-$level" signoff run "signoff/$level.toml" -j "$threads" --only lock,design,bench,mutants --out "build/signoff/$level.bench"
 done
 
 # FLOW AT FULL SIZE
-step part-flow make balsam_part-groute NUM_CORES="$threads"
+# Each level goes through detailed routing, fill and the GDS merge. The layout
+# groups of the sign-off command then judge the routed design: macros, supply
+# nets, routing and router DRC, constraints that match nothing or leave an
+# endpoint free, and slack in every mode and corner, against signoff/pending.
+step part-flow make balsam_part-final NUM_CORES="$threads"
 step part-def make balsam_part-def NUM_CORES="$threads"
 step part-scan make balsam_part-scan-sim
 step part-early signoff run signoff/balsam_part.toml -j "$threads" --early build/balsam_part/balsam_part_placed.def --out build/signoff/balsam_part.early
-step cluster-flow make balsam_cluster-place NUM_CORES="$threads"
+step part-eqcheck make balsam_part-eqcheck EQ_STAGE=last
+step part-layout signoff run signoff/balsam_part.toml -j "$threads" --only macros,grid,routing,sdc,constrained,exceptions,slack --out build/signoff/balsam_part.layout
+step cluster-flow make balsam_cluster-final NUM_CORES="$threads"
 step cluster-def make balsam_cluster-def NUM_CORES="$threads"
 step cluster-scan make balsam_cluster-scan-sim
 step floorplan make check-floorplan NUM_CORES="$threads"
 step cluster-early signoff run signoff/balsam_cluster.toml -j "$threads" --early build/balsam_cluster/balsam_cluster_placed.def --out build/signoff/balsam_cluster.early
+step cluster-eqcheck make balsam_cluster-eqcheck EQ_STAGE=last
+step cluster-layout signoff run signoff/balsam_cluster.toml -j "$threads" --only macros,grid,routing,sdc,constrained,exceptions,slack --out build/signoff/balsam_cluster.layout
 
 # RESET STATE
 step xcheck make balsam_part-xcheck balsam_cluster-xcheck
