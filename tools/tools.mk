@@ -30,7 +30,7 @@ $(LEVEL_TARGETS):
 # The cluster reads the partition abstract from its layout database on, so the
 # partition's flow is brought up to date first. That is made from here and not
 # from the cluster's own make, whose exported settings would reach the partition.
-CLUSTER_LAYOUT_STEPS := synth floorplan place groute def check images views abstract
+CLUSTER_LAYOUT_STEPS := synth floorplan place groute route final def check images views abstract clock-report
 $(addprefix balsam_cluster-,$(CLUSTER_LAYOUT_STEPS)): balsam_part-abstract
 
 # Both levels are checked, so the cluster is placed here if it is not yet.
