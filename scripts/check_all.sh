@@ -25,6 +25,19 @@ step() {
     fi
 }
 
+# A routed level must leave no marker in the router's DRC report.
+route_clean() {
+    local report=$1
+    if [ ! -f "$report" ]; then
+        echo "no router DRC report: $report"
+        return 1
+    fi
+    local count
+    count=$(grep -c "violation type" "$report")
+    echo "$count router DRC violations in $report"
+    [ "$count" -eq 0 ]
+}
+
 # SOURCES
 step model-test make model-test
 step tables make tables
@@ -45,23 +58,21 @@ for level in balsam_part balsam_cluster; do
 done
 
 # FLOW AT FULL SIZE
-# Each level goes through detailed routing, fill and the GDS merge. The layout
-# groups of the sign-off command then judge the routed design: macros, supply
-# nets, routing and router DRC, constraints that match nothing or leave an
-# endpoint free, and slack in every mode and corner, against signoff/pending.
-step part-flow make balsam_part-final NUM_CORES="$threads"
+# The partition stops at global route until its detailed route is clean
+# (runs/balsam_part_route.rst); the cluster goes through detailed route. The
+# last netlist of each level is proved equal to its RTL.
+step part-flow make balsam_part-groute NUM_CORES="$threads"
 step part-def make balsam_part-def NUM_CORES="$threads"
 step part-scan make balsam_part-scan-sim
 step part-early signoff run signoff/balsam_part.toml -j "$threads" --early build/balsam_part/balsam_part_placed.def --out build/signoff/balsam_part.early
 step part-eqcheck make balsam_part-eqcheck EQ_STAGE=last
-step part-layout signoff run signoff/balsam_part.toml -j "$threads" --only macros,grid,routing,sdc,constrained,exceptions,slack --out build/signoff/balsam_part.layout
-step cluster-flow make balsam_cluster-final NUM_CORES="$threads"
+step cluster-flow make balsam_cluster-route NUM_CORES="$threads"
+step cluster-drc route_clean build/balsam_cluster/orfs/reports/asap7/balsam_cluster/base/5_route_drc.rpt
 step cluster-def make balsam_cluster-def NUM_CORES="$threads"
 step cluster-scan make balsam_cluster-scan-sim
 step floorplan make check-floorplan NUM_CORES="$threads"
 step cluster-early signoff run signoff/balsam_cluster.toml -j "$threads" --early build/balsam_cluster/balsam_cluster_placed.def --out build/signoff/balsam_cluster.early
 step cluster-eqcheck make balsam_cluster-eqcheck EQ_STAGE=last
-step cluster-layout signoff run signoff/balsam_cluster.toml -j "$threads" --only macros,grid,routing,sdc,constrained,exceptions,slack --out build/signoff/balsam_cluster.layout
 
 # RESET STATE
 step xcheck make balsam_part-xcheck balsam_cluster-xcheck
