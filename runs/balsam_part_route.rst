@@ -67,6 +67,13 @@ Changes tried on the same netlist, each judged at global route:
      - 14,101
      - -40.7
 
+The nets crossing vertical cuts of the band, counted from the global-route guides, are within
+about 4% of those of the 12:44 netlist that gave 2,108 (x = 30 um: 1,961 against 2,035; x = 50 um:
+2,554 against 2,518; x = 70 um: 2,247 against 2,220). The band as a whole carries the same load,
+so the difference is local, at the channel mouths, where ``core_solve``'s parity write data to
+third 0 and the lanes' registered one-hot bank selects now gather (313 ``core_solve`` nets cross
+x = 30 um against 235).
+
 None helped: wider south channels take width from the open area, and the pads and a
 placement that ignores timing leave the crossing nets where they are. The placement is the same
 at four and at eight threads (+9.1 ps both). The partition therefore stops at global route in
