@@ -167,7 +167,7 @@ Timing of the input
 The parameters of a header take 23 cycles to derive, or 29 when I_LBRM is 1. Meanwhile the
 cluster already takes up to
 min(floor(A/256), 16) beats of the first block (7 when R is at most 256), so ``s_axis_tready`` is
-low for at most 28 cycles per header on that account. Data beats are taken at up to one per
+low for at most 28 cycles per header on that account, or 29 when I_LBRM is 1 and A is below 256. Data beats are taken at up to one per
 cycle. ``s_axis_tready`` is also low while the cluster's ENABLE bit is 0, while the destination
 partition has no free slot, and while its staging buffer is full. The beats taken during the
 decode of a header that is then rejected are discarded with the rest of its packet.

@@ -137,6 +137,11 @@ module balsam_tb;
     integer in_stall;
     integer in_waits;                            // cycles with a beat offered and not taken
     integer first_stall;                         // first run of such cycles, after the first header
+    reg     header_check;                        // hold each header decode to 28 stalled cycles
+    reg     header_open;
+    integer header_stall;
+    integer header_beats;                        // beats of block 0 still to count after a header
+    integer header_worst;
 
     // reset windows, -1 when unused
     integer core_fall;
@@ -515,6 +520,28 @@ module balsam_tb;
         end
         ready_seen <= s_axis_tready;
 
+        // stalled cycles from a header to the first data beat that waits for its parameters
+        if (header_open && s_axis_tvalid && !s_axis_tready) begin
+            header_stall = header_stall + 1;
+        end
+        if (s_axis_tvalid && s_axis_tready && !s_axis_tuser && header_open) begin
+            header_beats = header_beats - 1;
+            if (header_beats == 0 || s_axis_tlast) begin
+                header_open = 1'b0;
+                if (header_stall > header_worst) begin
+                    header_worst = header_stall;
+                end
+                if (header_check && header_stall > 28) begin
+                    fail($sformatf("input held %0d cycles by a header decode, more than 28", header_stall));
+                end
+            end
+        end
+        if (s_axis_tvalid && s_axis_tready && s_axis_tuser && !s_axis_tlast) begin
+            header_open = 1'b1;
+            header_stall = 0;
+            header_beats = 1 + early_rows(s_axis_tdata[20:0], s_axis_tdata[41:32]);
+        end
+
         if (core_fall >= 0 && core_rise < 0) begin
             if (release_core) begin
                 rst_core_n <= 1'b1;
@@ -543,6 +570,12 @@ module balsam_tb;
             end
         end
     end
+
+    function automatic integer early_rows(input [20:0] size, input [9:0] rate);
+        integer cap;
+        cap = (rate <= 256) ? 7 : 16;
+        early_rows = (size / 256 < cap) ? size / 256 : cap;
+    endfunction
 
     task automatic send_phase;
         #(HOLD);
@@ -800,9 +833,10 @@ module balsam_tb;
         send_phase;
         wait_outputs("m0 with m1 held", 2'b01);
 
-        // Fill the held pair until the input stops. The case gives m1 blocks that return more
-        // beats than the buffers behind a partition hold, so every block sent stays in its
-        // partition and SLOTS_USED reaches 15.
+        // Hold m0 as well and fill both pairs until the input stops. The case gives blocks that
+        // return more beats than the buffers behind a partition hold, so every block sent stays
+        // in its partition and SLOTS_USED reaches 15 in all four.
+        ready_held = 2'b11;
         load_phase(1);
         fork
             send_phase;
@@ -811,14 +845,15 @@ module balsam_tb;
                     @(posedge clk_core);
                 end
                 if (in_next >= in_count) begin
-                    fail("input never stopped while m1 was held, so the slots were not filled");
+                    fail("input never stopped while both outputs were held, so the slots were not filled");
                 end else begin
                     $display("input stopped at beat %0d of %0d", in_next, in_count);
                 end
                 @(posedge clk_ctl);
-                ctl_expect(part(2) | SLOTS_USED, 32'hFFFF_FFFF, 32'd15, "u_part2 SLOTS_USED with m1 held");
-                ctl_expect(part(3) | SLOTS_USED, 32'hFFFF_FFFF, 32'd15, "u_part3 SLOTS_USED with m1 held");
-                ctl_expect(part(0) | SLOTS_USED, 32'hFFFF_FFFF, 32'd0, "u_part0 SLOTS_USED with m1 held");
+                for (int p = 0; p < 4; p++) begin
+                    ctl_expect(part(p) | SLOTS_USED, 32'hFFFF_FFFF, 32'd15, $sformatf("u_part%0d SLOTS_USED with both outputs held", p));
+                    ctl_expect(part(p) | STATUS, 32'h1, 32'h0, $sformatf("u_part%0d IDLE with both outputs held", p));
+                end
                 ready_held = 2'b00;
                 ready_random = 2'b11;
             end
@@ -876,6 +911,10 @@ module balsam_tb;
         reg [75:0] entry;
         for (int phase = 0; phase < 3; phase++) begin
             in_gaps = (phase == 2);
+
+            // Only phase 0 is held to the decode bound. Elsewhere gaps, full slots and staging
+            // buffers also hold the input after a header.
+            header_check = (phase == 0);
             run_phase(phase);
             check_counters($sformatf("after errors phase %0d", phase));
             clear_sticky;
@@ -942,6 +981,11 @@ module balsam_tb;
         in_stall = 0;
         in_waits = 0;
         first_stall = -1;
+        header_check = 1'b0;
+        header_open = 1'b0;
+        header_stall = 0;
+        header_beats = 0;
+        header_worst = 0;
         reset_at = -1;
         discarded_after_reset = 0;
         core_fall = -1;
@@ -1018,6 +1062,7 @@ module balsam_tb;
 
         // nothing more may appear on the outputs
         repeat (500) @(posedge clk_core);
+        $display("longest input stall after a header %0d cycles", header_worst);
         finish_run;
     end
 
