@@ -151,3 +151,25 @@ standard-cell area of the synthesized netlist (SRAMs, 19,663 um2, come on top). 
      -
      -
      - ``workload_rate.rst`` (16.000 symbols per cycle)
+   * - part-2edc3b5
+     - ``balsam_part``
+     - 2edc3b5
+     - detailed route (stopped, unrouted nets)
+     - +9.1 (place), -61.6 (tree), -296.0 (global route)
+     - 0 (place), -22.3 (tree), -245.6 (global route)
+     - not checked
+     - 13,366
+     - 831
+     - 17,532
+     - ``balsam_part_route.rst``
+   * - cluster-2edc3b5
+     - ``balsam_cluster``
+     - 2edc3b5 with the row inset
+     - detailed route
+     - +15.4 (place), +3.0 (tree), +6.9 (global route)
+     - 0
+     - not checked
+     - 235
+     - 0 (7,576 before the row inset)
+     - 19,236
+     - ``balsam_cluster_route.rst``

@@ -67,6 +67,7 @@ export MACRO_PLACE_HALO    = 0 0
 export MACRO_ROWS_HALO_X   = 0
 export MACRO_ROWS_HALO_Y   = 0
 export PRE_TAPCELL_TCL     = $(CLUSTER_FLOW)/rows.tcl
+export ROW_INSET           = 1.08
 export PDN_TCL             = $(CLUSTER_FLOW)/pdn.tcl
 
 # The two synchronizer stages of the top's three reset synchronizers and of the

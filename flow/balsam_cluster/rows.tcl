@@ -2,10 +2,14 @@
 # Rows are kept in the spine alone. The channels between the north and south
 # partitions are under 10 um, too short for tap cells beside the partitions,
 # and carry only the control wires.
+# The rows stop ROW_INSET short of the partitions, because the rails that
+# follow them would otherwise touch the partitions' obstructions on M1 and M2,
+# which the router's checker reads as a short.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
-set spine_x0 [expr {round($::env(SPINE_X0) * $dbu)}]
-set spine_x1 [expr {round($::env(SPINE_X1) * $dbu)}]
+set inset [expr {round($::env(ROW_INSET) * $dbu)}]
+set spine_x0 [expr {round($::env(SPINE_X0) * $dbu) + $inset}]
+set spine_x1 [expr {round($::env(SPINE_X1) * $dbu) - $inset}]
 
 set kept 0
 set removed 0

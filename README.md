@@ -17,13 +17,13 @@ in `signoff/pending`.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C with OCV and 20 ps uncertainty | 714 ps, WNS >= 0 | partition: +9.1 ps after placement, -61.6 ps after the clock tree, -296 ps at global route (2edc3b5); cluster: -28.9 ps after placement, -40.3 ps after the clock tree, -43.1 ps at global route (RTL of 11:30) | `runs/balsam_part_route.rst`, `runs/balsam_cluster_clock_tree.rst` |
+| core clock, setup at SS 0.63 V 100 C with OCV and 20 ps uncertainty | 714 ps, WNS >= 0 | partition: +9.1 ps after placement, -61.6 ps after the clock tree, -296 ps at global route (2edc3b5); cluster: +15.4 ps after placement, +3.0 ps after the clock tree, +6.9 ps at global route, routed with no violation (2edc3b5 with the row inset) | `runs/balsam_part_route.rst`, `runs/balsam_cluster_route.rst` |
 | hold at SS and FF, 8 ps uncertainty | met | cluster at global route: -8.3 ps WNS, -0.2 ns TNS; partition not checked | `runs/balsam_cluster_clock_tree.rst` |
 | partition routability | routes with no violation | 13,366 tracks of global-route overflow, 831 router violations and unrouted nets at 253ff32; the older RTL routed clean with the same floorplan | `runs/balsam_part_route.rst` |
 | encode time, base graph 1, Z = 384 | at most 128 cycles | 108 cycles (`FIGURE encode_cycles`) | bench `workload` |
 | symbols per output | at least 16 per cycle | 16.000 (`FIGURE symbols_per_cycle`), also over 40 packets (1281353) | bench `workload`; `runs/workload_rate.rst` |
 | testbench runs | all pass | 7 of 7 pass, 43 s together | sign-off bench group |
-| mutants | as the sign-off command requires | pass at both levels, with 3 survivors at the partition and 7 at the cluster | sign-off mutants group (253ff32) |
+| mutants | as the sign-off command requires | pass at both levels; of 10 survivors, 3 are now caught by new checks, 6 change no output under legal inputs (or only the encode cycle count) and 1 is open | sign-off mutants group (400cb3a); `tb/balsam_tb.sv` |
 | equivalence of the netlist with the RTL | proved | proved for the synthesized, placed, global-routed and routed netlists of both levels on earlier RTL, 30 to 45 s each | `tools/README.rst` |
 | partition utilization | 58% | 58.0% (core 253.3 um square from 17,532 um2 of cells and 19,663 um2 of SRAM) | partition outline at 2edc3b5 |
 | SLVT share | at most 25% of cells | 0% (LVT 29.4%, RVT 70.6%) | `make vt-share` on global-route netlists |
@@ -67,4 +67,6 @@ synthesis, layout, simulation and equivalence tools named in `tools/README.rst`.
 | `make signoff` | both levels to GDS from the checkout, the sign-off command on each, then the project's own checks (outside the landing checks) |
 | `make targets` | bus latency, threshold share, IR share and flat timing across both levels |
 
-The test command is `make check`.
+The test command is `make check`. A trial in a fresh clone on 8 threads took 43 minutes, above
+the 30 minutes aimed at; the testbench with its mutants takes 8 minutes at the partition and 11 at
+the cluster.
