@@ -190,7 +190,8 @@ the interface document. Its findings follow the table.
      - high
      - Eight SRAMs and the table stack in the north row, two pairs in the south row, the lanes in
        an open area between them, pins spread along the east edge.
-     - global route of the partition (1,802 tracks on one netlist); detailed route
+     - global route of the partition (1,802 tracks on one netlist); detailed route, which
+       fails at 253ff32 with 831 violations and stays listed (``part-route``)
    * - C7
      - The first clock budget (trunk 120 ps, partition tree 180 ps, port taps 250 ps) cannot be
        built: the trunk reaches the north partitions in 260 ps at SS and a partition's own tree
