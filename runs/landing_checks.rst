@@ -1,18 +1,39 @@
-Landing checks on the first full design
-=======================================
+Landing checks
+==============
 
-``make check`` in a fresh clone with an empty build folder and an empty home, 8 threads, at the
-commit that names the last workload step in the workload record. It passed 19 of 19 steps in 18
-minutes 45 seconds. The lock check reads N/A in a clone that has no locked limits beside it.
+``make check`` in a fresh clone with an empty build folder and an empty home, 8 threads, at
+commit 68323bc. It passed 25 of 25 steps in 38 minutes 35 seconds, above the 30 minutes aimed
+at. The lock check reads N/A in a clone that has no locked limits beside it.
 
-Sign-off's function groups at the cluster level (the workload miss is listed in
-``signoff/pending``):
+.. list-table::
+   :header-rows: 1
+
+   * - steps
+     - time
+   * - model tests, table generator, design descriptions, lint, vectors
+     - 32 s
+   * - unit testbenches
+     - 2 min 54 s
+   * - testbench with mutants, partition
+     - 7 min 39 s
+   * - testbench with mutants, cluster
+     - 9 min 2 s
+   * - partition flow to global route, placed DEF, scan shift
+     - 3 min 1 s
+   * - partition early sign-off run, equivalence proof of its global-routed netlist
+     - 5 min 16 s
+   * - cluster flow to detailed route, router DRC check, placed DEF, scan shift, floorplan check
+     - 4 min 55 s
+   * - cluster early sign-off run, equivalence proof of its routed netlist, four-state check
+     - 5 min 14 s
+
+Sign-off's function groups at the cluster level:
 
 ::
 
-    PASS  design       14 of 14 items passed, 7 s
-    OPEN  bench        10 of 11 items passed, 34 s
-            fail run/test=workload: BENCH FAIL, after: ERROR at 14314.6 ns, clk_core cycle 20048: symbols per cycle 15.114 below 16
+    PASS  design       14 of 14 items passed, 8 s
+    PASS  bench        11 of 11 items passed, 51 s
+    PASS  mutants      2 of 2 items passed, 540 s
     SIGNOFF PARTIAL balsam_cluster (not signed off)
 
 Early sign-off on the placed partition and on the placed cluster:
@@ -20,18 +41,28 @@ Early sign-off on the placed partition and on the placed cluster:
 ::
 
     balsam_part
-    PASS  placement    2 of 2 items passed, 17 s
-    PASS  exceptions   3 of 3 items passed, 237 s
-    PASS  constrained  19 of 19 items passed, 238 s
-    PASS  sdc          22 of 22 items passed, 238 s
+    PASS  placement    2 of 2 items passed, 18 s
+    PASS  exceptions   3 of 3 items passed, 285 s
+    PASS  constrained  19 of 19 items passed, 285 s
+    PASS  sdc          22 of 22 items passed, 285 s
 
     balsam_cluster
-    PASS  placement    2 of 2 items passed, 13 s
-    PASS  exceptions   3 of 3 items passed, 299 s
-    PASS  constrained  19 of 19 items passed, 299 s
-    PASS  sdc          23 of 23 items passed, 300 s
+    PASS  placement    2 of 2 items passed, 16 s
+    PASS  exceptions   3 of 3 items passed, 269 s
+    PASS  constrained  19 of 19 items passed, 269 s
+    PASS  sdc          23 of 23 items passed, 270 s
 
-Step times: model tests 12 s, unit testbenches 2 minutes, sign-off bench groups 72 s, partition
-flow to global route 197 s, partition early run 238 s, cluster flow to placement 132 s, cluster
-early run 301 s. No whole sign-off run has been made yet, so slack with extracted parasitics,
-clocks, power, IR drop, DRC and LVS are not judged anywhere.
+The cluster's detailed route left an empty DRC report, and both levels' last netlists were proved
+equal to their RTL:
+
+::
+
+    0 router DRC violations in build/balsam_cluster/orfs/reports/asap7/balsam_cluster/base/5_route_drc.rpt
+    [eqcheck] Verdict: EQUIVALENT (exit 0)       (partition, global-routed netlist)
+    [eqcheck] Verdict: EQUIVALENT (exit 0)       (cluster, routed netlist)
+
+Timing in the same build at the slow corner, as the flow reports it: the partition +9.1 ps after
+placement, -61.6 ps after its clock tree and -296.0 ps at global route; the cluster +15.4, +3.0
+and +6.9 ps. The partition stops at global route because its detailed route does not converge at
+this RTL (``part-route`` in ``signoff/pending``). No whole sign-off run has been made yet, so slack
+with extracted parasitics, power, IR drop, DRC and LVS are not judged anywhere.
