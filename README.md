@@ -67,6 +67,6 @@ synthesis, layout, simulation and equivalence tools named in `tools/README.rst`.
 | `make signoff` | both levels to GDS from the checkout, the sign-off command on each, then the project's own checks (outside the landing checks) |
 | `make targets` | bus latency, threshold share, IR share and flat timing across both levels |
 
-The test command is `make check`. A trial in a fresh clone on 8 threads took 43 minutes, above
-the 30 minutes aimed at; the testbench with its mutants takes 8 minutes at the partition and 11 at
-the cluster.
+The test command is `make check`. A trial in a fresh clone on 8 threads took 38 minutes, above
+the 30 minutes aimed at; the testbench with its mutants takes 8 minutes at the partition and 9 at
+the cluster (`runs/landing_checks.rst`).
