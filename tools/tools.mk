@@ -19,7 +19,7 @@ ifeq ($(LEVEL),)
 # TARGETS BY LEVEL
 # A from-STAGE target removes the results of that stage and every later one, so
 # that the next run starts there.
-LEVEL_STEPS := netlist synth floorplan place groute route final def check images eqcheck views abstract clock-report \
+LEVEL_STEPS := netlist synth floorplan place groute route final def check images equiv views abstract clock-report \
 	from-floorplan from-place from-cts from-groute from-route
 LEVEL_TARGETS := $(foreach level,$(LEVELS),$(addprefix $(level)-,$(LEVEL_STEPS)))
 
@@ -75,7 +75,7 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth netlist floorplan place groute def images check eqcheck views abstract
+.PHONY: synth netlist floorplan place groute def images check equiv views abstract
 .PHONY: route final from-floorplan from-place from-cts from-groute from-route
 
 from-floorplan:
@@ -205,7 +205,7 @@ EQ_NETLIST ?= $(NETLIST)
 # The layout database is only read here, never made: a missing stage fails, and
 # so does one laid out from another netlist, which would leave the proof with
 # no answer after its whole budget.
-eqcheck: $(NETLIST) $(EQ_DB)
+equiv: $(NETLIST) $(EQ_DB)
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 ifneq ($(EQ_STAGE),)
 	cmp -s $(NETLIST) $(RESULTS)/1_2_yosys.v || \
