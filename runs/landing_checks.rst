@@ -52,14 +52,13 @@ Early sign-off on the placed partition and on the placed cluster:
     PASS  constrained  19 of 19 items passed, 269 s
     PASS  sdc          23 of 23 items passed, 270 s
 
-The cluster's detailed route left an empty DRC report, and both levels' last netlists were proved
-equal to their RTL:
+The cluster's detailed route left an empty DRC report, and the equivalence check proved both
+levels' last netlists (the partition's global-routed one and the cluster's routed one) equal to
+their RTL in 30 and 38 s:
 
 ::
 
     0 router DRC violations in build/balsam_cluster/orfs/reports/asap7/balsam_cluster/base/5_route_drc.rpt
-    [eqcheck] Verdict: EQUIVALENT (exit 0)       (partition, global-routed netlist)
-    [eqcheck] Verdict: EQUIVALENT (exit 0)       (cluster, routed netlist)
 
 Timing in the same build at the slow corner, as the flow reports it: the partition +9.1 ps after
 placement, -61.6 ps after its clock tree and -296.0 ps at global route; the cluster +15.4, +3.0

@@ -65,14 +65,14 @@ step part-flow make balsam_part-groute NUM_CORES="$threads"
 step part-def make balsam_part-def NUM_CORES="$threads"
 step part-scan make balsam_part-scan-sim
 step part-early signoff run signoff/balsam_part.toml -j "$threads" --early build/balsam_part/balsam_part_placed.def --out build/signoff/balsam_part.early
-step part-eqcheck make balsam_part-eqcheck EQ_STAGE=last
+step part-equiv make balsam_part-equiv EQ_STAGE=last
 step cluster-flow make balsam_cluster-route NUM_CORES="$threads"
 step cluster-drc route_clean build/balsam_cluster/orfs/reports/asap7/balsam_cluster/base/5_route_drc.rpt
 step cluster-def make balsam_cluster-def NUM_CORES="$threads"
 step cluster-scan make balsam_cluster-scan-sim
 step floorplan make check-floorplan NUM_CORES="$threads"
 step cluster-early signoff run signoff/balsam_cluster.toml -j "$threads" --early build/balsam_cluster/balsam_cluster_placed.def --out build/signoff/balsam_cluster.early
-step cluster-eqcheck make balsam_cluster-eqcheck EQ_STAGE=last
+step cluster-equiv make balsam_cluster-equiv EQ_STAGE=last
 
 # RESET STATE
 step xcheck make balsam_part-xcheck balsam_cluster-xcheck
