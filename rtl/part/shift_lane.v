@@ -108,6 +108,7 @@ module shift_lane (
     reg  [3:0] residue;
     reg  [8:0] scaled;
     reg  [8:0] right_shift;
+    reg  [8:0] left_shift;
 
     always @(*) begin : second_half
         integer k;
@@ -121,8 +122,10 @@ module shift_lane (
         end
     end
 
+    // Z - s is formed here too, so that the left shifter starts on a register.
     always @(posedge clk) begin
         right_shift <= scaled | low_bits;
+        left_shift <= z - (scaled | low_bits);
     end
 
     // BANK SELECT
@@ -139,34 +142,24 @@ module shift_lane (
     end
 
     // ROTATION, FIRST STAGE
-    // out[i] = in[(i + s) mod Z] is in >> s merged with in << (Z - s). Each
-    // shifter works in base 3 on the shift split as 16 h + l, one 3:1 select
-    // per digit, which needs six levels where base 2 needs nine. The right
-    // shifter takes h first and the left shifter l, so that Z - s has a cycle
-    // to settle.
-    wire [8:0]   left_shift = z - right_shift;
-    wire [8:0]   right_high_hot = ternary_hot(right_shift[8:4]);
-    wire [8:0]   left_low_hot = ternary_hot({1'b0, left_shift[3:0]});
+    // out[i] = in[(i + s) mod Z] is in >> s merged with in << (Z - s). The
+    // right shifter takes the high shift bits first and the left shifter the
+    // low ones. Both are plain base-2 shifters: base-3 stages saved about
+    // 4,000 cells but needed a third more wire across the lanes, and the
+    // partition no longer routed.
     reg  [383:0] right_part_n;
     reg  [383:0] left_part_n;
-    reg  [8:0]   right_low_hot;
-    reg  [8:0]   left_high_hot;
-
-    wire [383:0] right_a = pick3(lane_in, lane_in >> 16, lane_in >> 32, right_high_hot[2:0]);
-    wire [383:0] right_b = pick3(right_a, right_a >> 48, right_a >> 96, right_high_hot[5:3]);
-    wire [383:0] right_c = pick3(right_b, right_b >> 144, right_b >> 288, right_high_hot[8:6]);
-    wire [383:0] left_a = pick3(lane_in, lane_in << 1, lane_in << 2, left_low_hot[2:0]);
-    wire [383:0] left_b = pick3(left_a, left_a << 3, left_a << 6, left_low_hot[5:3]);
-    wire [383:0] left_c = pick3(left_b, left_b << 9, left_b << 18, left_low_hot[8:6]);
+    reg  [3:0]   right_low;
+    reg  [4:0]   left_high;
 
     // The two parts are stored inverted, and so is the accumulator. The kit's
     // flops have only an inverted output, so a pipeline whose stored polarity
     // alternates needs no inverter per bit between its stages.
     always @(posedge clk) begin
-        right_part_n <= ~right_c;
-        left_part_n <= ~left_c;
-        right_low_hot <= ternary_hot({1'b0, right_shift[3:0]});
-        left_high_hot <= ternary_hot(left_shift[8:4]);
+        right_part_n <= ~(lane_in >> {right_shift[8:4], 4'd0});
+        left_part_n <= ~(lane_in << left_shift[3:0]);
+        right_low <= right_shift[3:0];
+        left_high <= left_shift[8:4];
     end
 
     // ROTATION, SECOND STAGE AND MERGE
@@ -174,16 +167,10 @@ module shift_lane (
     // in the merge. The right part is already clear there because lane_in is.
     wire [383:0] right_part = ~right_part_n;
     wire [383:0] left_part = ~left_part_n;
-    wire [383:0] right_d = pick3(right_part, right_part >> 1, right_part >> 2, right_low_hot[2:0]);
-    wire [383:0] right_e = pick3(right_d, right_d >> 3, right_d >> 6, right_low_hot[5:3]);
-    wire [383:0] right_f = pick3(right_e, right_e >> 9, right_e >> 18, right_low_hot[8:6]);
-    wire [383:0] left_d = pick3(left_part, left_part << 16, left_part << 32, left_high_hot[2:0]);
-    wire [383:0] left_e = pick3(left_d, left_d << 48, left_d << 96, left_high_hot[5:3]);
-    wire [383:0] left_f = pick3(left_e, left_e << 144, left_e << 288, left_high_hot[8:6]);
     reg  [383:0] rotated;
 
     always @(posedge clk) begin
-        rotated <= right_f | (left_f & z_mask);
+        rotated <= (right_part >> right_low) | ((left_part << {left_high, 4'd0}) & z_mask);
     end
 
     // ACCUMULATOR
@@ -196,31 +183,5 @@ module shift_lane (
     end
 
     assign acc = ~acc_n;
-
-    // BASE 3 DIGITS
-    // One-hot digits of a value up to 26, lowest digit in bits 2:0.
-    function [8:0] ternary_hot;
-        input [4:0] value;
-        reg   [4:0] digit0;
-        reg   [4:0] digit1;
-        reg   [4:0] digit2;
-        begin
-            digit0 = value % 5'd3;
-            digit1 = (value / 5'd3) % 5'd3;
-            digit2 = value / 5'd9;
-            ternary_hot = {3'b001 << digit2[1:0], 3'b001 << digit1[1:0], 3'b001 << digit0[1:0]};
-        end
-    endfunction
-
-    // 3:1 SELECT
-    function [383:0] pick3;
-        input [383:0] zero;
-        input [383:0] one;
-        input [383:0] two;
-        input [2:0]   hot;
-        begin
-            pick3 = ({384{hot[0]}} & zero) | ({384{hot[1]}} & one) | ({384{hot[2]}} & two);
-        end
-    endfunction
 
 endmodule
