@@ -114,6 +114,9 @@ export SKIP_INCREMENTAL_REPAIR  = 1
 export SKIP_REPORT_METRICS      = 1
 export POST_GLOBAL_ROUTE_TCL    = $(COMMON_FLOW)/post_grt.tcl
 
+# DETAILED ROUTE
+export POST_DETAIL_ROUTE_TCL    = $(COMMON_FLOW)/post_route.tcl
+
 # EQUIVALENCE
 # Both clocks are listed, so the proof runs without the control rule.
 EQ_CLOCKS = clk_core clk_ctl

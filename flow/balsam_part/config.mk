@@ -95,11 +95,16 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 
 # GLOBAL ROUTE
 # An overflowing route is kept, so that its congestion can be read and drawn.
+# Timing is repaired on the global routes, where the long select and write
+# data nets first get their real length.
 export GLOBAL_ROUTE_ARGS        = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
 export ROUTING_LAYER_ADJUSTMENT = 0.25
-export SKIP_INCREMENTAL_REPAIR  = 1
+export SKIP_INCREMENTAL_REPAIR  = 0
 export SKIP_REPORT_METRICS      = 1
 export POST_GLOBAL_ROUTE_TCL    = $(COMMON_FLOW)/post_grt.tcl
+
+# DETAILED ROUTE
+export POST_DETAIL_ROUTE_TCL    = $(COMMON_FLOW)/post_route.tcl
 
 # FINISH
 # The kit's fakeram macros come with LEF and Liberty but no layout.
