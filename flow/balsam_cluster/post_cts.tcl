@@ -17,9 +17,10 @@ foreach iterm [$root_net getITerms] {
 
 # PARTITION TRUNK
 # The four partition clock pins get a branch of their own from the port, built
-# with the strongest buffers.
+# with the strongest buffers. No cell is named like a net, because a Verilog
+# reader takes a cell and a wire of one name for a clash.
 set trunk_buffers $::env(CTS_TRUNK_BUF_LIST)
-set trunk_root [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $trunk_buffers 0]] clock_trunk]
+set trunk_root [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $trunk_buffers 0]] clock_trunk_root]
 $trunk_root setLocation [expr {round($spine_x * $dbu)}] [expr {round(($port_y + 2.0) * $dbu)}]
 $trunk_root setPlacementStatus PLACED
 set trunk_net [odb::dbNet_create $block clock_trunk]
@@ -90,11 +91,11 @@ while {$count < 40} {
         set loads $register_roots
         set name clock_register_delay
     } else {
-        set loads [get_pins clock_trunk/A]
+        set loads [get_pins clock_trunk_root/A]
         set name clock_trunk_delay
     }
     insert_buffer -buffer_cell $delay_buffer -load_pins $loads -location [list $spine_x [expr {$port_y + 6.0}]] \
-        -buffer_name $name -net_name $name
+        -buffer_name $name -net_name ${name}_net
     estimate_parasitics -placement
     lassign [tree_gaps $facing_pins] late_next early_next
     if {max(abs($late_next), abs($early_next)) >= max(abs($late_gap), abs($early_gap))} {
