@@ -43,6 +43,14 @@ signoff-bench: vectors
 	  signoff run signoff/$$level.toml --only lock,design,bench --out build/signoff/$$level.bench || exit 1; \
 	done
 
+# BUMP FEED POINTS
+# The cluster's sign-off run feeds its mesh at the bumps. The committed list is
+# written from the M9 straps of the cluster's final DEF.
+.PHONY: bump-sources
+bump-sources:
+	$(PYTHON) scripts/bump_sources.py --def build/balsam_cluster/final/balsam_cluster.def \
+		--pitch 50 --pad 16 --out signoff/balsam_cluster.bumps.toml
+
 # FULL SIGN-OFF
 # Both levels are rebuilt to GDS from the checkout, the sign-off command runs on
 # each in turn, and then the project's own checks run. Every step runs even if

@@ -247,7 +247,7 @@ Control port
      - 1 for a write
    * - ``ctl_addr[31:0]``
      - in
-     - byte address, bits 1:0 ignored
+     - byte address, bits 31:20 and 1:0 ignored
    * - ``ctl_wdata[31:0]``
      - in
      - write data

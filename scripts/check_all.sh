@@ -38,6 +38,30 @@ route_clean() {
     [ "$count" -eq 0 ]
 }
 
+# Negative setup slack after routing must stand in signoff/pending.
+slack_listed() {
+    local level=$1
+    local log=$2
+    if [ ! -f "$log" ]; then
+        echo "no route log: $log"
+        return 1
+    fi
+    local wns
+    wns=$(sed -n 's/^timing at route: wns \(-\{0,1\}[0-9.]*\) ps.*/\1/p' "$log" | tail -n 1)
+    if [ -z "$wns" ]; then
+        echo "no route timing in $log"
+        return 1
+    fi
+    echo "$level setup WNS after route: $wns ps"
+    if awk -v wns="$wns" 'BEGIN { exit !(wns < 0) }'; then
+        if ! grep -q "^$level:slack " signoff/pending; then
+            echo "negative slack is not listed in signoff/pending"
+            return 1
+        fi
+        grep "^$level:slack " signoff/pending
+    fi
+}
+
 # SOURCES
 step model-test make model-test
 step tables make tables
@@ -54,20 +78,24 @@ step unit-output-path sh tests/unit/output_path/run.sh
 
 # SIGN-OFF FUNCTION GROUPS
 for level in balsam_part balsam_cluster; do
-    step "signoff-bench-$level" signoff run "signoff/$level.toml" -j "$threads" --only lock,design,bench,mutants --out "build/signoff/$level.bench"
+    step "signoff-bench-$level" signoff run "signoff/$level.toml" -j "$threads" --only lock,design,bench,coverage,mutants --out "build/signoff/$level.bench"
 done
 
 # FLOW AT FULL SIZE
-# The partition stops at global route until its detailed route is clean
-# (runs/balsam_part_route.rst); the cluster goes through detailed route. The
-# last netlist of each level is proved equal to its RTL.
-step part-flow make balsam_part-groute NUM_CORES="$threads"
+# Both levels go through detailed route to GDS, and the last netlist of each
+# is proved equal to its RTL.
+step part-flow make balsam_part-final NUM_CORES="$threads"
+step part-drc route_clean build/balsam_part/orfs/reports/asap7/balsam_part/base/5_route_drc.rpt
+step part-slack slack_listed balsam_part build/balsam_part/orfs/logs/asap7/balsam_part/base/5_2_route.log
+step part-names python3 scripts/name_clash.py build/balsam_part/orfs/results/asap7/balsam_part/base/6_final.v
 step part-def make balsam_part-def NUM_CORES="$threads"
 step part-scan make balsam_part-scan-sim
 step part-early signoff run signoff/balsam_part.toml -j "$threads" --early build/balsam_part/balsam_part_placed.def --out build/signoff/balsam_part.early
 step part-equiv make balsam_part-equiv EQ_STAGE=last
-step cluster-flow make balsam_cluster-route NUM_CORES="$threads"
+step cluster-flow make balsam_cluster-final NUM_CORES="$threads"
 step cluster-drc route_clean build/balsam_cluster/orfs/reports/asap7/balsam_cluster/base/5_route_drc.rpt
+step cluster-slack slack_listed balsam_cluster build/balsam_cluster/orfs/logs/asap7/balsam_cluster/base/5_2_route.log
+step cluster-names python3 scripts/name_clash.py build/balsam_cluster/orfs/results/asap7/balsam_cluster/base/6_final.v
 step cluster-def make balsam_cluster-def NUM_CORES="$threads"
 step cluster-scan make balsam_cluster-scan-sim
 step floorplan make check-floorplan NUM_CORES="$threads"

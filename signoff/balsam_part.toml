@@ -108,3 +108,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added after synthesis"
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["ctl_addr[0]", "ctl_addr[1]"]
+reason = "registers are 32-bit words, and the interface ignores byte address bits 1:0"
+
+[[allow]]
+what = "unread_input"
+names = ["dsp_last"]
+reason = "the packer takes a block's length from its descriptor beat, and dsp_last is read only by an assertion"
