@@ -190,8 +190,10 @@ the interface document. Its findings follow the table.
      - high
      - Eight SRAMs and the table stack in the north row, two pairs in the south row, the lanes in
        an open area between them, pins spread along the east edge.
-     - global route of the partition (1,802 tracks on one netlist); detailed route, which
-       fails at 253ff32 with 831 violations and stays listed (``part-route``)
+     - global route of the partition (1,802 tracks on one netlist). At 253ff32 the base-3
+       rotators of the size cuts took it to 13,366 tracks and the detailed route failed. With
+       base-2 rotators again (5f5a6ad) it is 2,632 tracks, and the detailed route ends with no
+       violation (run record of the partition detailed route)
    * - C7
      - The first clock budget (trunk 120 ps, partition tree 180 ps, port taps 250 ps) cannot be
        built: the trunk reaches the north partitions in 260 ps at SS and a partition's own tree
@@ -220,8 +222,10 @@ The review of C1 to C7 found no fault in C2, C4 and the start rule of C5, and th
        plan, and the two partition trees add at least 37 ps of on-chip variation. The top then
        needs about 222 ps against its 206 ps share.
      - medium
-     - Open. The budgets are to be split again from the routed pin positions; flat timing shows
-       the far hops at -47 to -69 ps on global-route parasitics.
+     - Open. The budgets are to be split again from the routed pin positions. On the routed
+       layouts of 5f5a6ad with extracted parasitics, flat timing puts the far hop 20.8 ps over its
+       450 ps budget at ``u_part3``'s ``dsp`` inputs and 8.2 ps over at ``u_part2``'s ``fto``
+       outputs.
      - flat timing across both levels (listed in ``signoff/pending``)
    * - C-F2
      - The top's acknowledge and read-data registers of C3 are now clocked 634 ps late, which
@@ -250,8 +254,9 @@ The review of C1 to C7 found no fault in C2, C4 and the start rule of C5, and th
      - No level holds a minimum-delay budget for the hops across the partition boundary, where
        the whole clock insertion is uncommon at FF.
      - low
-     - Open. Flat timing at FF measured +26.7 ps of hold across partition edges on global-route
-       parasitics; the hops are to get a hold budget when the port budgets are split again.
+     - Open. Flat timing at FF measured +22.6 ps of hold across partition edges on the routed
+       layouts' extraction at 5f5a6ad; the hops are to get a hold budget when the port budgets
+       are split again.
      - flat timing across both levels
    * - C-F6
      - The 5.4 um feedthrough strip holds 112 M5 tracks for 131 feedthrough nets, the north row
@@ -261,6 +266,7 @@ The review of C1 to C7 found no fault in C2, C4 and the start rule of C5, and th
      - The outline grows by one 2.16 um step when the north row would have less than 1.8 um
        free. The band pins stand in three groups with gaps between them (``dsp_*`` at 90 to
        115 um, ``ret_*`` at 143 to 168 um), which the plan now says. C1 is corrected. The strip's
-       capacity is open: the routed partition shows whether the feedthrough nets leave it.
+       capacity is still open. In the routed partition of 5f5a6ad, 400 of the station's 548
+       signal nets have wire up to 19.2 um west of the strip, so the strip is not kept to.
      - detailed route of the partition
 

@@ -447,10 +447,33 @@ Partition
 The partition outline is near square and sized from 58% utilization of standard cells and SRAMs
 over the core. The SRAMs take 19,663 um2 (twelve of 16.72 x 84 um and four of 16.72 x 42 um).
 With the planned 10,500 um2 of cells the core would be about 52,000 um2, or 228 um on a side.
-Synthesis gives about 18,150 um2 of cells, so the core is 255.4 um square (die 257.6 um). The
-outline may grow by one 2.16 um step in height so that at least 1.8 um stays free above the
-north row, whose far pins are wired from there. The outline is frozen from the synthesized area
-at RTL freeze.
+
+The outline was frozen at RTL freeze (5f5a6ad), from the synthesized netlist of that commit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - standard cells, synthesized
+     - 113,192 cells, 17,707 um2
+   * - SRAMs
+     - 19,663 um2
+   * - core area at 58%
+     - (17,707 + 19,663) / 0.58 = 64,431 um2
+   * - core width, the square root rounded to whole 0.27 um rows
+     - 253.80 um
+   * - core height, one 2.16 um step added so that 1.8 um stays free above the north row
+     - 255.42 um
+   * - core area and utilization
+     - 64,826 um2, 57.6%
+   * - core, lower left to upper right
+     - (1.08, 1.08) to (254.88, 256.50) um
+   * - die
+     - 255.96 x 257.58 um
+
+The north row's far pins are wired from the strip above it, which is why the height takes one
+more step. After the clock tree, repair and fill the routed partition uses 64% of its core.
 
 Each lane reads all three thirds of a column and rotates the 384-bit column, so its two shifters
 cross every cut between the thirds with about 770 wires. With the thirds side by side in two
@@ -468,9 +491,11 @@ directions:
   the south-east corner, next to the feedthrough strip.
 - Each pair is 48.44 um wide with a 15 um channel between its SRAMs, at a pitch of 49.52 um. The
   rows stand at y 3.24 um and 170.64 um, which leaves an 83.4 um band under the north row.
-- Between the two south pairs the core is open from the band to the south edge, 152 um wide and
-  170 um tall. Placement puts the four lanes there as a 2 x 2 grid around ``core_solve``. The
-  router gives about 31.6 horizontal and 36.8 vertical tracks per um there.
+- Between the two south pairs the core is open from the band to the south edge, 150 um wide and
+  167 um tall. The router gives about 31.6 horizontal and 36.8 vertical tracks per um there.
+  Placement puts the lanes in the band and the upper half of the open area, lane 0 over the
+  south-west pair and lane 3 in the middle of the band. The packer and the rate matcher take the
+  lower half of the open area, and the rate matcher also the east part under the table stack.
 - Keep-outs cover the pin channels with 8 um aprons in front of their mouths, 10 um pads at the
   inner top corners of the south pairs, a 2.16 um strip under the south row and the strips above
   the north row and between the table stack and the feedthrough strip.
@@ -561,6 +586,9 @@ Power
 
 Partitions have M1 and M2 rails and M3 and M5 straps, with their supply pins on M5; the M5
 straps cross the SRAMs' M4 stripes. The top joins the partitions' pins from M6 and M7 and
-carries a mesh on M8 and M9, fed at bump sites. The 3% static drop per rail is shared as 1.0%
+carries a mesh on M8 and M9, fed at bump sites. The bumps of each rail stand at a 50 um pitch, the
+two rails in a checkerboard, each a 16 um pad over the nearest M9 strap of its rail. The sign-off
+run feeds each rail at three points on that strap under each pad (``make bump-sources`` writes
+them from the final layout). The 3% static drop per rail is shared as 1.0%
 inside a partition and 2.0% at the top, because the two drops add. SRAM power is taken as 5 mW
 for each 256 x 128 and 3 mW for each 256 x 64, 72 mW per partition.

@@ -43,5 +43,39 @@ within 15.5 ps of the mean.
 .. image:: images/balsam_cluster_routed_placement.png
    :width: 480
 
-Not run: the final report and GDS merge of the cluster, which need the partition's GDS, and the
-timing of the routed cluster with extracted parasitics.
+At 64a547e
+----------
+
+With the routed partition of 5f5a6ad as its views and GDS, the cluster went from floorplan to
+the merged GDS in 7 minutes 49 seconds at eight threads. The detailed route again ended with no
+violation, and the GDS merge found every cell. Timing is worse than at 2edc3b5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - WNS (ps)
+     - TNS (ns)
+   * - placement
+     - -83.4
+     - -0.5
+   * - clock tree
+     - -113.7
+     - -1.8
+   * - global route (428 tracks of overflow)
+     - -103.7
+     - -1.7
+   * - detailed route, router's extraction
+     - -93.4
+     - -1.3
+
+The worst paths are the far dispatch hops, from ``u_part2``'s ``fto_data`` to ``u_part3``'s
+``dsp_data`` and from ``u_part0`` to ``u_part1``. The partition's view now puts its
+clock-to-``fto_data`` at 797 ps at SS, and ``u_part3``'s input needs 162.6 ps before its
+register, so the top's 135 ps of wire and repeaters leave -93.4 ps. The launching partition's
+clock pin is also 35 ps later than the capturing one's. This is review finding C-F1 and stays
+listed (``balsam_cluster:slack``, ``flat-timing``). Next come the top's own paths in
+``tb_params``' dividers (-51.8 ps).
+
+.. image:: images/balsam_cluster_routed_placement.png
+   :width: 480

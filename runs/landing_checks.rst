@@ -1,9 +1,14 @@
 Landing checks
 ==============
 
-``make check`` in a fresh clone with an empty build folder and an empty home, 8 threads, at
-commit 68323bc. It passed 25 of 25 steps in 38 minutes 35 seconds, above the 30 minutes aimed
-at. The lock check reads N/A in a clone that has no locked limits beside it.
+``make check`` in a fresh clone with an empty build folder and an empty home, 8 threads. A
+trial on a tree equal to commit c2e210a passed 30 of 30 steps in 37 minutes 55 seconds on an
+otherwise idle machine, with the netlist-name checks and the cluster's renamed trunk, and route
+slack of -82.5 and -93.4 ps. The table below is from the first trial of these steps, which passed
+28 of 28 in 51 minutes 11 seconds while a sign-off run shared the machine. Both are above the
+30 minutes aimed at and within the 180 allowed. Both levels now go through detailed route to GDS, and coverage runs
+with the testbench and mutants. The lock check reads N/A in a clone that has no locked limits
+beside it.
 
 .. list-table::
    :header-rows: 1
@@ -11,57 +16,66 @@ at. The lock check reads N/A in a clone that has no locked limits beside it.
    * - steps
      - time
    * - model tests, table generator, design descriptions, lint, vectors
-     - 32 s
+     - 37 s
    * - unit testbenches
-     - 2 min 54 s
-   * - testbench with mutants, partition
-     - 7 min 39 s
-   * - testbench with mutants, cluster
-     - 9 min 2 s
-   * - partition flow to global route, placed DEF, scan shift
-     - 3 min 1 s
-   * - partition early sign-off run, equivalence proof of its global-routed netlist
-     - 5 min 16 s
-   * - cluster flow to detailed route, router DRC check, placed DEF, scan shift, floorplan check
-     - 4 min 55 s
+     - 2 min 49 s
+   * - testbench, coverage and mutants, partition
+     - 8 min 17 s
+   * - testbench, coverage and mutants, cluster
+     - 9 min 13 s
+   * - partition flow to GDS, router DRC and route slack checks, placed DEF, scan shift
+     - 11 min 58 s
+   * - partition early sign-off run, equivalence proof of its routed netlist
+     - 5 min 30 s
+   * - cluster flow to GDS, router DRC and route slack checks, placed DEF, scan shift, floorplan check
+     - 7 min 7 s
    * - cluster early sign-off run, equivalence proof of its routed netlist, four-state check
-     - 5 min 14 s
+     - 5 min 38 s
 
-Sign-off's function groups at the cluster level:
+Sign-off's function groups:
 
 ::
 
-    PASS  design       14 of 14 items passed, 8 s
-    PASS  bench        11 of 11 items passed, 51 s
-    PASS  mutants      2 of 2 items passed, 540 s
-    SIGNOFF PARTIAL balsam_cluster (not signed off)
+    balsam_part
+    PASS  design       14 of 14 items passed, 5 s
+    PASS  coverage     3 of 3 items passed, 78 s
+    PASS  bench        10 of 10 items passed, 78 s
+    PASS  mutants      2 of 2 items passed, 495 s
+
+    balsam_cluster
+    PASS  design       14 of 14 items passed, 9 s
+    PASS  bench        11 of 11 items passed, 60 s
+    PASS  coverage     3 of 3 items passed, 90 s
+    PASS  mutants      2 of 2 items passed, 551 s
 
 Early sign-off on the placed partition and on the placed cluster:
 
 ::
 
     balsam_part
-    PASS  placement    2 of 2 items passed, 18 s
+    PASS  placement    2 of 2 items passed, 24 s
     PASS  exceptions   3 of 3 items passed, 285 s
-    PASS  constrained  19 of 19 items passed, 285 s
-    PASS  sdc          22 of 22 items passed, 285 s
+    PASS  constrained  19 of 19 items passed, 286 s
+    PASS  sdc          22 of 22 items passed, 286 s
 
     balsam_cluster
     PASS  placement    2 of 2 items passed, 16 s
-    PASS  exceptions   3 of 3 items passed, 269 s
-    PASS  constrained  19 of 19 items passed, 269 s
-    PASS  sdc          23 of 23 items passed, 270 s
+    PASS  exceptions   3 of 3 items passed, 297 s
+    PASS  constrained  19 of 19 items passed, 298 s
+    PASS  sdc          23 of 23 items passed, 299 s
 
-The cluster's detailed route left an empty DRC report, and the equivalence check proved both
-levels' last netlists (the partition's global-routed one and the cluster's routed one) equal to
-their RTL in 30 and 38 s:
+Both detailed routes left empty DRC reports, the route slack of each level is listed in
+``signoff/pending``, and the equivalence check proved both routed netlists equal to their RTL in
+42 and 35 s:
 
 ::
 
+    0 router DRC violations in build/balsam_part/orfs/reports/asap7/balsam_part/base/5_route_drc.rpt
+    balsam_part setup WNS after route: -82.5 ps
     0 router DRC violations in build/balsam_cluster/orfs/reports/asap7/balsam_cluster/base/5_route_drc.rpt
+    balsam_cluster setup WNS after route: -93.4 ps
 
-Timing in the same build at the slow corner, as the flow reports it: the partition +9.1 ps after
-placement, -61.6 ps after its clock tree and -296.0 ps at global route; the cluster +15.4, +3.0
-and +6.9 ps. The partition stops at global route because its detailed route does not converge at
-this RTL (``part-route`` in ``signoff/pending``). No whole sign-off run has been made yet, so slack
-with extracted parasitics, power, IR drop, DRC and LVS are not judged anywhere.
+The route slack check was seen to fail on a log with negative slack and no row in
+``signoff/pending``, on a log without a timing line and on a missing log. The figures in the
+fresh clone equal those of the working build (-82.5 and -93.4 ps), so the flow repeats exactly at
+eight threads.

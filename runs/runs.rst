@@ -3,7 +3,7 @@ Runs
 
 One row per run that decided something. Timing is at the slow corner with OCV and uncertainty
 (setup) as the flow reports it at that stage; overflow is the global router's total; area is the
-standard-cell area of the synthesized netlist (SRAMs, 19,663 um2, come on top). DRC counts are from the detailed router (none run yet).
+standard-cell area of the synthesized netlist (SRAMs, 19,663 um2, come on top). DRC counts are from the detailed router.
 
 .. list-table::
    :header-rows: 1
@@ -173,3 +173,47 @@ standard-cell area of the synthesized netlist (SRAMs, 19,663 um2, come on top). 
      - 0 (7,576 before the row inset)
      - 19,236
      - ``balsam_cluster_route.rst``
+   * - part-lanes-back
+     - ``balsam_part``
+     - 253ff32 with ``shift_lane`` of 1281353
+     - placement, judged by a global route of the placement
+     - -11.3 (place)
+     - -0.06 (place)
+     - not checked
+     - 2,620 after placement (9,771 for 253ff32 judged the same way)
+     - not run
+     - 17,947
+     - ``balsam_part_route.rst``
+   * - part-5f5a6ad
+     - ``balsam_part``
+     - 5f5a6ad with the flow of 64a547e
+     - GDS and a whole sign-off run
+     - -100.4 (place), -72.9 (tree), -125.2 (global route, repaired), -82.5 (route), -73.0 (sign-off)
+     - -11.9 (place), -10.6 (tree), -39.4 (global route), -16.0 (route), -12.7 (sign-off)
+     - sign-off: +1.5 ps func at FF, -6.3 ps shift at FF
+     - 2,632
+     - 0
+     - 17,707
+     - ``balsam_part_route.rst``
+   * - cluster-64a547e
+     - ``balsam_cluster``
+     - 5f5a6ad with the flow of 64a547e, views of part-5f5a6ad
+     - GDS
+     - -83.4 (place), -113.7 (tree), -103.7 (global route), -93.4 (route)
+     - -0.5 (place), -1.8 (tree), -1.7 (global route), -1.3 (route)
+     - not checked
+     - 428
+     - 0
+     - 19,236
+     - ``balsam_cluster_route.rst``
+   * - cluster-ffb92f9
+     - ``balsam_cluster``
+     - 5f5a6ad with the flow of ffb92f9, views of part-5f5a6ad
+     - GDS and a sign-off run of every check but DRC
+     - -93.4 (route), -643.9 (sign-off, scan ports in func)
+     - -1.3 (route), -13.3 (sign-off)
+     - sign-off: -11.6 ps func at FF, -286.2 ps shift at SS
+     - 428
+     - 0 (router); sign-off DRC not finished
+     - 19,236
+     - ``balsam_cluster_signoff.rst``

@@ -7,32 +7,41 @@ rate matches and interleaves it, concatenates, scrambles and maps each codeword,
 512-bit symbol streams of 16 symbols per cycle. One partition (`balsam_part`, 16 SRAMs) is
 placed four times around a spine that holds the top (`balsam_cluster`).
 
-![partition placement](runs/images/balsam_part_open_placement.png)
+![routed partition](runs/images/balsam_part_routed_placement.png)
 
-The design is **not signed off**: no level has had a whole sign-off run yet, and the partition
-does not route at the current RTL. The state of each target is below, and the open items stand
-in `signoff/pending`.
+The design is **not signed off**. Both levels are routed to GDS with no router violation. The
+partition has had a whole sign-off run. The cluster's whole run was stopped unfinished in DRC, after
+every other check had run. Their misses (setup and hold, slew, static IR drop at the partition, one LVS
+short at the cluster) and the far-hop timing stand in `signoff/pending` with their figures.
+
+The RTL is frozen at commit 5f5a6ad (`runs/rtl_freeze.rst`). Later RTL changes need a reason from
+a report, a review or a failing test. The partition outline at the freeze is a 253.80 x 255.42 um
+core in a 255.96 x 257.58 um die, from 58% utilization of the synthesized cells and SRAMs
+(derived in `doc/plan.rst`, Floorplan).
 
 ## Targets
 
+Figures are at 5f5a6ad with the flow of 64a547e unless a row says otherwise.
+
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C with OCV and 20 ps uncertainty | 714 ps, WNS >= 0 | partition: +9.1 ps after placement, -61.6 ps after the clock tree, -296 ps at global route (2edc3b5); cluster: +15.4 ps after placement, +3.0 ps after the clock tree, +6.9 ps at global route, routed with no violation (2edc3b5 with the row inset) | `runs/balsam_part_route.rst`, `runs/balsam_cluster_route.rst` |
-| hold at SS and FF, 8 ps uncertainty | met | cluster at global route: -8.3 ps WNS, -0.2 ns TNS; partition not checked | `runs/balsam_cluster_clock_tree.rst` |
-| partition routability | routes with no violation | 13,366 tracks of global-route overflow, 831 router violations and unrouted nets at 253ff32; the older RTL routed clean with the same floorplan | `runs/balsam_part_route.rst` |
+| core clock, setup at SS 0.63 V 100 C with OCV and 20 ps uncertainty | 714 ps, WNS >= 0 | partition: -73.0 ps in the sign-off run (656 endpoints, -12.7 ns), -82.5 ps on the router's extraction; cluster: -643.9 ps in the sign-off run on the scan ports in func mode, -93.4 ps on the router's extraction on the far dispatch hops | `runs/balsam_part_signoff.rst`, `runs/balsam_cluster_signoff.rst`, `runs/balsam_cluster_route.rst` |
+| hold at SS and FF, 8 ps uncertainty | met | partition: +1.5 ps in func at FF, -6.3 ps in shift at FF on one reset input; cluster: -11.6 ps in func at FF on the input skid buffer, -286.2 ps in shift between the control master and the cluster registers | `runs/balsam_part_signoff.rst`, `runs/balsam_cluster_signoff.rst` |
+| routing | no router violation | 0 at both levels, no antenna violation | `runs/balsam_part_route.rst`, `runs/balsam_cluster_route.rst` |
 | encode time, base graph 1, Z = 384 | at most 128 cycles | 108 cycles (`FIGURE encode_cycles`) | bench `workload` |
-| symbols per output | at least 16 per cycle | 16.000 (`FIGURE symbols_per_cycle`), also over 40 packets (1281353) | bench `workload`; `runs/workload_rate.rst` |
-| testbench runs | all pass | 7 of 7 pass, 43 s together | sign-off bench group |
-| mutants | as the sign-off command requires | pass at both levels; of 10 survivors, 3 are now caught by new checks, 6 change no output under legal inputs (or only the encode cycle count) and 1 is open | sign-off mutants group (400cb3a); `tb/balsam_tb.sv` |
-| equivalence of the netlist with the RTL | proved | proved for the synthesized, placed, global-routed and routed netlists of both levels on earlier RTL, 30 to 45 s each | `tools/README.rst` |
-| partition utilization | 58% | 58.0% (core 253.3 um square from 17,532 um2 of cells and 19,663 um2 of SRAM) | partition outline at 2edc3b5 |
-| SLVT share | at most 25% of cells | 0% (LVT 29.4%, RVT 70.6%) | `make vt-share` on global-route netlists |
-| static IR drop | 1.0% partition, 2.0% top | not run yet | |
-| clock insertion | partition-facing registers in step with the partitions | trunk 260 ps, partitions' registers 634 ps, facing registers 646 ps, port registers within 11.4 ps of the mean (limit 35.7) | `runs/balsam_cluster_clock_tree.rst` |
+| symbols per output | at least 16 per cycle | 16.000 (`FIGURE symbols_per_cycle`) | bench `workload`; `runs/workload_rate.rst` |
+| testbench runs | all pass | 7 of 7 pass, 42 s together | sign-off bench group |
+| coverage | 90% of lines and branches | partition 99.55% of lines, 99.14% of branches; cluster 99.09% of lines, 98.94% of branches | sign-off coverage group; `runs/rtl_freeze.rst` |
+| mutants | as the sign-off command requires | pass at both levels (partition 27 of 30 and 20 of 20 in control logic, cluster 29 of 30 and 17 of 20); one survivor open (partition 14) | `runs/mutants.rst` |
+| equivalence of the netlist with the RTL | proved | partition: synthesized and routed netlists proved in the sign-off run; both routed netlists proved by the equivalence checker in the landing checks | sign-off equiv group; `runs/landing_checks.rst` |
+| partition utilization | 58% | 57.6% synthesized (17,707 um2 of cells, 19,663 um2 of SRAM over 64,826 um2), 64% routed | `doc/plan.rst` |
+| SLVT share | at most 25% of cells | 0% of 667,519 cells over both levels (LVT 32.4%, RVT 67.6%) | `make vt-share` on the sign-off netlists |
+| static IR drop | 1.0% partition, 2.0% top | partition 13.1% on each rail, worst in the strip above the table stack; top 20.2% (VDD) and 21.7% (VSS) with bumps at a 50 um pitch | `runs/balsam_part_signoff.rst`, `runs/balsam_cluster_signoff.rst` |
+| clock insertion | partition-facing registers in step with the partitions | trunk 260 ps, partitions' registers 634 ps, facing registers 646 ps, port registers within 11.4 ps of the mean (limit 35.7), at 2edc3b5 | `runs/balsam_cluster_clock_tree.rst` |
 | channel between partitions | at most 10 um | 8.1 um | cluster floorplan |
-| planned size | about 72,000 cells per partition, 35,000 top | 104,722 to 106,048 cells per partition, 97,245 in the top | `runs/balsam_part_size.rst`, cluster synthesis |
-| bus latency | two register hops each way, equal for all partitions | two hops on every bit of all eight buses | `make bus-latency` |
-| flat timing across both levels | meets the bus plan's budgets | far hops -47 to -69 ps at SS on global-route parasitics of earlier layouts | `make flat-timing`, design review C-F1 |
+| planned size | about 72,000 cells per partition, 35,000 top | 113,192 cells per partition, 97,245 in the top | `runs/balsam_part_size.rst`, `runs/balsam_part_route.rst` |
+| bus latency | two register hops each way, equal for all partitions | two hops on every loaded bit of all eight buses | `make bus-latency` on the sign-off netlists |
+| flat timing across both levels | meets the bus plan's budgets | on the sign-off runs' extraction: far hop 20.8 ps over its 450 ps budget at SS, -3.4 ps setup across a partition edge, hold across partition edges +22.6 ps at FF, -11.4 ps hold inside the top | `runs/flat_timing.rst` |
 | scan | 16 chains per partition, 8 in the top | 16 chains of 1,603 to 1,604 flops; 7 of 6,066 to 6,067 and one of 95 on `clk_ctl`; every chain shifts in simulation | `make scan-sim` |
 
 ## Layout of the repository
@@ -60,7 +69,7 @@ synthesis, layout, simulation and equivalence tools named in `tools/README.rst`.
 
 | command | what it does |
 |---|---|
-| `make check` | the landing checks: model tests, table generator, lint, unit testbenches, the testbench and mutants at both levels through the sign-off command, the partition flow through global route and the cluster flow through detailed route with a clean router DRC report, the scan shift and four-state checks, the early sign-off runs, the floorplan check and the equivalence proof of each level's last netlist. It ends with a line `N passed, N failed` |
+| `make check` | the landing checks: model tests, table generator, lint, unit testbenches, the testbench, coverage and mutants at both levels through the sign-off command, both levels' flows to GDS with a clean router DRC report and route slack held to `signoff/pending`, the scan shift and four-state checks, the early sign-off runs, the floorplan check and the equivalence proof of each level's last netlist. It ends with a line `N passed, N failed` |
 | `make model-test` | the reference model's tests |
 | `make vectors` | expected data for the testbench from `tests/cases` |
 | `make <level>-groute`, `-route`, `-final` | a level's flow to global route, detailed route, or the final GDS |
@@ -68,5 +77,5 @@ synthesis, layout, simulation and equivalence tools named in `tools/README.rst`.
 | `make targets` | bus latency, threshold share, IR share and flat timing across both levels |
 
 The test command is `make check`. A trial in a fresh clone on 8 threads took 38 minutes, above
-the 30 minutes aimed at; the testbench with its mutants takes 8 minutes at the partition and 9 at
-the cluster (`runs/landing_checks.rst`).
+the 30 minutes aimed at; the testbench with coverage and mutants takes 7 minutes at the partition
+and 8 at the cluster, and the partition's flow to GDS 8 (`runs/landing_checks.rst`).
