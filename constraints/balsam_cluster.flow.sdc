@@ -13,6 +13,10 @@ set_timing_derate -late 1.05 -net_delay
 # PORT ELECTRICAL
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
+# An output pin starts a wire of the level above, so it is held to the kit's
+# 320 ps pin limit like any load. Without it, scan outputs were driven from across
+# the partition and reached the top's port buffers at 1.28 ns.
+set_max_transition 320 [all_outputs]
 
 # INPUT STREAM
 source /opt/signoff/sdc.tcl

@@ -15,6 +15,10 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fak
 # PORT ELECTRICAL
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
+# An output pin starts a wire of the level above, so it is held to the kit's
+# 320 ps pin limit like any load. Without it, scan outputs were driven from across
+# the partition and reached the top's port buffers at 1.28 ns.
+set_max_transition 320 [all_outputs]
 
 # BUS PORTS
 # Each bus hop gives the partition 264 ps of its 714 ps between the pin and the port

@@ -56,7 +56,8 @@ proc port_input_net {name} {
 }
 
 # Hang an output port, or the buffer chain in front of it, on a new driver net.
-# Synthesis left scan outputs tied low, so the tie cell goes.
+# Synthesis left scan outputs tied low, so the tie cell goes. A port that had
+# no buffer in front of it gets one beside its pin.
 proc drive_port {name net} {
     set bterm [[ord::get_db_block] findBTerm $name]
     set sink_net [$bterm getNet]
@@ -68,8 +69,16 @@ proc drive_port {name net} {
         set sink_net [$sink getNet]
     }
     if {$sink eq "NULL"} {
+        set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] \
+            [string map {[ _ ] {}} $name]_port_buffer]
+        set port_net [odb::dbNet_create [ord::get_db_block] [string map {[ _ ] {}} $name]_port_net]
+        [input_of $buffer] connect $net
+        [output_of $buffer] connect $port_net
         $bterm disconnect
-        $bterm connect $net
+        $bterm connect $port_net
+        set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+        place_near $buffer [list [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] \
+            [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]]
     } else {
         $sink disconnect
         $sink connect $net
@@ -256,7 +265,19 @@ foreach inst [$block getInsts] {
         lappend gates [list $x $y $inst]
     }
 }
-set gate_order [lmap entry [lsort -integer -index 0 $gates] {lindex $entry 2}]
+# The clock gates are walked in serpentine columns 32.4 um wide, so that each
+# leaf drives a compact group. Sorted by x alone, a group of 24 ran the height of
+# the partition and its test enables slewed at 0.64 ns.
+set gate_band [expr {round(32.4 * $dbu)}]
+set keyed {}
+foreach entry $gates {
+    lassign $entry x y inst
+    set column [expr {$x / $gate_band}]
+    lappend keyed [list $column [expr {$column % 2 ? -$y : $y}] $inst]
+}
+set keyed [lsort -integer -index 1 $keyed]
+set keyed [lsort -integer -index 0 $keyed]
+set gate_order [lmap entry $keyed {lindex $entry 2}]
 set trunks $chains
 if {[llength $gate_order] > 0} {
     lappend trunks $gate_order
