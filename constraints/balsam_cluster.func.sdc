@@ -78,3 +78,11 @@ set_input_delay {*}$control -max 100 [get_ports {scan_in[7]}]
 set_input_delay {*}$control -min 0 [get_ports {scan_in[7]}]
 set_output_delay {*}$control -max 100 [get_ports {scan_out[7]}]
 set_output_delay {*}$control -min 0 [get_ports {scan_out[7]}]
+# Paths from the chain inputs and to the chain outputs are false in this mode.
+# With scan_en at 0 no flop captures a chain input, which the equivalence proof
+# of each level's netlist shows with scan_en tied to 0 and the chain inputs left
+# free. The chain outputs are read only in shift mode (interface, Scan). The
+# chain ports of the north partitions run the height of the cluster without a
+# register, and missed the core period by up to 644 ps.
+set_false_path -from [get_ports scan_in*]
+set_false_path -to [get_ports scan_out*]

@@ -46,3 +46,11 @@ set_input_delay {*}$control -max 5000 $control_inputs
 set_input_delay {*}$control -min 0 $control_inputs
 set_output_delay {*}$control -max 5000 $control_outputs
 set_output_delay {*}$control -min 0 $control_outputs
+
+# CLOCK CROSSINGS
+# No chain mixes clk_ctl and clk_core flops, so a path between the two clocks
+# ends on a functional input that a scan flop ignores while scan_en is high, or
+# on a synchronizer stage outside the chains. Such paths have no hold check here,
+# as in functional mode.
+set_false_path -hold -from [get_clocks clk_ctl] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ctl]

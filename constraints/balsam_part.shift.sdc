@@ -30,3 +30,14 @@ set_input_delay {*}$core -max 5000 $timed_inputs
 set_input_delay {*}$core -min 0 $timed_inputs
 set_output_delay {*}$core -max 5000 [all_outputs]
 set_output_delay {*}$core -min 0 [all_outputs]
+
+# RESET
+# The reset pin is asynchronous and enters only its synchronizer, which test_mode
+# bypasses, so it has no hold check, as in functional mode.
+set_false_path -hold -from [get_ports rst_core_n]
+
+# CONTROL INPUTS
+# The control inputs are sampled only after their synchronized request, and in
+# shift mode every flop takes its scan input, so they have no hold check here,
+# as in functional mode.
+set_false_path -hold -from [get_ports {ctl_req ctl_we ctl_addr* ctl_wdata*}]

@@ -55,6 +55,26 @@ logic and CTL_STATUS. An access in progress is abandoned without an acknowledge.
 stream ports goes on unchanged, and the core registers keep their values. The first access after
 the release waits until every partition handshake has returned to idle.
 
+Test ports
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - description
+   * - ``scan_en``
+     - shift enable of every chain, and test enable of every clock gate
+   * - ``test_mode``
+     - bypasses the reset synchronizers
+   * - ``scan_in[71:0]``, ``scan_out[71:0]``
+     - chain inputs and outputs. Chain 7 holds the ``clk_ctl`` flops, and every other chain
+       holds ``clk_core`` flops.
+
+In shift mode ``scan_en`` and ``test_mode`` are high and both clocks run at 10 ns. In
+functional mode both are held low. The chain inputs are then ignored, and the chain outputs
+follow the last flop of each chain, so they must not be sampled.
+
 Stream ports
 ------------
 
