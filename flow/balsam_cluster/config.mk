@@ -92,7 +92,10 @@ export SCAN_CHAINS              = 8
 export SCAN_CHAIN_CLOCKS        = clk_core clk_ctl
 export SETUP_SLACK_MARGIN       = 0
 export PLACE_SETUP_MARGIN       = 0
-export HOLD_SLACK_MARGIN        = 0.010
+# Margins are in ps, the kit's time unit. With no margin, sign-off read input
+# hold 11.6 ps short at FF. With 20 ps it read 3.4 ps short on five endpoints,
+# and with 40 ps, 11.4 ps short on 102, so 20 stays.
+export HOLD_SLACK_MARGIN        = 20
 export TNS_END_PERCENT          = 100
 
 # CLOCK TREE
