@@ -62,7 +62,11 @@ export CORNER_PAD         = 10
 export SOUTH_ROW_GAP      = 2.0
 export TOP_STRIP          = 1.8
 export TABLE_CHANNEL      = 10
-export TABLE_GAP          = 2.16
+# With the stack one back gap from the north row, the M3 strap pair at x 217.35
+# stands 1.48 um clear of the west table SRAMs and so keeps its place under an M5
+# strap. At 2.16 um the pair fell inside the grid's 1 um SRAM halo, and the
+# channel between the table SRAMs was fed from its south end only.
+export TABLE_GAP          = 1.08
 export MACRO_PLACE_HALO   = 1 1
 export MACRO_ROWS_HALO_X  = 1
 export MACRO_ROWS_HALO_Y  = 1
