@@ -587,8 +587,8 @@ Power
 Partitions have M1 and M2 rails and M3 and M5 straps, with their supply pins on M5; the M5
 straps cross the SRAMs' M4 stripes. The top joins the partitions' pins from M6 and M7 and
 carries a mesh on M8 and M9, fed at bump sites. The bumps of each rail stand at a 50 um pitch, the
-two rails in a checkerboard, each a 16 um pad over the nearest M9 strap of its rail. The sign-off
-run feeds each rail at three points on that strap under each pad (``make bump-sources`` writes
-them from the final layout). The 3% static drop per rail is shared as 1.0%
+two rails in a checkerboard, each a 16 um pad over the M9 straps of its rail. The sign-off run
+feeds each rail at three points on every strap of that rail under a pad (``make bump-sources``
+writes them from the final layout). The 3% static drop per rail is shared as 1.0%
 inside a partition and 2.0% at the top, because the two drops add. SRAM power is taken as 5 mW
 for each 256 x 128 and 3 mW for each 256 x 64, 72 mW per partition.

@@ -37,8 +37,8 @@ for name, found in straps.items():
 
 # BUMPS
 # The two rails' bumps form a checkerboard, each rail at the given pitch. Each
-# pad stands over the nearest strap of its net and feeds it at points spread
-# over the pad.
+# pad feeds every strap of its net that it covers, or else the nearest one, at
+# points spread over the pad.
 half = args.pitch / 2
 every = straps["VDD"] + straps["VSS"]
 mesh = (min(b[0] for b in every), min(b[1] for b in every), max(b[2] for b in every), max(b[3] for b in every))
@@ -67,16 +67,17 @@ for name in sites:
                 under.append((abs(centre - across), centre, vertical, low, high))
         if not under:
             raise SystemExit(f"no {name} strap reaches the bump at ({bx:.1f}, {by:.1f}) um")
-        _, centre, vertical, low, high = min(under)
-        for k in range(args.points):
-            offset = (k - (args.points - 1) / 2) * args.pad / max(args.points, 1)
-            along = min(max((by if vertical else bx) + offset, low), high)
-            point = (centre, along) if vertical else (along, centre)
-            points[name].append(point)
+        covered = [strap for strap in under if strap[0] <= args.pad / 2]
+        for _, centre, vertical, low, high in covered or [min(under)]:
+            for k in range(args.points):
+                offset = (k - (args.points - 1) / 2) * args.pad / max(args.points, 1)
+                along = min(max((by if vertical else bx) + offset, low), high)
+                point = (centre, along) if vertical else (along, centre)
+                points[name].append(point)
 
 with open(args.out, "w") as out:
     out.write(f"# Written by scripts/bump_sources.py from {args.def_file.split('/')[-1]}: bumps every {args.pitch:g} um\n")
-    out.write(f"# for each rail, {args.pad:g} um pads, {args.points} feed points on the {args.layer} strap under each pad.\n")
+    out.write(f"# for each rail, {args.pad:g} um pads, {args.points} feed points on each {args.layer} strap under a pad.\n")
     out.write("[power]\n")
     for name in ("VDD", "VSS"):
         listed = ", ".join(f'["{args.layer}", {x:.3f}, {y:.3f}]' for x, y in points[name])
