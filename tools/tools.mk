@@ -119,7 +119,8 @@ groute: place
 	$(ORFS) grt
 
 # Detailed route and fill, then the final report and the GDS merge. The sign-off
-# configuration reads the final DEF and GDS from FINAL_DIR.
+# configuration reads the final DEF and GDS from FINAL_DIR, where the GDS's via
+# cells carry the level's name.
 FINAL_DIR := $(BUILD_DIR)/final
 
 route: groute
@@ -130,7 +131,8 @@ final: route
 	mkdir -p $(FINAL_DIR)
 	DB_IN=$(RESULTS)/6_final.odb DEF_OUT=$(FINAL_DIR)/$(DESIGN_NAME).def \
 		$(LAYPNR) -exit -no_init $(PROJECT_DIR)/flow/common/write_def.tcl > $(FINAL_DIR)/write_def.log 2>&1
-	cp $(RESULTS)/6_final.gds $(FINAL_DIR)/$(DESIGN_NAME).gds
+	klayout -zz -r $(PROJECT_DIR)/flow/common/unique_vias.py -rd input=$(RESULTS)/6_final.gds \
+		-rd output=$(FINAL_DIR)/$(DESIGN_NAME).gds -rd prefix=$(DESIGN_NAME)_
 
 # Placed DEF for the early sign-off run and the floorplan check
 PLACED_DEF := $(BUILD_DIR)/$(DESIGN_NAME)_placed.def
