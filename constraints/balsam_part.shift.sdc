@@ -32,12 +32,7 @@ set_output_delay {*}$core -max 5000 [all_outputs]
 set_output_delay {*}$core -min 0 [all_outputs]
 
 # RESET
-# The reset pin is asynchronous and enters only its synchronizer, which test_mode
-# bypasses, so it has no hold check, as in functional mode.
-set_false_path -hold -from [get_ports rst_core_n]
-
-# CONTROL INPUTS
-# The control inputs are sampled only after their synchronized request, and in
-# shift mode every flop takes its scan input, so they have no hold check here,
-# as in functional mode.
-set_false_path -hold -from [get_ports {ctl_req ctl_we ctl_addr* ctl_wdata*}]
+# In shift mode test_mode takes rst_core_n past its synchronizer straight to the
+# flops, and those paths are timed. Only the synchronizer's first stage samples
+# the pin asynchronously, so that path alone has no hold check.
+set_false_path -hold -from [get_ports rst_core_n] -to [get_pins u_reset_sync.meta*/D]
