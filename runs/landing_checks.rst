@@ -1,11 +1,15 @@
 Landing checks
 ==============
 
-``make check`` in a fresh clone with an empty build folder and an empty home, 8 threads. A
-trial on a tree equal to commit c2e210a passed 30 of 30 steps in 37 minutes 55 seconds on an
-otherwise idle machine, with the netlist-name checks and the cluster's renamed trunk, and route
-slack of -82.5 and -93.4 ps. The table below is from the first trial of these steps, which passed
-28 of 28 in 51 minutes 11 seconds while a sign-off run shared the machine. Both are above the
+``make check`` in a fresh clone with an empty build folder and an empty home, 8 threads. The
+last trial, on the reworked flow with an earlier version of the partition's shift-mode SDC,
+passed 30 of 30 steps in 56 minutes 7 seconds while
+sign-off runs of single groups shared the machine; its route slack was -101.8 ps at the partition
+and +16.5 ps at the cluster, the same as the reworked layouts built on four threads. The final
+commit changed only that SDC, and the partition's early sign-off run was then repeated alone and
+passed. A trial at e826f33 passed 30 of 30 in 47 minutes 56 seconds beside a
+whole sign-off run. The table below is from the first trial of these steps, which passed 28 of
+28 in 51 minutes 11 seconds while a sign-off run shared the machine. All are above the
 30 minutes aimed at and within the 180 allowed. Both levels now go through detailed route to GDS, and coverage runs
 with the testbench and mutants. The lock check reads N/A in a clone that has no locked limits
 beside it.

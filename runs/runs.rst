@@ -217,3 +217,59 @@ standard-cell area of the synthesized netlist (SRAMs, 19,663 um2, come on top). 
      - 0 (router); sign-off DRC not finished
      - 19,236
      - ``balsam_cluster_signoff.rst``
+
+   * - cluster-e826f33
+     - ``balsam_cluster``
+     - e826f33 (RTL of 5f5a6ad), views of the partition built with it
+     - GDS and a whole sign-off run, finished
+     - -93.4 (route), -643.9 (sign-off, scan ports in func)
+     - -1.3 (route), -13.3 (sign-off)
+     - sign-off: -11.6 ps func at FF, -286.2 ps shift at SS
+     - 428
+     - 0 (router); sign-off DRC 81,585 markers in three M4 classes
+     - 19,236
+     - ``balsam_cluster_signoff.rst``
+   * - part-halo
+     - ``balsam_part``
+     - e826f33 with an SRAM grid halo of 0.3 um
+     - GDS
+     - -209.5 (global route, repaired), -77.8 (route)
+     - -52.4 (global route), -16.4 (route)
+     - not checked
+     - 3,464
+     - 0
+     - 17,707
+     - ``balsam_part_rework.rst``
+   * - part-lanecopy
+     - ``balsam_part``
+     - deffcd8 with a copy of the block constants in each lane (not kept)
+     - detailed route, not clean
+     - -239.4 (global route, repaired)
+     - -97.8 (global route)
+     - not checked
+     - 7,805
+     - 104
+     - not read
+     - ``balsam_part_rework.rst``
+   * - part-rework
+     - ``balsam_part``
+     - 56aacc6
+     - GDS, runs of single sign-off groups
+     - -185.3 (global route, repaired), -101.8 (route), -90.4 (sign-off)
+     - -41.3 (global route), -15.0 (route), -12.8 (sign-off)
+     - sign-off: met in func, -2.1 ps shift at FF
+     - 3,694
+     - 0
+     - 17,707
+     - ``balsam_part_rework.rst``
+   * - cluster-rework
+     - ``balsam_cluster``
+     - 56aacc6, views of part-rework
+     - GDS, runs of single sign-off groups
+     - +10.2 (global route), +16.5 (route), +18.1 (sign-off)
+     - 0 (route), 0 (sign-off)
+     - sign-off: -3.4 ps at FF on five input endpoints
+     - 491
+     - 0 (router); sign-off DRC clean of the three M4 classes in the windows run
+     - 19,236
+     - ``balsam_cluster_signoff.rst``
