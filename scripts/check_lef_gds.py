@@ -10,8 +10,12 @@ import klayout.db as kdb
 # ASAP7 stream layers: metal N is N*10, pin shapes on datatype 251 and their labels on
 # datatype 2, the die area on 235/0. A pin shape's property names its net, which a
 # port buffer renames, so the label inside the shape gives the pin's name.
+# A level whose supplies are not ports (the cluster) draws its straps with the
+# net's name but no pin shapes, so its supply pins are held to the drawn metal
+# of their net instead, on every layer where the level draws that net.
 PIN_DATATYPE = 251
 LABEL_DATATYPE = 2
+DRAWN_DATATYPE = 0
 DIE_AREA = (235, 0)
 
 
@@ -42,8 +46,9 @@ def read_lef(path, macro):
     return (x0, y0, x0 + width, y0 + height), pins
 
 
-def read_gds(path, macro):
-    layers = [DIE_AREA] + [(metal * 10, datatype) for metal in range(1, 10) for datatype in (PIN_DATATYPE, LABEL_DATATYPE)]
+def read_gds(path, macro, supplies):
+    layers = [DIE_AREA] + [(metal * 10, datatype) for metal in range(1, 10)
+                           for datatype in (PIN_DATATYPE, LABEL_DATATYPE, DRAWN_DATATYPE)]
     layer_map = kdb.LayerMap()
     for index, (layer, datatype) in enumerate(layers):
         layer_map.map(kdb.LayerInfo(layer, datatype), index)
@@ -57,6 +62,7 @@ def read_gds(path, macro):
         sys.exit(f"FAIL: no cell {macro} in {path}")
     die = None
     pins = {}
+    drawn = {}
     labels = {}
     for index in layout.layer_indexes():
         info = layout.get_info(index)
@@ -75,11 +81,15 @@ def read_gds(path, macro):
                 die = corners if die is None else (min(die[0], corners[0]), min(die[1], corners[1]),
                                                    max(die[2], corners[2]), max(die[3], corners[3]))
                 continue
+            if info.datatype == DRAWN_DATATYPE:
+                if shape.property(1) in supplies:
+                    drawn.setdefault(shape.property(1), set()).add((f"M{info.layer // 10}", *corners))
+                continue
             inside = {text for x, y, text in labels.get(info.layer, [])
                       if box.left <= x <= box.right and box.bottom <= y <= box.top}
             name = inside.pop() if len(inside) == 1 else shape.property(1)
             pins.setdefault(name, set()).add((f"M{info.layer // 10}", *corners))
-    return die, pins
+    return die, pins, drawn
 
 
 def main():
@@ -90,7 +100,7 @@ def main():
     args = parser.parse_args()
 
     lef_outline, lef_pins = read_lef(args.lef, args.macro)
-    gds_die, gds_pins = read_gds(args.gds, args.macro)
+    gds_die, gds_pins, gds_drawn = read_gds(args.gds, args.macro, {"VDD", "VSS"})
     faults = []
 
     # OUTLINE
@@ -104,6 +114,11 @@ def main():
     for name in sorted(set(lef_pins) | set(gds_pins), key=str):
         lef_shapes = lef_pins.get(name, set())
         gds_shapes = gds_pins.get(name, set())
+        if not gds_shapes and name in gds_drawn:
+            layers = {shape[0] for shape in gds_drawn[name]}
+            lef_shapes = {shape for shape in lef_shapes if shape[0] in layers}
+            gds_shapes = gds_drawn[name]
+            print(f"pin {name}: no pin shapes in the GDS, held to its drawn {' '.join(sorted(layers))}")
         if not lef_shapes:
             faults.append(f"pin {name}: {len(gds_shapes)} shapes in the GDS, none in the LEF")
         elif not gds_shapes:
