@@ -261,22 +261,30 @@ views abstract: place
 	echo $$stage | cmp -s - $(ABSTRACT_DIR)/source || echo $$stage > $(ABSTRACT_DIR)/source; \
 	$(MAKE) -f $(TOOLS_DIR)/tools.mk LEVEL=$(LEVEL) ABSTRACT_SOURCE=$$stage abstract-views
 
-ifneq ($(ABSTRACT_SOURCE),)
-$(ABSTRACT_VIEWS) &: $(RESULTS)/$(ABSTRACT_SOURCE).odb $(ABSTRACT_DIR)/source $(SDC_FILE) \
-		$(PROJECT_DIR)/flow/common/write_views.tcl
-	grep -v "set_driving_cell" $(SDC_FILE) > $(ABSTRACT_DIR)/views.sdc
-	for corner in $(VIEW_CORNERS); do \
+# $(call write_views,DATABASE,SPEF,SDC,OUT_DIR,CORNERS,WORK_DIR) writes the LEF and one
+# Liberty view a corner into OUT_DIR, with the constraints and logs in WORK_DIR. A %
+# in SPEF stands for the corner. The hand-off views are made by the same recipe.
+define write_views
+	mkdir -p $(4) $(6)
+	grep -v "set_driving_cell" $(3) > $(6)/views.sdc
+	for corner in $(5); do \
 		case $$corner in \
 			slow) libs="$(SLOW_LIB_FILES) $(ECO_SLOW_LIBS)" ;; \
 			typical) libs="$(TYPICAL_LIB_FILES) $(ECO_TYPICAL_LIBS)" ;; \
 			fast) libs="$(FAST_LIB_FILES) $(ECO_FAST_LIBS)" ;; \
 		esac; \
-		DB_IN=$(RESULTS)/$(ABSTRACT_SOURCE).odb SDC_IN=$(ABSTRACT_DIR)/views.sdc CORNER=$$corner \
-		LIB_FILES_IN="$$libs" SPEF_IN=$(RESULTS)/$(ABSTRACT_SOURCE).spef OUT_DIR=$(ABSTRACT_DIR) \
+		DB_IN=$(1) SDC_IN=$(6)/views.sdc CORNER=$$corner \
+		LIB_FILES_IN="$$libs" SPEF_IN=$(subst %,$$corner,$(2)) OUT_DIR=$(4) \
 		PLATFORM_DIR=$(PLATFORM_DIR) \
-		$(LAYPNR) -exit -no_init $(PROJECT_DIR)/flow/common/write_views.tcl > $(ABSTRACT_DIR)/$$corner.log 2>&1 \
-			|| { tail -20 $(ABSTRACT_DIR)/$$corner.log; exit 1; }; \
+		$(LAYPNR) -exit -no_init $(PROJECT_DIR)/flow/common/write_views.tcl > $(6)/$$corner.log 2>&1 \
+			|| { tail -20 $(6)/$$corner.log; exit 1; }; \
 	done
+endef
+
+ifneq ($(ABSTRACT_SOURCE),)
+$(ABSTRACT_VIEWS) &: $(RESULTS)/$(ABSTRACT_SOURCE).odb $(ABSTRACT_DIR)/source $(SDC_FILE) \
+		$(PROJECT_DIR)/flow/common/write_views.tcl
+	$(call write_views,$(RESULTS)/$(ABSTRACT_SOURCE).odb,$(RESULTS)/$(ABSTRACT_SOURCE).spef,$(SDC_FILE),$(ABSTRACT_DIR),$(VIEW_CORNERS),$(ABSTRACT_DIR))
 	touch $(ABSTRACT_VIEWS)
 	echo "views from $(ABSTRACT_SOURCE):"; ls -l $(ABSTRACT_VIEWS)
 endif
@@ -286,3 +294,4 @@ abstract-views: $(ABSTRACT_VIEWS)
 endif
 include $(TOOLS_DIR)/checks.mk
 include $(TOOLS_DIR)/targets.mk
+include $(TOOLS_DIR)/handoff.mk
