@@ -12,8 +12,8 @@ CHECKS = {
     "gds": ["lef-gds"],
     "lef": ["lef-gds", "liberty", "link-func", "link-shift"],
     "lib": ["liberty", "link-{mode}"],
-    "v": ["sdc-func", "sdc-shift", "spef-slow", "spef-fast", "liberty"],
-    "pg.v": [],
+    "v": ["sdc-func", "sdc-shift", "spef-slow", "spef-fast", "liberty", "netlists"],
+    "pg.v": ["netlists"],
     "spef": ["spef-{corner}"],
     "sdc": ["sdc-{mode}", "link-{mode}"],
 }
