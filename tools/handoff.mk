@@ -130,7 +130,7 @@ $(OUT)/$(DESIGN_NAME)_%.sdc: $(LAYOUT_DB) $(SPEFS) $(MODELS) $(PROJECT_DIR)/cons
 count_warnings = sed -n '/^CHECK begin/,/^CHECK end/p' $(1) | grep -c -E "^\[(WARNING|ERROR)|^(Warning|Error)"
 record = if [ $$status -eq 0 ]; then echo "PASS $(2)"; else echo "FAIL $(2)"; fi > $(CHECKS)/$(1).result; cat $(CHECKS)/$(1).result
 
-HANDOFF_CHECKS := sdc-func sdc-shift spef-slow spef-fast lef-gds liberty $(if $(BLOCK_LEVEL),link-func link-shift)
+HANDOFF_CHECKS := sdc-func sdc-shift spef-slow spef-fast lef-gds liberty netlists $(if $(BLOCK_LEVEL),link-func link-shift)
 
 handoff-check:
 	mkdir -p $(CHECKS)
@@ -181,6 +181,15 @@ handoff-check-liberty:
 	done > $(CHECKS)/liberty.log 2>&1; \
 	cat $(CHECKS)/liberty.log; \
 	$(call record,liberty,$$(grep -c "^PASS" $(CHECKS)/liberty.log) of $(words $(HANDOFF_MODES)) modes); exit $$status
+
+# The netlist with supplies holds the logical netlist's cells, every one with both
+# supplies tied, and the LEF's pins as its ports.
+handoff-check-netlists:
+	mkdir -p $(CHECKS)
+	python3 $(PROJECT_DIR)/scripts/check_netlists.py --netlist $(OUT)/$(DESIGN_NAME).v --pg-netlist $(OUT)/$(DESIGN_NAME)_pg.v \
+		--lef $(OUT)/$(DESIGN_NAME).lef --module $(DESIGN_NAME) > $(CHECKS)/netlists.log 2>&1; \
+	status=$$?; cat $(CHECKS)/netlists.log; \
+	$(call record,netlists,$$(tail -1 $(CHECKS)/netlists.log)); exit $$status
 
 # The cluster's netlist links with the partition's shipped LEF and models of the
 # mode, and its shipped constraints time paths through every copy.
