@@ -25,10 +25,12 @@ if len(drivers) != int(report.group(1)):
 netlist = open(args.netlist).read()
 connections = {}
 driven = {}
+instances = set()
 instance = re.compile(r"^\s*(\S+)\s+(\\\S+ |\S+)\s*\((.*?)\);", re.M | re.S)
 pin = re.compile(r"\.(\w+)\((\\\S+ |[^()\s]+)\s*\)")
 for match in instance.finditer(netlist):
     name = match.group(2).strip().lstrip("\\")
+    instances.add(name)
     for pin_name, net in pin.findall(match.group(3)):
         net = net.strip().lstrip("\\")
         connections[net] = connections.get(net, 0) + 1
@@ -38,8 +40,10 @@ ports = set(re.findall(r"^\s*(?:input|output|inout)\s*(?:\[\d+:\d+\])?\s*(\S+?)\
 unloaded = 0
 missed = []
 for driver in drivers:
+    driver = driver.replace("\\", "")
     net = driven.get(driver)
-    if net is None or connections.get(net) == 1 and net.split("[")[0] not in ports:
+    known = driver.rsplit("/", 1)[0] in instances
+    if known and (net is None or connections.get(net) == 1 and net.split("[")[0] not in ports):
         unloaded += 1
     else:
         missed.append(driver)
