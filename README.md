@@ -62,7 +62,7 @@ their run.
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | sign-off configurations, the locked limits and the open items |
 | `designs/` | design descriptions for the sign-off command, written by `designs/make_designs.py` |
-| `doc/` | the plan (specification), the interface, the design review |
+| `doc/` | the plan (specification), the interface, the design review, the integration notes |
 | `runs/` | the runs table and the records of runs that decided something |
 
 ## Use
@@ -79,6 +79,7 @@ synthesis, layout, simulation and equivalence tools named in `tools/README.rst`.
 | `make <level>-groute`, `-route`, `-final` | a level's flow to global route, detailed route, or the final GDS |
 | `make signoff` | both levels to GDS from the checkout, the sign-off command on each, then the project's own checks (outside the landing checks) |
 | `make targets` | bus latency, threshold share, IR share and flat timing across both levels |
+| `make handoff` | each level's views for chip integration (GDS, LEF, timing models by mode and corner, netlists with and without supplies, SPEF by corner, SDC by mode) from its final database, their checks and a manifest, under `build/handoff/`; `LAYOUT_BUILD=DIR` reads the layouts of another build instead of building them (`doc/integration.rst`) |
 
 The test command is `make check`. The last trial in a fresh clone on 8 threads took 56 minutes
 while other runs shared the machine, and an earlier one 38 minutes on an idle machine, above the
