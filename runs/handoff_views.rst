@@ -21,7 +21,9 @@ passed:
     balsam_cluster sdc-func: PASS balsam_cluster_func.sdc on balsam_cluster.v: 0 warnings (exit 0)
     balsam_cluster spef-slow: PASS balsam_cluster_slow.spef: 0 unannotated nets and 3158 drivers without a load with 0 warnings (exit 0)
 
-The shift and fast counterparts read the same. The manifest lists each file with its digest.
+The shift and fast counterparts read the same. After the SPEF check was mended (below), the
+checks ran again on the same views at b1b4747 and all 17 passed in 3 min 9 s. The manifest lists
+each file with its digest.
 The partition's LEF is byte for byte the abstract that the cluster's layout placed, and its
 logical netlist equals the flow's ``6_final.v`` but for the generator line.
 
