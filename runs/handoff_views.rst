@@ -73,6 +73,9 @@ with one file spoiled. None of these copies is kept.
    * - ``lef-gds`` (partition)
      - ``dsp_data[0]`` moved one track in the LEF
      - FAIL, 1 fault
+   * - ``lef-gds`` (cluster)
+     - one M9 strap of ``VDD`` taken out of the LEF
+     - FAIL, 1 fault (the strap drawn in the GDS only)
    * - ``liberty`` (partition)
      - pin ``ctl_we`` removed from the func model at SS
      - FAIL, 2 faults (pin missing, arcs differ from FF)
