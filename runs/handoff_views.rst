@@ -25,7 +25,9 @@ The shift and fast counterparts read the same. After the SPEF check was mended (
 checks ran again on the same views at b1b4747 and all 17 passed in 3 min 9 s. The manifest lists
 each file with its digest.
 The partition's LEF is byte for byte the abstract that the cluster's layout placed, and its
-logical netlist equals the flow's ``6_final.v`` but for the generator line.
+logical netlist equals the flow's ``6_final.v`` but for the generator line. The abstract's recipe,
+now shared with the hand-off, was run on the same database into a scratch folder and wrote the
+LEF and the three timing views byte for byte as the build of b34eb5c had.
 
 What the first runs found
 -------------------------
