@@ -71,6 +71,19 @@ signoff: vectors
 	$(MAKE) -k targets || status=1; \
 	exit $$status
 
+# DRC ON WINDOWS OVER THE SRAMS
+# The flow's KLayout deck on 10 um windows over every SRAM's supply vias, and on
+# one window in the logic at the core's centre (scripts/drc_windows.py).
+DRC_LEVEL  = $(or $(LEVEL),balsam_part)
+DRC_SRAMS  = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
+DRC_LOGIC ?= 127.98,128.79
+
+.PHONY: drc-windows
+drc-windows:
+	$(PYTHON) scripts/drc_windows.py --jobs 3 \
+		--gds build/$(DRC_LEVEL)/final/$(DRC_LEVEL).gds --def build/$(DRC_LEVEL)/final/$(DRC_LEVEL).def \
+		--lef $(DRC_SRAMS) --logic $(DRC_LOGIC) --work build/$(DRC_LEVEL)/drc_windows
+
 include tools/tools.mk
 
 clean:
