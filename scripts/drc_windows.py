@@ -293,10 +293,12 @@ def rule_name(category):
     name = category.name().strip()
     if not name:
         name = category.description.split(":")[0].strip() or f"category {category.rdb_id()}"
+    # A missing comma in the deck runs some rules' name and text together.
+    name = name.split(" ")[0]
     half = len(name) // 2
     if len(name) % 2 == 0 and name[:half] == name[half:]:
         name = name[:half]
-    return name.split(" ")[0]
+    return name
 
 
 def marker_box(value):
