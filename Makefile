@@ -77,10 +77,15 @@ signoff: vectors
 DRC_LEVEL  = $(or $(LEVEL),balsam_part)
 DRC_SRAMS  = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
 DRC_LOGIC ?= 127.98,128.79
+# The windows are drawn for the SRAM supply vias' M4 plate, so that rule alone is
+# judged. Every other rule is printed by count and left to the sign-off's deck
+# run, which knows the rules that stock blocks break (the grid's via arrays on
+# wide straps and the kit's own cells, runs/balsam_part_drc_windows.rst).
+DRC_JUDGE ?= M4.W.3
 
 .PHONY: drc-windows
 drc-windows:
-	$(PYTHON) scripts/drc_windows.py --jobs 3 \
+	$(PYTHON) scripts/drc_windows.py --jobs 3 $(addprefix --judge ,$(DRC_JUDGE)) \
 		--gds build/$(DRC_LEVEL)/final/$(DRC_LEVEL).gds --def build/$(DRC_LEVEL)/final/$(DRC_LEVEL).def \
 		--lef $(DRC_SRAMS) --logic $(DRC_LOGIC) --work build/$(DRC_LEVEL)/drc_windows
 

@@ -67,6 +67,8 @@ def parse_args():
     parser.add_argument("--logic", action="append", default=[], metavar="X,Y")
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--timeout", type=float, default=600.0, help="seconds for one deck run")
+    parser.add_argument("--judge", action="append", default=[], metavar="RULE",
+                        help="judge only these rules; the others are printed and not judged (default: every rule)")
     return parser.parse_args()
 
 
@@ -448,9 +450,11 @@ def main():
     with open(os.path.join(args.work, "summary.json"), "w") as out:
         json.dump(summary, out, indent=1)
 
-    marked = sum(sum(window["counted"].values()) for window in windows)
+    marked = sum(count for window in windows for rule, count in window["counted"].items()
+                 if not args.judge or rule in args.judge)
+    judged = "every rule" if not args.judge else ", ".join(args.judge)
     print(f"{len(windows)} windows in {elapsed:.0f} s ({clip_seconds:.0f} s to read and clip), "
-          f"{marked} markers counted, {len(errors)} errors")
+          f"{marked} markers counted in {judged}, {len(errors)} errors")
     for error in errors:
         print(f"ERROR {error}")
     if marked or errors:
