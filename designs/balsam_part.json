@@ -75,6 +75,7 @@
       "+test=limits_hold",
       "+test=reset_core",
       "+test=reset_ctl",
+      "+test=short_packets",
       "+test=table",
       "+test=workload"
     ],

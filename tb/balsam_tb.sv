@@ -950,6 +950,21 @@ module balsam_tb;
         ctl_expect(part(0) | ENC_CYCLES_MAX, 32'hFFFF_FFFF, 32'h0, "u_part0 ENC_CYCLES_MAX after a write");
     endtask
 
+    // Short packets end in every position of a block: early and late in block 0, on a block's
+    // last or first row and one beat short of the packet. The phases add input gaps and then
+    // random output ready, so that the padding also waits for staging-buffer rows.
+    task automatic run_short;
+        for (int phase = 0; phase < 3; phase++) begin
+            in_gaps = (phase > 0);
+            ready_random = (phase == 2) ? 2'b11 : 2'b00;
+            run_phase(phase);
+            check_counters($sformatf("after short_packets phase %0d", phase));
+            clear_sticky;
+        end
+        ready_random = 2'b00;
+        in_gaps = 1'b0;
+    endtask
+
     // MAIN SEQUENCE
     initial begin
         rst_core_n = 1'b0;
@@ -1057,6 +1072,7 @@ module balsam_tb;
             "reset_core":  run_reset_core;
             "reset_ctl":   run_reset_ctl;
             "errors":      run_errors;
+            "short_packets": run_short;
             default:       abort({"unknown test ", test_name});
         endcase
 
