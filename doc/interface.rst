@@ -372,7 +372,8 @@ Partition registers
    * - 0x0004
      - STATUS
      - read, write 1 to clear bit 1
-     - bit 0 IDLE (no block held), bit 1 TABLE_ERROR (a table access was refused), bit 2
+     - bit 0 IDLE (no slot held and no beat at the return port, defined below), bit 1
+       TABLE_ERROR (a table access was refused), bit 2
        ENCODING (a block is being encoded)
    * - 0x0008
      - ENC_CYCLES_LAST
@@ -394,6 +395,36 @@ Partition registers
      - TABLE
      - read-write
      - schedule table: lane ``addr[12:11]``, word ``addr[10:3]``, half ``addr[2]``
+
+STATUS.IDLE is 1 in a cycle in which all of these hold:
+
+- the column packer waits for a descriptor and holds no circular-buffer slot (SLOTS_USED is 0);
+- the rate matcher's 16-beat output FIFO is empty;
+- the return port register holds no beat (``ret_valid`` is low).
+
+A block holds its slot from the second cycle after its descriptor beat is taken at ``dsp_*``
+until the rate matcher has read its last circular-buffer word. IDLE does not look at the dispatch
+port register, nor at the rate matcher's row queues, interleaver and beat assembly. After the
+slot of the last block held is freed, the last beats of that block can still be in those stages,
+and IDLE then reads 1 in each cycle in which none of them is in the FIFO or the return port
+register. At the ports this gives the following rules:
+
+- IDLE is 0 in a cycle in which ``ret_valid`` is high, and in a cycle in which ``ret_valid`` is
+  low and is high in the next cycle (a beat in the FIFO);
+- IDLE is 0 while ENCODING is 1, and from the second cycle after a block's descriptor beat is
+  taken until the cycle after its last data beat is taken;
+- IDLE is 1 in a cycle in which every block whose descriptor beat was taken two or more cycles
+  before has had its beat with ``ret_last`` taken in an earlier cycle;
+- in the other cycles, between the release of a block's slot and the taking of its last beat,
+  IDLE can read either value.
+
+IDLE = 1 therefore does not mean that the return bus is drained. Software that needs every block
+returned, before a core reset for example, must see BLOCK_COUNT reach the number of blocks sent.
+BLOCK_COUNT counts a block when its beat with ``ret_last`` is taken, so in the cluster the four
+partitions' BLOCK_COUNT then add up to the cluster's BLOCK_COUNT.
+
+A read samples the partition's registers in one ``clk_core`` cycle. When rising edge ``n`` of
+``clk_core`` is the first to see ``ctl_req`` high, that is the cycle that begins at edge ``n + 2``.
 
 A table word is 64 bits. A write to the low half (``addr[2]`` = 0) is held in the partition; a
 write to the high half writes the whole word, the held low half with it. A read returns the

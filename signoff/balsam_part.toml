@@ -70,6 +70,14 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
+# IDLE STATUS BENCH
+# The partition alone, with STATUS read in every cycle around the return of a block. The
+# cluster testbench cannot place a read on a given core cycle, because clk_ctl is asynchronous.
+[[extra_bench]]
+top = "tb_part_idle"
+files = ["tests/unit/part/tb_part_idle.sv"]
+plusargs = ["+idle=build/bench/part_idle"]
+
 # MACROS
 [[macro]]
 name = "fakeram_256x128"

@@ -8,7 +8,7 @@ RATE_BLOCKS ?= 12
 
 VERILATOR_FLAGS := --binary --timing --assert -j 2 -Wno-fatal -Wno-SPECIFYIGN -Wno-TIMESCALEMOD
 
-.PHONY: all col_packer ctl_slave smoke rate reset
+.PHONY: all col_packer ctl_slave smoke rate reset idle
 
 # A run passes only when its log ends in a PASS line and holds no FAIL line.
 PASSED = sh -c 'cat "$$0"; ! grep -q FAIL "$$0" && grep -q "^PASS" "$$0"'
@@ -49,3 +49,14 @@ rate:
 reset: smoke
 	$(BUILD)/smoke/obj/Vtb_part_smoke +smoke=$(BUILD)/smoke +reset_mid > $(BUILD)/reset.log
 	$(PASSED) $(BUILD)/reset.log
+
+# STATUS.IDLE read in every cycle around the return of a block; the sign-off command runs the
+# same bench as an extra bench of the partition
+idle:
+	mkdir -p $(BUILD)/idle/obj
+	python3 make_smoke.py --idle --out $(BUILD)/idle
+	verilator $(VERILATOR_FLAGS) --Mdir $(BUILD)/idle/obj --top-module tb_part_idle \
+		tb_part_idle.sv $(wildcard $(RTL)/common/*.v) $(wildcard $(RTL)/part/*.v) $(wildcard $(MODELS)/*.v) $(KIT_CELLS)
+	$(BUILD)/idle/obj/Vtb_part_idle +idle=$(BUILD)/idle > $(BUILD)/idle.log
+	cat $(BUILD)/idle.log
+	! grep -q FAIL $(BUILD)/idle.log && grep -q "^BENCH PASS" $(BUILD)/idle.log

@@ -20,6 +20,15 @@ SMOKE_BLOCKS = (
     (1, 104, 1000, 3000, 4, 3),
 )
 
+# short base-graph-2 blocks of one set, mostly at Qm = 2, so that the return beats of a block
+# arrive apart and its last ones are still in the rate matcher after the slot is freed
+IDLE_BLOCKS = (
+    (1, 104, 1000, 1200, 2, 0),
+    (1, 52, 500, 300, 2, 2),
+    (1, 104, 1040, 2000, 4, 3),
+    (1, 208, 2000, 130, 2, 0),
+)
+
 # maximum blocks back to back, as in the workload of the rate figures
 def rate_blocks(count):
     return tuple((0, 384, 8448, 11280 + 8 * (n % 2), 8, 0) for n in range(count))
@@ -56,8 +65,9 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--rate", type=int, default=0, help="this many maximum blocks instead of the smoke blocks")
+    parser.add_argument("--idle", action="store_true", help="the blocks of the idle status bench")
     args = parser.parse_args()
-    blocks = rate_blocks(args.rate) if args.rate else SMOKE_BLOCKS
+    blocks = rate_blocks(args.rate) if args.rate else IDLE_BLOCKS if args.idle else SMOKE_BLOCKS
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     rng = np.random.default_rng(args.seed)
@@ -105,6 +115,9 @@ def main():
         counts.write(f"localparam int INPUT_BEATS = {len(inputs)};\n")
         counts.write(f"localparam int EXPECT_BEATS = {len(expects)};\n")
         counts.write(f"localparam int BLOCKS = {len(blocks)};\n")
+    with open(out / "counts.hex", "w") as counts:
+        for value in (len(needed), len(inputs), len(expects), len(blocks)):
+            counts.write(f"{value:08x}\n")
     return 0
 
 
