@@ -270,3 +270,33 @@ The review of C1 to C7 found no fault in C2, C4 and the start rule of C5, and th
        signal nets have wire up to 19.2 um west of the strip, so the strip is not kept to.
      - detailed route of the partition
 
+
+Findings after the RTL freeze
+-----------------------------
+
+These came from the testbench and its mutant runs after the freeze. The RTL stays as frozen, so
+the fix is in the specification and the tests.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 44 8 28 16
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - T1
+     - STATUS.IDLE was specified as "no block held", but it looks only at the column packer's
+       slot count, the rate matcher's output FIFO and the return port register. A block's slot
+       is freed when its last circular-buffer word is read, so IDLE reads 1 in the cycles in
+       which the block's last beats are still in the rate matcher's row queues and beat
+       assembly. Software that polls IDLE before a core reset can lose those beats. A mutant that
+       drops the FIFO term from IDLE survived every run, because a read through ``clk_ctl``
+       cannot be placed on the one core cycle in which it shows.
+     - medium
+     - The interface document states which registers IDLE reads, the rules that follow at the
+       ports, and that a drained return bus is shown by BLOCK_COUNT, not by IDLE. RTL frozen,
+       unchanged.
+     - partition bench ``tb_part_idle`` (an extra bench of the partition's sign-off mutant and
+       coverage checks)
