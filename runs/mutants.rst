@@ -3,8 +3,8 @@ Mutant survivors
 
 The sign-off mutant check passes at both levels since the testbench first passed. Each survivor
 of the first runs (commit 253ff32) was looked at. Three are now caught by new checks in the
-testbench. The others change no output under legal inputs, change only a cycle count that the
-interface gives as a bound, or stay open.
+testbench and one by a partition bench. The others change no output under legal inputs, change
+only a cycle count that the interface gives as a bound, or are argued to change none.
 
 .. list-table::
    :header-rows: 1
@@ -52,11 +52,21 @@ interface gives as a bound, or stay open.
        chunk is read only after it has been written.
    * - partition 14
      - ``balsam_part.v:435``, ``out_valid`` stuck at 0 in the partition's idle status
-     - Open. STATUS.IDLE then reads 1 for one core cycle, when a beat enters the empty return
-       register after the block's slot is released. A control read samples one core cycle in
-       about 98, at a phase set by ``clk_ctl``, so no port-level check can be aligned to it.
+     - Caught by the partition bench ``tb_part_idle``, an extra bench of the partition's
+       sign-off run. STATUS.IDLE then reads 1 for one core cycle, when a beat enters the empty
+       return register after the block's slot is released. The cluster testbench cannot place
+       a read on that cycle, because ``clk_ctl`` sets its phase. The partition bench drives
+       ``ctl_req`` in ``clk_core`` and reads STATUS in every cycle around each block's return.
+       With the mutant it reads IDLE = 1 in 32 cycles in which ``ret_valid`` rises in the next
+       cycle.
 
 After the new checks (commit 400cb3a) the cluster's run caught 29 of 30 mutants over all modules
 and 17 of 20 in control logic. The partition's caught 27 over all modules, with 3 survivors and
 one set aside by the command's rule, and 20 in control logic, with 2 proved equivalent. Both
 passed. The testbench runs took 40 to 46 s in all.
+
+With the idle bench (commit 3be08b7) the partition's run caught 28 of 30 mutants over all
+modules, with the survivors 9 and 24 above and one set aside by the command's rule, and 20 of 20
+in control logic, with 2 proved equivalent. Partition 14 was caught by ``tb_part_idle``. The
+command notes that the design's own bench alone catches 90.0% over all modules, and at a release
+only that counts, because an extra bench does not. The check took 1,014 s on 3 cores.
