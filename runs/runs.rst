@@ -295,3 +295,25 @@ standard-cell area of the synthesized netlist (SRAMs, 19,663 um2, come on top). 
      - 0
      - not read
      - ``balsam_part_eco.rst``
+   * - bench-short-packets
+     - ``balsam_cluster``
+     - 3be08b7
+     - RTL simulation, coverage (99.23% of lines, 99.02% of branches)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``test_gaps.rst``
+   * - part-idle-mutants
+     - ``balsam_part``
+     - 3be08b7
+     - RTL simulation, mutants (28 of 30, 20 of 20 in control logic)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``test_gaps.rst``
