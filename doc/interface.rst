@@ -197,8 +197,10 @@ Short and long packets
 
 A packet whose ``s_axis_tlast`` comes before its expected last beat is completed by the cluster
 with zero bits: the remaining beats of the packet are generated as zeros, every block is encoded
-and sent, STATUS.SHORT_PACKET is set and SHORT_PACKET_COUNT counts it. The input is not ready
-while the padding is generated. A packet whose expected last beat has ``s_axis_tlast`` low is
+and sent, STATUS.SHORT_PACKET is set and SHORT_PACKET_COUNT counts it. While the padding is
+generated the input takes at most two more beats, into its skid buffer, so the third beat after
+the short packet's last beat is taken at least N + 1 cycles after it, where N is the number of
+beats generated. A packet whose expected last beat has ``s_axis_tlast`` low is
 cut there: its own blocks are sent, the following beats are discarded up to and including the
 next beat with ``s_axis_tlast``, and STATUS.LONG_PACKET is set and LONG_PACKET_COUNT counts it.
 The beats cut from a long packet are not counted in DISCARD_COUNT.

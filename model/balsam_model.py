@@ -123,6 +123,7 @@ class Codeword:
 class StreamResult:
     codewords: list = field(default_factory=list)
     counters: dict = field(default_factory=lambda: {name: 0 for name in COUNTERS})
+    padding: list = field(default_factory=list)   # (beat index, beats generated) of each short packet
 
     def outputs(self, output):
         beats = []
@@ -150,6 +151,7 @@ class InputPort:
         self.state = "header"
         self.tb = None
         self.data = []
+        self.index = 0
 
     def _count(self, name):
         self.result.counters[name] += 1
@@ -167,6 +169,7 @@ class InputPort:
 
     def _short(self):
         self._count("SHORT_PACKET_COUNT")
+        self.result.padding.append((self.index, self.tb.data_beats - len(self.data)))
         self.data.extend([0] * (self.tb.data_beats - len(self.data)))
         self._finish()
         self.state = "header"
@@ -211,7 +214,8 @@ class InputPort:
             self.state = "header"
 
     def run(self, beats):
-        for beat in beats:
+        for index, beat in enumerate(beats):
+            self.index = index
             self.push(beat)
         return self.result
 

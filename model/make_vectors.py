@@ -226,6 +226,10 @@ def build_run(name, case, out, schedule):
             write_lines(folder / f"out{k}_{output}.hex", lines, 145)
             counts.append(len(lines))
         write_lines(folder / f"len{k}.hex", counts, 8)
+        padding = [0] * len(beats)
+        for index, generated in result.padding:
+            padding[index] = generated
+        write_lines(folder / f"pad{k}.hex", padding, 8)
         write_lines(folder / f"regs{k}.hex",
                     [result.counters[counter] & 0xFFFFFFFF for counter in COUNTERS], 8)
 

@@ -76,9 +76,14 @@ base graph 1 set 1, since every packet has Z = 384. The eight runs took 69 s tog
 cluster's coverage run, against the 40 s that the command advises, and ``table`` alone takes 24
 to 32 s of that.
 
-Not checked: the interface says that the input is not ready while the padding is generated, but
-the input port's two-entry skid buffer can still take up to two beats of the next packet then
-(read from the RTL). No run measures ``s_axis_tready`` during the padding.
+The interface said that the input is not ready while the padding is generated, but the input
+port's two-entry skid buffer still takes up to two beats of the next packet then. The interface
+now says so, and bounds the third beat after a short packet's last beat at N + 1 cycles, N being
+the beats generated. The model records N for each short packet, ``make vectors`` writes it per
+input beat (``pad<phase>.hex``), and the ``short_packets`` and ``errors`` runs check the bound.
+In ``short_packets`` the third beat came 4 cycles after a packet one beat short and 31 to 83
+cycles after the others (22 to 63 beats generated), on a copy of the testbench that printed the
+gaps.
 
 Idle status
 -----------

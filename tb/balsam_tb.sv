@@ -108,6 +108,7 @@ module balsam_tb;
     string  test_name;
     string  vector_dir;
     reg [257:0] in_mem [0:IN_DEPTH-1];          // tlast, tuser, tdata
+    reg [31:0]  pad_mem [0:IN_DEPTH-1];         // beats generated after a short packet's last beat
     reg [576:0] expect_mem [0:2*OUT_DEPTH-1];   // output o from o * OUT_DEPTH
     reg [31:0]  len_mem [0:2];
     reg [31:0]  regs_mem [0:7];
@@ -133,6 +134,10 @@ module balsam_tb;
     integer expect_regs [0:7];
     integer sticky_base [0:3];
     reg [1:0] ready_random;
+    reg     pad_check;                           // hold the input while a short packet is padded
+    integer pad_cycle;
+    integer pad_beats;
+    integer pad_after;                           // beats taken since a short packet's last, -1 when none
     reg [1:0] ready_held;
     integer in_stall;
     integer in_waits;                            // cycles with a beat offered and not taken
@@ -359,7 +364,9 @@ module balsam_tb;
         end
         if (len_mem[0] > 0) begin
             $readmemh(phase_file("in", phase), in_mem);
+            $readmemh(phase_file("pad", phase), pad_mem);
         end
+        pad_after = -1;
         in_count = len_mem[0];
         in_next = 0;
 
@@ -515,6 +522,22 @@ module balsam_tb;
     // that took a beat after another ready cycle, so that the input is flowing when it falls.
     // It is released together with the next beat.
     always @(posedge clk_core) begin
+        // The input's skid buffer takes up to two beats while a short packet is padded, so the
+        // third beat after its last comes no sooner than the padded beats allow.
+        if (s_axis_tvalid && s_axis_tready && pad_check) begin
+            if (pad_after >= 0) begin
+                pad_after = pad_after + 1;
+                if (pad_after == 3 && cycle < pad_cycle + pad_beats + 1) begin
+                    fail($sformatf("third beat after a short packet taken %0d cycles after it, with %0d beats padded",
+                                   cycle - pad_cycle, pad_beats));
+                end
+            end
+            if (pad_mem[in_next] != 0) begin
+                pad_cycle = cycle;
+                pad_beats = pad_mem[in_next];
+                pad_after = 0;
+            end
+        end
         if (s_axis_tvalid && s_axis_tready) begin
             in_next = in_next + 1;
         end
@@ -909,6 +932,7 @@ module balsam_tb;
     task automatic run_errors;
         reg [31:0] value;
         reg [75:0] entry;
+        pad_check = 1'b1;
         for (int phase = 0; phase < 3; phase++) begin
             in_gaps = (phase == 2);
 
@@ -954,6 +978,7 @@ module balsam_tb;
     // last or first row and one beat short of the packet. The phases add input gaps and then
     // random output ready, so that the padding also waits for staging-buffer rows.
     task automatic run_short;
+        pad_check = 1'b1;
         for (int phase = 0; phase < 3; phase++) begin
             in_gaps = (phase > 0);
             ready_random = (phase == 2) ? 2'b11 : 2'b00;
@@ -963,6 +988,7 @@ module balsam_tb;
         end
         ready_random = 2'b00;
         in_gaps = 1'b0;
+        pad_check = 1'b0;
     endtask
 
     // MAIN SEQUENCE
@@ -990,6 +1016,8 @@ module balsam_tb;
         in_next = 0;
         in_gaps = 1'b0;
         in_go = 1'b0;
+        pad_check = 1'b0;
+        pad_after = -1;
         release_core = 1'b0;
         ready_seen = 1'b0;
         judging = 1'b0;

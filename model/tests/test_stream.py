@@ -96,6 +96,7 @@ def test_short_packet_is_padded_with_zeros():
     assert result.counters["BLOCK_COUNT"] == tb.C
     padded = [beat.tdata for beat in beats[1:]] + [0] * (tb.data_beats - 3)
     assert result.outputs(0) == _expected(beats[0], padded)
+    assert result.padding == [(3, tb.data_beats - 3)]
 
 
 def test_header_alone_with_tlast_is_short():
@@ -104,6 +105,7 @@ def test_header_alone_with_tlast_is_short():
     assert result.counters["SHORT_PACKET_COUNT"] == 1
     tb, _ = derive(_packet())
     assert result.outputs(0) == _expected(beats[0], [0] * tb.data_beats)
+    assert result.padding == [(0, tb.data_beats)]
 
 
 def test_long_packet_is_cut():
