@@ -34,7 +34,7 @@ their run.
 | routing | no router violation | 0 at both levels, no antenna violation | `runs/balsam_part_route.rst`, `runs/balsam_cluster_route.rst` |
 | encode time, base graph 1, Z = 384 | at most 128 cycles | 108 cycles (`FIGURE encode_cycles`) | bench `workload` |
 | symbols per output | at least 16 per cycle | 16.000 (`FIGURE symbols_per_cycle`) | bench `workload`; `runs/workload_rate.rst` |
-| testbench runs | all pass | 8 of 8 pass at both levels at 1fa6fff, 60 s together in the partition's run and 67 s in the cluster's on a shared machine (`table` alone 24 to 32 s); the partition's idle bench, an extra bench for mutants and coverage, passes in 0.26 s | sign-off bench group; `runs/test_gaps.rst` |
+| testbench runs | all pass | 8 of 8 pass at both levels at 629f32a, 67 s together in the partition's run and 49 s in the cluster's on a shared machine (`table` alone 24 to 32 s); the partition's idle bench, an extra bench for mutants and coverage, passes in 0.26 s | sign-off bench group; `runs/test_gaps.rst` |
 | coverage | 90% of lines and branches | partition 99.55% of lines, 99.14% of branches; cluster 99.23% of lines, 99.02% of branches, at 3be08b7 | sign-off coverage group; `runs/test_gaps.rst` |
 | mutants | as the sign-off command requires | pass at both levels: partition 28 of 30 and 20 of 20 in control logic at 3be08b7 (90.0% by the testbench alone), cluster 29 of 30 and 17 of 20 at 400cb3a; no survivor open | `runs/mutants.rst` |
 | equivalence of the netlist with the RTL | proved | partition: synthesized and routed netlists proved in the sign-off run; both routed netlists proved by the equivalence checker in the landing checks | sign-off equiv group; `runs/landing_checks.rst` |
