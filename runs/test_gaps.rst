@@ -20,13 +20,13 @@ branch that starts the padding in the middle of the data (``dispatcher.v:320``, 
 Complete packets stand between them on both outputs. Phase 0 runs at full input rate, phase 1
 with input gaps, and phase 2 also with random output ready, so that the padding waits for
 staging-buffer rows. The reference model already padded short packets with zeros as the
-interface states, so only the case file is new. The testbench compares every output beat,
-which holds the padded blocks, and after each phase checks SHORT_PACKET_COUNT and
-STATUS.SHORT_PACKET against the model before it clears the sticky bits.
+interface states, and the testbench's new task only sets the pacing of each phase. It compares
+every output beat, which holds the padded blocks, and after each phase checks
+SHORT_PACKET_COUNT and STATUS.SHORT_PACKET against the model before it clears the sticky bits.
 
 Three copies of ``dispatcher.v`` were changed by hand in a scratch folder and built into the
-cluster testbench. Each fails ``short_packets`` and passes ``errors``, the run that held the
-short packets before.
+cluster testbench of f049b0c. Each fails ``short_packets`` and passes ``errors``, the run that
+held the short packets before.
 
 .. list-table::
    :header-rows: 1
@@ -71,8 +71,8 @@ Line 317 is the block turn whose next block cannot commit at once (no credit, no
 descriptor entry or a full order queue). No run reaches it yet, and it stays open.
 
 The run takes 26,964 core cycles, 3.3 to 5.4 s in the sign-off runs, most of it the table load
-through ``clk_ctl``. It needs only the 75 table words of
-base graph 1 set 1, since every packet has Z = 384. The eight runs took 69 s together in the
+through ``clk_ctl``. It needs only the 75 table words of base graph 1 set 1, since every packet
+has Z = 384. The eight runs took 69 s together in the
 cluster's coverage run, against the 40 s that the command advises, and ``table`` alone takes 24
 to 32 s of that.
 
