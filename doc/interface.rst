@@ -404,8 +404,9 @@ STATUS.IDLE is 1 in a cycle in which all of these hold:
 - the rate matcher's 16-beat output FIFO is empty;
 - the return port register holds no beat (``ret_valid`` is low).
 
-A block holds its slot from the second cycle after its descriptor beat is taken at ``dsp_*``
-until the rate matcher has read its last circular-buffer word. IDLE does not look at the dispatch
+A block holds its slot from the cycle after the packer takes its descriptor until the rate
+matcher has read its last circular-buffer word. A packer that waits for a descriptor takes it in
+the cycle after the descriptor beat is taken at ``dsp_*``. IDLE does not look at the dispatch
 port register, nor at the rate matcher's row queues, interleaver and beat assembly. After the
 slot of the last block held is freed, the last beats of that block can still be in those stages,
 and IDLE then reads 1 in each cycle in which none of them is in the FIFO or the return port
@@ -417,8 +418,9 @@ register. At the ports this gives the following rules:
   taken until the cycle after its last data beat is taken;
 - IDLE is 1 in a cycle in which every block whose descriptor beat was taken two or more cycles
   before has had its beat with ``ret_last`` taken in an earlier cycle;
-- in the other cycles, between the release of a block's slot and the taking of its last beat,
-  IDLE can read either value.
+- in the other cycles IDLE follows the slot count, which the ports do not show. It is 0 until
+  the rate matcher has read the block's last word, and it can be 1 from then until the block's
+  last beat is taken.
 
 IDLE = 1 therefore does not mean that the return bus is drained. Software that needs every block
 returned, before a core reset for example, must see BLOCK_COUNT reach the number of blocks sent.
