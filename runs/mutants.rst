@@ -70,3 +70,7 @@ modules, with the survivors 9 and 24 above and one set aside by the command's ru
 in control logic, with 2 proved equivalent. Partition 14 was caught by ``tb_part_idle``. The
 command notes that the design's own bench alone catches 90.0% over all modules, and at a release
 only that counts, because an extra bench does not. The check took 1,014 s on 3 cores.
+
+With ``short_packets`` added (commit 9b31ae7) the cluster's run again caught 29 of 30 over all
+modules and 17 of 20 in control logic, with the same survivors 11, 94, 99 and 103. The check took
+1,084 s on 3 cores.

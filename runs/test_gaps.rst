@@ -76,6 +76,9 @@ has Z = 384. The eight runs took 69 s together in the
 cluster's coverage run, against the 40 s that the command advises, and ``table`` alone takes 24
 to 32 s of that.
 
+The cluster's mutant check at 9b31ae7, with this run among the eight, caught 29 of 30 over all
+modules and 17 of 20 in control logic, as before, in 1,084 s on 3 cores.
+
 The interface said that the input is not ready while the padding is generated, but the input
 port's two-entry skid buffer still takes up to two beats of the next packet then. The interface
 now says so, and bounds the third beat after a short packet's last beat at N + 1 cycles, N being

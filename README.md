@@ -36,7 +36,7 @@ their run.
 | symbols per output | at least 16 per cycle | 16.000 (`FIGURE symbols_per_cycle`) | bench `workload`; `runs/workload_rate.rst` |
 | testbench runs | all pass | 8 of 8 pass at both levels at 629f32a, 67 s together in the partition's run and 49 s in the cluster's on a shared machine (`table` alone 24 to 32 s); the partition's idle bench, an extra bench for mutants and coverage, passes in 0.26 s | sign-off bench group; `runs/test_gaps.rst` |
 | coverage | 90% of lines and branches | partition 99.55% of lines, 99.14% of branches; cluster 99.23% of lines, 99.02% of branches, at 3be08b7 | sign-off coverage group; `runs/test_gaps.rst` |
-| mutants | as the sign-off command requires | pass at both levels: partition 28 of 30 and 20 of 20 in control logic at 3be08b7 (90.0% by the testbench alone), cluster 29 of 30 and 17 of 20 at 400cb3a; no survivor open | `runs/mutants.rst` |
+| mutants | as the sign-off command requires | pass at both levels: partition 28 of 30 and 20 of 20 in control logic at 3be08b7 (90.0% by the testbench alone), cluster 29 of 30 and 17 of 20 at 9b31ae7; no survivor open | `runs/mutants.rst` |
 | equivalence of the netlist with the RTL | proved | partition: synthesized and routed netlists proved in the sign-off run; both routed netlists proved by the equivalence checker in the landing checks | sign-off equiv group; `runs/landing_checks.rst` |
 | partition utilization | 58% | 57.6% synthesized (17,707 um2 of cells, 19,663 um2 of SRAM over 64,826 um2), 64% routed | `doc/plan.rst` |
 | SLVT share | at most 25% of cells | partition 2,553 of 137,568 cells (1.9%) after the routed ECO; cluster none | routed partition netlist at aedd4a1 |
