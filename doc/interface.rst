@@ -197,8 +197,10 @@ Short and long packets
 
 A packet whose ``s_axis_tlast`` comes before its expected last beat is completed by the cluster
 with zero bits: the remaining beats of the packet are generated as zeros, every block is encoded
-and sent, STATUS.SHORT_PACKET is set and SHORT_PACKET_COUNT counts it. The input is not ready
-while the padding is generated. A packet whose expected last beat has ``s_axis_tlast`` low is
+and sent, STATUS.SHORT_PACKET is set and SHORT_PACKET_COUNT counts it. While the padding is
+generated the input takes at most two more beats, into its skid buffer, so the third beat after
+the short packet's last beat is taken at least N + 1 cycles after it, where N is the number of
+beats generated. A packet whose expected last beat has ``s_axis_tlast`` low is
 cut there: its own blocks are sent, the following beats are discarded up to and including the
 next beat with ``s_axis_tlast``, and STATUS.LONG_PACKET is set and LONG_PACKET_COUNT counts it.
 The beats cut from a long packet are not counted in DISCARD_COUNT.
@@ -372,7 +374,8 @@ Partition registers
    * - 0x0004
      - STATUS
      - read, write 1 to clear bit 1
-     - bit 0 IDLE (no block held), bit 1 TABLE_ERROR (a table access was refused), bit 2
+     - bit 0 IDLE (no slot held and no beat at the return port, defined below), bit 1
+       TABLE_ERROR (a table access was refused), bit 2
        ENCODING (a block is being encoded)
    * - 0x0008
      - ENC_CYCLES_LAST
@@ -394,6 +397,38 @@ Partition registers
      - TABLE
      - read-write
      - schedule table: lane ``addr[12:11]``, word ``addr[10:3]``, half ``addr[2]``
+
+STATUS.IDLE is 1 in a cycle in which all of these hold:
+
+- the column packer waits for a descriptor and holds no circular-buffer slot (SLOTS_USED is 0);
+- the rate matcher's 16-beat output FIFO is empty;
+- the return port register holds no beat (``ret_valid`` is low).
+
+A block holds its slot from the cycle after the packer takes its descriptor until the rate
+matcher has read its last circular-buffer word. A packer that waits for a descriptor takes it in
+the cycle after the descriptor beat is taken at ``dsp_*``. IDLE does not look at the dispatch
+port register, nor at the rate matcher's row queues, interleaver and beat assembly. After the
+slot of the last block held is freed, the last beats of that block can still be in those stages,
+and IDLE then reads 1 in each cycle in which none of them is in the FIFO or the return port
+register. At the ports this gives the following rules:
+
+- IDLE is 0 in a cycle in which ``ret_valid`` is high, and in a cycle in which ``ret_valid`` is
+  low and is high in the next cycle (a beat in the FIFO);
+- IDLE is 0 while ENCODING is 1, and from the second cycle after a block's descriptor beat is
+  taken until the cycle after its last data beat is taken;
+- IDLE is 1 in a cycle in which every block whose descriptor beat was taken two or more cycles
+  before has had its beat with ``ret_last`` taken in an earlier cycle;
+- in the other cycles IDLE follows the slot count, which the ports do not show. It is 0 until
+  the rate matcher has read the block's last word, and it can be 1 from then until the block's
+  last beat is taken.
+
+IDLE = 1 therefore does not mean that the return bus is drained. Software that needs every block
+returned, before a core reset for example, must see BLOCK_COUNT reach the number of blocks sent.
+BLOCK_COUNT counts a block when its beat with ``ret_last`` is taken, so in the cluster the four
+partitions' BLOCK_COUNT then add up to the cluster's BLOCK_COUNT.
+
+A read samples the partition's registers in one ``clk_core`` cycle. When rising edge ``n`` of
+``clk_core`` is the first to see ``ctl_req`` high, that is the cycle that begins at edge ``n + 2``.
 
 A table word is 64 bits. A write to the low half (``addr[2]`` = 0) is held in the partition; a
 write to the high half writes the whole word, the held low half with it. A read returns the
