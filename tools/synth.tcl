@@ -36,11 +36,7 @@ read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SDC_FILE)
 set_layout_estimate -figures {wires 1.5 wire_lag 0.7 latency_buffers 2.6 latency_growth 0.3}
 
 # CLOCK GATING
-set gate_except {}
-if {[info exists ::env(SYNTH_GATE_EXCEPT)] && $::env(SYNTH_GATE_EXCEPT) ne ""} {
-    set gate_except [list -except $::env(SYNTH_GATE_EXCEPT)]
-}
-set_clock_gating -cells $::env(SYNTH_CLOCK_GATE) -min_bits 8 {*}$gate_except
+set_clock_gating -cells $::env(SYNTH_CLOCK_GATE) -min_bits 8
 
 # BUILD
 synthesize -stages $out_dir/stages
