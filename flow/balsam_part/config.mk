@@ -35,12 +35,6 @@ SYNTH_MACRO_LIBS  = $(MACRO_LIBS)
 SYNTH_LEF_FILES   =
 SYNTH_BLACKBOXES  =
 SYNTH_CLOCK_GATE  = ICGx1_ASAP7_75t_L
-# The bus port stations keep their enable multiplexers. A gate ahead of them is
-# clocked about 100 ps before the registers that the port budgets count from,
-# so an input such as dsp_valid had about 90 ps from the pin to the gate's
-# enable and missed setup at SS; the station registers themselves sit on the
-# main tree then.
-SYNTH_GATE_EXCEPT = u_dsp_port u_ret_port u_ft_station
 
 # DFFHQx4 has no scan twin. Scan flops come in later by swap, so synthesis
 # uses none, and the small xp and x1p cells are left out as in the platform.
