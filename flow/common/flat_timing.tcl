@@ -117,9 +117,17 @@ proc pin_time {pin limit kind} {
 # An input must arrive no later than its maximum budget and no earlier than its
 # minimum budget after the copy's mean clock arrival. An output must leave the
 # outside no more than its maximum budget of the period, and the outside must add
-# at least its minimum budget to the hold path.
+# at least its minimum budget to the hold path. The inside is judged against the
+# same budgets, as it stands here with the pin's real load and the whole clock path.
 set report [open $out_dir/budgets_${corner}_$mode.txt w]
-puts $report [format "%-28s %-6s %-3s %8s %10s %10s" pin side lim budget used slack]
+puts $report [format "%-28s %-6s %-3s %-7s %8s %10s %10s" pin side lim part budget used slack]
+
+# Each pin's window for its budgets, from both sides: what the outside takes and
+# what the inside leaves, as delays outside the pin after the copy's mean clock
+# arrival. A maximum budget must lie between outside_max and inside_max, a minimum
+# budget between inside_min and outside_min.
+set windows [open $out_dir/pins_${corner}_$mode.tsv w]
+puts $windows [join {copy port direction outside_max inside_max inside_min outside_min} \t]
 set crossing_pins {}
 set group_worst {}
 set group_pins {}
@@ -136,33 +144,49 @@ foreach copy $copies {
         set matched ""
         dict for {key limits} $budgets {
             lassign $key side pattern
-            if {$side eq $direction && [string match $pattern $name]} { set matched $limits }
+            # Bit names are listed as they are, and their brackets are no glob class.
+            if {$side eq $direction && ($pattern eq $name || [string match $pattern $name])} { set matched $limits }
         }
         if {$matched eq ""} continue
         lappend crossing_pins $pin
+
+        if {$direction eq "input"} {
+            set window [list [pin_time $pin max arrival] [pin_time $pin max required] \
+                [pin_time $pin min required] [pin_time $pin min arrival]]
+            set window [lmap time $window { expr {$time eq "" ? "" : $time - $reference} }]
+        } else {
+            lassign [list [pin_time $pin max required] [pin_time $pin max arrival] \
+                [pin_time $pin min arrival] [pin_time $pin min required]] outside_max inside_max inside_min outside_min
+            set window {}
+            foreach time [list $outside_max $inside_max] {
+                lappend window [expr {$time eq "" ? "" : $period - $setup_uncertainty - ($time - $reference)}]
+            }
+            foreach time [list $inside_min $outside_min] {
+                lappend window [expr {$time eq "" ? "" : $reference + $hold_uncertainty - $time}]
+            }
+        }
+        puts $windows [join [list $copy $name $direction {*}[lmap time $window { \
+            expr {$time eq "" ? "-" : [format %.1f $time]} }]] \t]
+
         set group "$copy [lindex [split $name _] 0]_* $direction"
         dict lappend group_pins $group $pin
+        lassign $window outside_max inside_max inside_min outside_min
         dict for {limit budget} $matched {
-            set kind [expr {$direction eq "input" ? "arrival" : "required"}]
-            set time [pin_time $pin $limit $kind]
-            if {$time eq ""} continue
-            if {$direction eq "input"} {
-                set used [expr {$time - $reference}]
-            } elseif {$limit eq "max"} {
-                set used [expr {$period - $setup_uncertainty - ($time - $reference)}]
-            } else {
-                set used [expr {$reference + $hold_uncertainty - $time}]
-            }
-            set slack [expr {$limit eq "max" ? $budget - $used : $used - $budget}]
-            puts $report [format "%-28s %-6s %-3s %8.1f %10.1f %10.1f" [get_full_name $pin] $direction $limit $budget $used $slack]
-            set key "$group $limit"
-            if {![dict exists $group_worst $key] || $slack < [lindex [dict get $group_worst $key] 0]} {
-                dict set group_worst $key [list $slack $name $used $budget]
+            foreach side {outside inside} {
+                set used [set ${side}_$limit]
+                if {$used eq ""} continue
+                set slack [expr {($limit eq "max") == ($side eq "outside") ? $budget - $used : $used - $budget}]
+                puts $report [format "%-28s %-6s %-3s %-7s %8.1f %10.1f %10.1f" [get_full_name $pin] $direction $limit $side $budget $used $slack]
+                set key "$group $limit $side"
+                if {![dict exists $group_worst $key] || $slack < [lindex [dict get $group_worst $key] 0]} {
+                    dict set group_worst $key [list $slack $name $used $budget]
+                }
             }
         }
     }
 }
 close $report
+close $windows
 
 # SLACK OVER ALL PATHS, AND OVER THOSE ACROSS A PARTITION EDGE
 proc worst_through {pins delay} {
@@ -204,17 +228,19 @@ set hops {
     ret3 2 u_ret_station3.*          u_ret_reg3.*
 }
 
-# Worst path between two register groups: slack, data delay from the launching
-# clock pin, and the two ends; dashes where no path is timed
+# Worst path between two register groups, ending at a data input (the scan
+# chains also join the groups, through their scan inputs): slack, delay from the
+# launching register's clock pin (its rising clock arrival, early for hold and late
+# for setup), and the two ends; dashes where no path is timed
 proc hop_path {from to delay} {
-    set paths [find_timing_paths -from [get_cells $from] -to [get_cells $to] -path_delay $delay -sort_by_slack]
+    set paths [find_timing_paths -from [get_cells $from] -to [get_pins $to/D] -path_delay $delay -sort_by_slack]
     if {![llength $paths]} { return {- - - -} }
     set path [lindex $paths 0]
-    set points [get_property $path points]
-    set launch [get_property [lindex $points 0] arrival]
-    set arrival [get_property [lindex $points end] arrival]
+    set start [get_property $path startpoint]
+    set launch [get_property [get_pins [get_full_name [get_property $start instance]]/CLK] arrival_${delay}_rise]
+    set arrival [get_property [lindex [get_property $path points] end] arrival]
     list [format %.1f [get_property $path slack]] [format %.1f [expr {$arrival - $launch}]] \
-        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]
+        [get_full_name $start] [get_full_name [get_property $path endpoint]]
 }
 
 set hop_table [open $out_dir/hops_${corner}_$mode.tsv w]
@@ -232,12 +258,15 @@ close $hop_table
 proc format_slack {value} {
     expr {[string is double -strict $value] ? [format "%.1f ps" $value] : $value}
 }
-set budget_slack ""
+set budget_slack {outside "" inside ""}
 foreach key [lsort [dict keys $group_worst]] {
     lassign [dict get $group_worst $key] slack name used budget
-    puts [format "%s %-26s budget %6.1f ps, used %7.1f ps, slack %7.1f ps at %s" \
+    puts [format "%s %-34s budget %6.1f ps, used %7.1f ps, slack %7.1f ps at %s" \
         $run $key $budget $used $slack $name]
-    if {$budget_slack eq "" || $slack < $budget_slack} { set budget_slack $slack }
+    set side [lindex $key end]
+    if {[dict get $budget_slack $side] eq "" || $slack < [dict get $budget_slack $side]} {
+        dict set budget_slack $side $slack
+    }
 }
 puts "$run setup [format_slack $setup], hold [format_slack $hold] over all paths inside the cluster"
 puts "$run setup [format_slack $crossing_setup], hold [format_slack $crossing_hold] over paths across\
@@ -248,7 +277,8 @@ puts "$run setup [format_slack [lindex $port_slack 0]], hold [format_slack [lind
 
 set misses {}
 foreach {label value} [list setup $setup hold $hold "crossing setup" $crossing_setup \
-        "crossing hold" $crossing_hold "port budget" $budget_slack] {
+        "crossing hold" $crossing_hold "port budget outside" [dict get $budget_slack outside] \
+        "port budget inside" [dict get $budget_slack inside]] {
     if {![string is double -strict $value]} {
         lappend misses "$label (not measured)"
     } elseif {$value < 0} {
