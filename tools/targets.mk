@@ -44,7 +44,7 @@ corner_libs    = $(filter-out %FAKE.lib %250407.lib.gz,$(foreach vt,$(TARGET_VTS
 	$(sort $(wildcard $(TARGET_PLATFORM)/lib/NLDM/asap7sc7p5t_*_$(vt)_$(1)_nldm_*.lib*)))) $(SRAM_LIBS)
 SEQUENTIAL_LIBS := $(foreach vt,$(TARGET_VTS),$(TARGET_PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
 
-.PHONY: targets bus-latency vt-share ir-share flat-timing grt-views $(FLAT_RUNS)
+.PHONY: targets bus-latency vt-share ir-share flat-timing grt-views bus-geometry bus-plan bus-plan-check $(FLAT_RUNS)
 
 targets: bus-latency vt-share flat-timing ir-share
 
@@ -82,6 +82,48 @@ $(FLAT_RUNS): flat-timing-%: $(TOP_NETLIST) $(PART_NETLIST)
 	TOP_SDC=$(PROJECT_DIR)/constraints/balsam_cluster.$(mode).sdc PART_SDC=$(PROJECT_DIR)/constraints/balsam_part.$(mode).sdc \
 		$(LAYPNR) -exit -no_init -threads 2 $(PROJECT_DIR)/flow/common/flat_timing.tcl > $(FLAT_DIR)/$*.log 2>&1; \
 	status=$$?; grep -E "^($(corner)|Found|PASS|FAIL)" $(FLAT_DIR)/$*.log || tail -20 $(FLAT_DIR)/$*.log; exit $$status
+
+# INSIDE OF THE PARTITION AT ITS BUS PORTS
+# The partition alone, read like the flat runs, with zero budgets at its bus ports.
+INSIDE_RUNS := $(foreach corner,$(TARGET_CORNERS),$(foreach mode,$(TARGET_MODES),port-slack-$(corner)-$(mode)))
+
+.PHONY: port-slack $(INSIDE_RUNS)
+port-slack: $(INSIDE_RUNS)
+
+$(INSIDE_RUNS): port-slack-%: $(PART_NETLIST)
+	$(eval corner := $(word 1,$(subst -, ,$*)))
+	$(eval mode := $(word 2,$(subst -, ,$*)))
+	mkdir -p $(FLAT_DIR)
+	@CORNER=$(corner) MODE=$(mode) OUT_DIR=$(FLAT_DIR) LIB_FILES="$(call corner_libs,$(corner))" \
+	PART_NETLIST=$(PART_NETLIST) PART_SPEF=$(call level_spef,balsam_part,$(corner)) \
+	PART_SDC=$(PROJECT_DIR)/constraints/balsam_part.$(mode).sdc \
+		$(LAYPNR) -exit -no_init -threads 2 $(PROJECT_DIR)/flow/common/port_slack.tcl > $(FLAT_DIR)/$@.log 2>&1; \
+	status=$$?; grep -E "^$(corner) " $(FLAT_DIR)/$@.log || tail -20 $(FLAT_DIR)/$@.log; exit $$status
+
+# BUS GEOMETRY
+# Pins, stations, repeaters, layers and wire of every bus, read from both levels'
+# routed databases, which are only read here.
+route_db = $(call route_results,$(1))/6_final.odb
+
+bus-geometry: $(call route_db,balsam_part) $(call route_db,balsam_cluster)
+	mkdir -p $(FLAT_DIR)
+	for level in balsam_part balsam_cluster; do \
+	  LEVEL=$$level DB=$(ROUTE_BUILD)/$$level/orfs/results/asap7/$$level/base/6_final.odb OUT_DIR=$(FLAT_DIR) \
+	    $(LAYPNR) -exit -no_init -threads 2 $(PROJECT_DIR)/flow/common/bus_geometry.tcl > $(FLAT_DIR)/bus-geometry-$$level.log 2>&1 \
+	    || { tail -20 $(FLAT_DIR)/bus-geometry-$$level.log; exit 1; }; \
+	  tail -1 $(FLAT_DIR)/bus-geometry-$$level.log; \
+	done
+
+# BUS PLAN
+# Figures and port budgets from the tables above; BUS_RUN names the commit whose
+# layouts they read. bus-plan-check holds the committed constraints to the budgets,
+# derived again from the tables where they are there.
+bus-plan:
+	$(if $(BUS_RUN),,$(error BUS_RUN must name the commit of the layouts read))
+	python3 $(PROJECT_DIR)/scripts/bus_plan.py --data $(FLAT_DIR) --run $(BUS_RUN)
+
+bus-plan-check:
+	python3 $(PROJECT_DIR)/scripts/bus_plan.py --check $(if $(BUS_RUN),--data $(FLAT_DIR) --run $(BUS_RUN))
 
 # VIEWS FROM GLOBAL ROUTE
 # Each level's global-route database is only read here, never made.
