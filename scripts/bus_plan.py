@@ -25,6 +25,10 @@ BLOCK_BITS = 8
 RANGE_WINDOW = 10.0
 OUTSIDE_MARGIN = 10.0
 
+# A pin with no path on either side (dsp_last, read only by an assertion) keeps
+# the freeze's split, so that it is still constrained.
+UNTIMED = {"max": 450, "min": 0}
+
 # Stations of each hop: sending registers, station, receiving registers. A
 # partition's own registers are named with the copy.
 HOPS = {
@@ -167,12 +171,11 @@ def derive(data, mode):
         for low, high in spans:
             entries = [bits[None]] if low is None else [bits[b] for b in range(low, high + 1)]
             item = {"base": base, "direction": direction, "low": low, "high": high}
-            timed = False
             for limit in limits:
                 result = budget(entries, limit)
                 if result is None:
+                    item[limit] = (UNTIMED[limit], None, None, None)
                     continue
-                timed = True
                 value, outside_margin, inside_margin = result
                 if mode == "shift" or limit == "min":
                     # A minimum budget stays at most zero, so that no hold check of the
@@ -183,8 +186,7 @@ def derive(data, mode):
                         inside_margin -= value
                         value = 0
                 item[limit] = (value, outside_margin, inside_margin, range_window(entries, limit))
-            if timed:
-                budgets.append(item)
+            budgets.append(item)
     return budgets
 
 
@@ -324,8 +326,8 @@ class Geometry:
             sites = [to_cluster(self.places, copy, point(site.split("@")[1])) for site in row["repeater_sites"].split()]
             known = segments.get(bit)
             if known is None or float(row["wire_um"]) > known["wire"]:
-                segments[bit] = {"wire": float(row["wire_um"]), "repeaters": int(row["repeaters"]),
-                                 "layers": layer_lengths(row["layers"]), "sites": sites}
+                segments[bit] = {"wire": float(row["wire_um"]), "repeaters": {"part": int(row["repeaters"])},
+                                 "layers": layer_lengths(row["layers"]), "sites": {"part": sites}}
         return segments
 
     def outside(self, start, sink):
@@ -339,8 +341,8 @@ class Geometry:
             sites = [point(site.split("@")[1]) for site in row["repeater_sites"].split()]
             known = segments.get(bit)
             if known is None or float(row["wire_um"]) > known["wire"]:
-                segments[bit] = {"wire": float(row["wire_um"]), "repeaters": int(row["repeaters"]),
-                                 "layers": layer_lengths(row["layers"]), "sites": sites}
+                segments[bit] = {"wire": float(row["wire_um"]), "repeaters": {"top": int(row["repeaters"])},
+                                 "layers": layer_lengths(row["layers"]), "sites": {"top": sites}}
         return segments
 
 
@@ -357,13 +359,17 @@ def join_segments(*parts):
     joined = {}
     for bit in bits:
         layers = defaultdict(float)
+        repeaters = defaultdict(int)
+        sites = defaultdict(list)
         for part in parts:
             for layer, length in part[bit]["layers"].items():
                 layers[layer] += length
-        joined[bit] = {"wire": sum(part[bit]["wire"] for part in parts),
-                       "repeaters": sum(part[bit]["repeaters"] for part in parts),
-                       "layers": layers,
-                       "sites": [site for part in parts for site in part[bit]["sites"]]}
+            for level, count in part[bit]["repeaters"].items():
+                repeaters[level] += count
+            for level, places in part[bit]["sites"].items():
+                sites[level] += places
+        joined[bit] = {"wire": sum(part[bit]["wire"] for part in parts), "repeaters": repeaters,
+                       "layers": layers, "sites": sites}
     return joined
 
 
@@ -458,21 +464,25 @@ def figures(data, budgets, run):
         for hop in (1, 2):
             bits = hop_segments(geometry, bus, hop)
             if not bits:
-                rows.append([f"``{bus}``", str(hop), "not traced", "", "", ""])
+                rows.append([f"``{bus}``", str(hop), "not traced", "", "", "", "", ""])
                 continue
             wires = [bit["wire"] for bit in bits.values()]
-            repeaters = [bit["repeaters"] for bit in bits.values()]
             layers = defaultdict(float)
-            sites = []
+            sites = defaultdict(list)
             for bit in bits.values():
                 for layer, length in bit["layers"].items():
                     layers[layer] += length
-                sites += bit["sites"]
+                for level, places in bit["sites"].items():
+                    sites[level] += places
+            counts = []
+            for level in ("top", "part"):
+                numbers = [bit["repeaters"].get(level, 0) for bit in bits.values()]
+                counts.append(f"{statistics.median(numbers):.0f}, {max(numbers)}")
             rows.append([f"``{bus}``", str(hop), f"{statistics.median(wires):.0f}, {max(wires):.0f}",
-                         f"{statistics.median(repeaters):.0f}, {max(repeaters)}", layer_share(layers),
-                         site_span(sites)])
-    lines += table(["bus", "hop", "wire (um)", "repeaters", "layers (share of wire)", "repeater sites (um)"],
-                   rows, [8, 5, 12, 10, 30, 30])
+                         counts[0], counts[1], layer_share(layers), site_span(sites["top"]), site_span(sites["part"])])
+    lines += table(["bus", "hop", "wire (um)", "repeaters in the top", "repeaters in partitions",
+                    "layers (share of wire)", "top repeater sites (um)", "partition repeater sites (um)"],
+                   rows, [7, 4, 9, 9, 9, 24, 19, 19])
 
     lines += ["Hop timing", "~~~~~~~~~~", "",
               "Worst register-to-register path of each hop in func (data forward), delay from the",
@@ -499,6 +509,9 @@ def figures(data, budgets, run):
                 if limit not in item:
                     continue
                 value, outside_margin, inside_margin, window = item[limit]
+                if window is None:
+                    rows.append([f"``{range_name(item)}``", item["direction"], limit, str(value), "no path", "no path", ""])
+                    continue
                 rows.append([f"``{range_name(item)}``", item["direction"], limit, str(value),
                              f"{outside_margin:.1f}", f"{inside_margin:.1f}", f"{window:.1f}"])
         lines += table(["ports", "side", "limit", "budget", "outside margin", "inside margin", "window"], rows,

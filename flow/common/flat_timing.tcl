@@ -36,12 +36,14 @@ set period [get_property [get_clocks clk_core] period]
 set sandbox [interp create]
 $sandbox eval {
     set budgets {}
+    set clock_ports {}
     set uncertainty {setup 0 hold 0}
     proc unknown {args} {}
     proc source {args} {}
     proc get_ports {patterns} { return $patterns }
     proc all_inputs {args} { return * }
     proc all_outputs {args} { return * }
+    proc create_clock {args} { lappend ::clock_ports {*}[lindex $args end] }
     proc set_clock_uncertainty {args} {
         dict set ::uncertainty [string range [lindex $args 0] 1 end] [lindex $args 1]
     }
@@ -61,6 +63,7 @@ set channel [open $::env(PART_SDC)]
 $sandbox eval [read $channel]
 close $channel
 set budgets [$sandbox eval {set budgets}]
+set clock_ports [$sandbox eval {set clock_ports}]
 set setup_uncertainty [dict get [$sandbox eval {set uncertainty}] setup]
 set hold_uncertainty [dict get [$sandbox eval {set uncertainty}] hold]
 interp delete $sandbox
@@ -138,16 +141,19 @@ foreach copy $copies {
     foreach pin [get_pins $copy/*] {
         set name [string range [get_full_name $pin] [string length $copy/] end]
         set direction [get_property $pin direction]
-        if {[get_property $pin is_clock] || $name eq "test_mode"} continue
+        if {[get_property $pin is_clock] || $name in $clock_ports || $name eq "test_mode"} continue
         # Scan ports carry no data in func. Their paths stay among all paths.
         if {$mode eq "func" && [string match scan_* $name]} continue
-        set matched ""
+        # A later command sets only the limits it names, as in SDC. Bit names are
+        # listed as they are, and their brackets are no glob class.
+        set matched {}
         dict for {key limits} $budgets {
             lassign $key side pattern
-            # Bit names are listed as they are, and their brackets are no glob class.
-            if {$side eq $direction && ($pattern eq $name || [string match $pattern $name])} { set matched $limits }
+            if {$side eq $direction && ($pattern eq $name || [string match $pattern $name])} {
+                set matched [dict merge $matched $limits]
+            }
         }
-        if {$matched eq ""} continue
+        if {![dict size $matched]} continue
         lappend crossing_pins $pin
 
         if {$direction eq "input"} {
