@@ -72,6 +72,7 @@ function_lane() {
     step model-test make model-test
     step tables make tables
     step designs make designs-check
+    step bus-budgets python3 scripts/bus_plan.py --check
     step lint make lint
     step vectors make vectors
 

@@ -16,32 +16,91 @@ name = "shift"
 sdc = ["constraints/balsam_part.shift.sdc"]
 
 # BUS PORT BUDGETS
-# Each hop of the bus plan leaves 450 ps outside the partition (station, wire and the
-# other side's register) and 264 ps between the pin and the partition's port register.
+# Written by scripts/bus_plan.py: for each group, the least maximum and the
+# greatest minimum of its ranges' budgets (doc/bus_plan.rst).
 [[timing.port]]
-name = "dsp_*"
+name = "dsp_data*"
 modes = ["func"]
-input_ns = [0.0, 0.450]
-output_ns = [0.0, 0.450]
+input_ns = [0.000, 0.388]
 
 [[timing.port]]
-name = "fti_*"
+name = "dsp_last"
 modes = ["func"]
-input_ns = [0.0, 0.450]
-output_ns = [0.0, 0.450]
+input_ns = [0.000, 0.450]
 
 [[timing.port]]
-name = "ret_*"
+name = "dsp_ready"
 modes = ["func"]
-input_ns = [0.0, 0.450]
-output_ns = [0.0, 0.450]
+output_ns = [0.000, 0.394]
 
 [[timing.port]]
-name = "fto_*"
+name = "dsp_valid"
 modes = ["func"]
-input_ns = [0.0, 0.450]
-output_ns = [0.0, 0.450]
+input_ns = [0.000, 0.400]
 
+[[timing.port]]
+name = "fti_data*"
+modes = ["func"]
+input_ns = [0.000, 0.386]
+
+[[timing.port]]
+name = "fti_last"
+modes = ["func"]
+input_ns = [0.000, 0.428]
+
+[[timing.port]]
+name = "fti_ready"
+modes = ["func"]
+output_ns = [0.000, 0.412]
+
+[[timing.port]]
+name = "fti_valid"
+modes = ["func"]
+input_ns = [0.000, 0.357]
+
+[[timing.port]]
+name = "fto_data*"
+modes = ["func"]
+output_ns = [0.000, 0.438]
+
+[[timing.port]]
+name = "fto_last"
+modes = ["func"]
+output_ns = [0.000, 0.263]
+
+[[timing.port]]
+name = "fto_ready"
+modes = ["func"]
+input_ns = [0.000, 0.390]
+
+[[timing.port]]
+name = "fto_valid"
+modes = ["func"]
+output_ns = [0.000, 0.459]
+
+[[timing.port]]
+name = "ret_data*"
+modes = ["func"]
+output_ns = [-0.005, 0.444]
+
+[[timing.port]]
+name = "ret_last"
+modes = ["func"]
+output_ns = [0.000, 0.393]
+
+[[timing.port]]
+name = "ret_ready"
+modes = ["func"]
+input_ns = [0.000, 0.385]
+
+[[timing.port]]
+name = "ret_valid"
+modes = ["func"]
+output_ns = [0.000, 0.382]
+
+# CONTROL PORT BUDGETS
+# The acknowledge and read data are registered by the cluster in clk_core and keep
+# the freeze's 450 ps outside.
 [[timing.port]]
 name = "ctl_ack"
 modes = ["func"]
