@@ -222,11 +222,13 @@ The review of C1 to C7 found no fault in C2, C4 and the start rule of C5, and th
        plan, and the two partition trees add at least 37 ps of on-chip variation. The top then
        needs about 222 ps against its 206 ps share.
      - medium
-     - Open. The budgets are to be split again from the routed pin positions. On the routed
-       layouts of 5f5a6ad with extracted parasitics, flat timing puts the far hop 20.8 ps over its
-       450 ps budget at ``u_part3``'s ``dsp`` inputs and 8.2 ps over at ``u_part2``'s ``fto``
-       outputs.
-     - flat timing across both levels (listed in ``signoff/pending``)
+     - The budgets are split again from the routed layouts, by port group and by range of pins
+       along the edge, each with the outside's need of the worst copy and the inside's room of
+       the partition alone (``doc/bus_plan.rst``). Far-hop outputs now get up to 482 ps. On the
+       layouts of b34eb5c every outside need is within its new budget in func at SS and FF.
+     - ``scripts/bus_plan.py --check`` (a landing check) on the constraints; flat timing across
+       both levels against the new budgets (``doc/bus_plan.rst``, ``runs/bus_plan.rst``); the
+       partition's layout built with them (open)
    * - C-F2
      - The top's acknowledge and read-data registers of C3 are now clocked 634 ps late, which
        would break the 714 ps bound of the crossing into ``clk_ctl``.
@@ -254,10 +256,11 @@ The review of C1 to C7 found no fault in C2, C4 and the start rule of C5, and th
      - No level holds a minimum-delay budget for the hops across the partition boundary, where
        the whole clock insertion is uncommon at FF.
      - low
-     - Open. Flat timing at FF measured +22.6 ps of hold across partition edges on the routed
-       layouts' extraction at 5f5a6ad; the hops are to get a hold budget when the port budgets
-       are split again.
-     - flat timing across both levels
+     - Every bus port now has a minimum budget, derived with the maximum ones and never above
+       zero. The north pair's ``fto_*`` outputs, whose outside adds less than zero to the hold
+       path, get -19 to -40 ps, and ``ret_data`` -5 ps, in func and shift.
+     - ``scripts/bus_plan.py --check``; flat timing in func and shift at SS and FF against the
+       minimum budgets (``doc/bus_plan.rst``)
    * - C-F6
      - The 5.4 um feedthrough strip holds 112 M5 tracks for 131 feedthrough nets, the north row
        had 0.78 um free above it, the band pins end at 163.2 um rather than 167.7 um, and C1 named

@@ -433,10 +433,16 @@ station's clock-to-output, 30 ps of setup and 20 ps of uncertainty:
      - 80 ps
      - 244 ps inside a partition
 
-The hop needs about 406 ps of the 714 ps. Each partition has 264 ps (244 after uncertainty) between a pin and its port
-register and leaves 450 ps outside, for the station, the wire between the partitions and the
-other side's register. These are the partition's port budgets in ``signoff/balsam_part.toml``;
-the control acknowledge and read data, which the top registers in ``clk_core``, have the same.
+The hop needs about 406 ps of the 714 ps. At the freeze each partition had 264 ps (244 after
+uncertainty) between a pin and its port register and left 450 ps outside, for the station, the
+wire between the partitions and the other side's register. The control acknowledge and read
+data, which the top registers in ``clk_core``, keep that split.
+
+The bus port budgets are now derived from the routed layouts of both levels, by port group and
+by range of pins along the edge, with a maximum and a minimum budget for each range and the
+margins of both sides. The `bus plan notes <bus_plan.rst>`_ give the measured stations, layers,
+repeater sites, wire and hop delays of the eight buses, the derivation, and flat timing against
+the budgets.
 
 Floorplan
 ---------

@@ -13,7 +13,7 @@ The design is **not signed off**. Both levels are routed to GDS with no router v
 partition had a whole sign-off run at a49a868, and the cluster at e826f33. The partition's last
 setup misses are now mended on the routed database by an ECO (`runs/balsam_part_eco.rst`),
 judged by runs of single sign-off groups at aedd4a1. The misses left (bus inputs on the freeze's
-port budgets, one SRAM read path, shift hold on the control inputs, slew at both levels, the
+port budgets, now derived again from the routed layouts in `doc/bus_plan.rst`, one SRAM read path, shift hold on the control inputs, slew at both levels, the
 static drop, the M4 via rule and the far-hop budgets) stand in `signoff/pending` with their
 figures.
 
@@ -44,8 +44,8 @@ their run.
 | clock insertion | partition-facing registers in step with the partitions | trunk 260 ps, partitions' registers 634 ps, facing registers 646 ps, port registers within 11.4 ps of the mean (limit 35.7), at 2edc3b5 | `runs/balsam_cluster_clock_tree.rst` |
 | channel between partitions | at most 10 um | 8.1 um | cluster floorplan |
 | planned size | about 72,000 cells per partition, 35,000 top | 113,192 cells per partition, 97,245 in the top | `runs/balsam_part_size.rst`, `runs/balsam_part_route.rst` |
-| bus latency | two register hops each way, equal for all partitions | two hops on every loaded bit of all eight buses | `make bus-latency` on the sign-off netlists of 5f5a6ad |
-| flat timing across both levels | meets the bus plan's budgets | on the layouts of aedd4a1 with the router's extraction, func: far-hop outputs 21.3 ps over their 450 ps budget at SS, north-pair return outputs 33.9 ps under the zero minimum budget at SS, setup inside the top -4.0 ps at SS, hold +3.2 ps at FF; shift not run | `runs/flat_timing.rst` |
+| bus latency | two register hops each way, equal for all partitions | two hops on every loaded bit of all eight buses | `make bus-latency` on the sign-off netlists of 5f5a6ad and on the final netlists of b34eb5c |
+| flat timing across both levels | meets the bus plan's budgets | on the layouts of b34eb5c with the router's extraction, against the bus budgets derived from them: the outside meets every budget in func and shift at SS and FF; the inside, on a partition not yet built with them, is over by up to 7.5 ps at SS and 18.7 ps short of one minimum at FF; setup inside the top -4.0 ps at SS, hold +3.2 ps at FF | `doc/bus_plan.rst`, `runs/bus_plan.rst` |
 | scan | 16 chains per partition, 8 in the top | 16 chains of 1,619 to 1,620 flops; 7 of 6,064 to 6,065 and one of 95 on `clk_ctl`; every chain shifts in simulation | `make scan-sim` |
 
 ## Layout of the repository
