@@ -11,7 +11,6 @@ from pathlib import Path
 PROJECT = Path(__file__).resolve().parent.parent
 CORNERS = ("SS", "FF")
 MODES = ("func", "shift")
-COPIES = ("u_part0", "u_part1", "u_part2", "u_part3")
 BUS_PORT = re.compile(r"^(dsp|fti|ret|fto)_")
 BIT = re.compile(r"^(\w+)\[(\d+)\]$")
 NAME_BIT = re.compile(r"data\\?\[(\d+)\\?\]")
@@ -19,8 +18,8 @@ NAME_BIT = re.compile(r"data\\?\[(\d+)\\?\]")
 # MARGINS
 # Ranges are whole blocks of BLOCK_BITS pins in edge order, joined while the
 # range keeps RANGE_WINDOW ps between what the outside takes and what the inside
-# leaves. A budget gives the outside up to OUTSIDE_MARGIN ps, never more than half
-# the window, and the inside the rest.
+# leaves, and halved where one block cannot keep it. A budget gives the outside up
+# to OUTSIDE_MARGIN ps, never more than half the window, and the inside the rest.
 BLOCK_BITS = 8
 RANGE_WINDOW = 10.0
 OUTSIDE_MARGIN = 10.0
@@ -327,7 +326,7 @@ class Geometry:
             known = segments.get(bit)
             if known is None or float(row["wire_um"]) > known["wire"]:
                 segments[bit] = {"wire": float(row["wire_um"]), "repeaters": {"part": int(row["repeaters"])},
-                                 "layers": layer_lengths(row["layers"]), "sites": {"part": sites}}
+                                 "layers": layer_lengths(row["layers"]), "sites": {"part": sites}, "over": 0.0}
         return segments
 
     def outside(self, start, sink):
@@ -342,7 +341,8 @@ class Geometry:
             known = segments.get(bit)
             if known is None or float(row["wire_um"]) > known["wire"]:
                 segments[bit] = {"wire": float(row["wire_um"]), "repeaters": {"top": int(row["repeaters"])},
-                                 "layers": layer_lengths(row["layers"]), "sites": {"top": sites}}
+                                 "layers": layer_lengths(row["layers"]), "sites": {"top": sites},
+                                 "over": float(row["over_partitions_um"])}
         return segments
 
 
@@ -369,7 +369,7 @@ def join_segments(*parts):
             for level, places in part[bit]["sites"].items():
                 sites[level] += places
         joined[bit] = {"wire": sum(part[bit]["wire"] for part in parts), "repeaters": repeaters,
-                       "layers": layers, "sites": sites}
+                       "layers": layers, "sites": sites, "over": sum(part[bit]["over"] for part in parts)}
     return joined
 
 
@@ -464,7 +464,7 @@ def figures(data, budgets, run):
         for hop in (1, 2):
             bits = hop_segments(geometry, bus, hop)
             if not bits:
-                rows.append([f"``{bus}``", str(hop), "not traced", "", "", "", "", ""])
+                rows.append([f"``{bus}``", str(hop), "not traced", "", "", "", "", "", ""])
                 continue
             wires = [bit["wire"] for bit in bits.values()]
             layers = defaultdict(float)
@@ -478,11 +478,14 @@ def figures(data, budgets, run):
             for level in ("top", "part"):
                 numbers = [bit["repeaters"].get(level, 0) for bit in bits.values()]
                 counts.append(f"{statistics.median(numbers):.0f}, {max(numbers)}")
+            over = [bit["over"] for bit in bits.values()]
             rows.append([f"``{bus}``", str(hop), f"{statistics.median(wires):.0f}, {max(wires):.0f}",
-                         counts[0], counts[1], layer_share(layers), site_span(sites["top"]), site_span(sites["part"])])
-    lines += table(["bus", "hop", "wire (um)", "repeaters in the top", "repeaters in partitions",
-                    "layers (share of wire)", "top repeater sites (um)", "partition repeater sites (um)"],
-                   rows, [7, 4, 9, 9, 9, 24, 19, 19])
+                         f"{statistics.median(over):.0f}, {max(over):.0f}", counts[0], counts[1], layer_share(layers),
+                         site_span(sites["top"]), site_span(sites["part"])])
+    lines += table(["bus", "hop", "wire (um)", "top's wire over partitions (um)", "repeaters in the top",
+                    "repeaters in partitions", "layers (share of wire)", "top repeater sites (um)",
+                    "partition repeater sites (um)"],
+                   rows, [7, 4, 8, 8, 8, 8, 22, 17, 17])
 
     lines += ["Hop timing", "~~~~~~~~~~", "",
               "Worst register-to-register path of each hop in func (data forward), delay from the",

@@ -17,9 +17,20 @@ proc net_wire {net dbu} {
     $shapes begin $wire
     while {[$shapes next $shape]} {
         if {[$shape isVia]} continue
+        set length [expr {max([$shape getDX], [$shape getDY]) / double($dbu)}]
         set layer [[$shape getTechLayer] getName]
+        # Wire of the top over a partition is kept apart as "over".
+        set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+        set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+        foreach box $::partition_boxes {
+            lassign $box x0 y0 x1 y1
+            if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+                dict set lengths over [expr {([dict exists $lengths over] ? [dict get $lengths over] : 0.0) + $length}]
+                break
+            }
+        }
         if {![dict exists $lengths $layer]} { dict set lengths $layer 0.0 }
-        dict set lengths $layer [expr {[dict get $lengths $layer] + max([$shape getDX], [$shape getDY]) / double($dbu)}]
+        dict set lengths $layer [expr {[dict get $lengths $layer] + $length}]
     }
     return $lengths
 }
@@ -65,13 +76,18 @@ proc trace {table start start_xy net keep dbu {repeaters {}} {wire {}} {gates 0}
 
 proc write_row {table start start_xy sink sink_xy repeaters gates wire} {
     set total 0.0
+    set over 0.0
     set layers {}
     foreach {layer length} $wire {
+        if {$layer eq "over"} {
+            set over $length
+            continue
+        }
         set total [expr {$total + $length}]
         lappend layers [format "%s:%.1f" $layer $length]
     }
     puts $table [join [list $start $start_xy $sink $sink_xy [llength $repeaters] $gates [format %.1f $total] \
-        [join $layers " "] [join $repeaters " "]] \t]
+        [format %.1f $over] [join $layers " "] [join $repeaters " "]] \t]
 }
 
 # Registers of each station: count, bounding box and centre, in um
@@ -98,7 +114,8 @@ proc write_groups {file block pattern dbu} {
     close $table
 }
 
-set header [join {start start_xy sink sink_xy repeaters gates wire_um layers repeater_sites} \t]
+set header [join {start start_xy sink sink_xy repeaters gates wire_um over_partitions_um layers repeater_sites} \t]
+set partition_boxes {}
 read_db $::env(DB)
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -141,6 +158,12 @@ if {$level eq "balsam_part"} {
     set station {^(u_(?:dsp_reg|dsp_station|ret_station|ret_reg)\d)[./]}
     set keep {^u_part\d/(dsp|fti|ret|fto)_|^u_(dsp_reg|dsp_station|ret_station|ret_reg)\d[./].*/D$}
 
+    foreach inst [$block getInsts] {
+        if {[regexp {^u_part\d$} [$inst getName]]} {
+            set box [$inst getBBox]
+            lappend partition_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
     set places [open $out_dir/geometry_partitions.tsv w]
     puts $places [join {instance orient x_min y_min x_max y_max} \t]
     set table [open $out_dir/geometry_top.tsv w]
