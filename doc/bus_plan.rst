@@ -34,8 +34,12 @@ Notes on the layout
   an ``fti_*`` pin to the station is 94 um at the median, and from the station to an ``fto_*``
   pin 91 um.
 - Between partitions the top routes each far-hop bit up the spine edge, with its repeaters at
-  x 259 to 262 um (west pair) and 349 to 352 um (east pair). M7 carries 11% to 25% of the wire of
+  x 259 to 262 um (west pair) and 349 to 352 um (east pair). M7 carries 6% to 25% of the wire of
   the hops that cross a partition edge, and M6 up to 10%.
+- The top's router takes some bus wires over the partitions, which the plan keeps free of the
+  top's signals. Of the traced segments of the top, 295 run more than 5 um inside a partition
+  outline, 10.4 mm in all and up to 110 um on one bit of ``ret0``'s first hop. Most bits have
+  none (the median is zero on every hop but two, 6 and 16 um).
 - The hop delays are those of the worst register-to-register path into the data inputs of the
   receiving group. On the short hops in the top that path is the station's select and enable,
   not the wire.
@@ -203,4 +207,6 @@ Open
 - Flat timing and the partition alone disagree on the inside of the outputs, by the output load
   of the constraints (5 fF against the top's wire) and by the top's part of the clock tree in
   hold. The budgets follow the partition alone.
-- None of these figures is from the sign-off extraction.
+- The top's bus wires over the partitions (10.4 mm) are against the plan and are not yet held
+  off by the cluster's routing settings.
+- None of these figures is from the sign-off extraction, except the sign-off sessions named.
