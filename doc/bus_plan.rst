@@ -194,7 +194,9 @@ inside, as expected on a layout that was optimized against the old budgets:
 The sign-off command's own timing sessions of the partition alone (its extraction, run for the
 ``sdc`` check on the layouts of b34eb5c with these budgets) read -19.9 ps at SS in func on the two
 SRAM read endpoints already listed, and +5.4 ps at the worst bus input (``fti_data[13]``), where
-the freeze's budgets gave -32.4 ps on 104 bus inputs.
+the freeze's budgets gave -32.4 ps on 104 bus inputs at aedd4a1. No bus port is negative in
+those sessions, in func or shift at SS, TT or FF. The least hold is +10.3 ps (``fti_data[83]``
+at FF), and the ``fto_data[78]`` output keeps +26.2 ps of hold at FF against its -40 ps budget.
 
 Open
 ----

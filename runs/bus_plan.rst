@@ -73,7 +73,11 @@ Checks
   on a changed sign-off entry, and on a bus port delay added after the section in the shift
   constraints. It passes on the committed files.
 - The new constraints were read in a timing session of the partition alone in each mode, and by
-  the sign-off command's timing sessions at SS and FF in func and at SS in shift.
+  the sign-off command's timing sessions in func and shift at SS, TT and FF. On the layouts of
+  b34eb5c these read: func setup -19.9 ps at SS (the two SRAM endpoints only), +57.6 ps at TT,
+  +90.1 ps at FF; func hold +7.2 ps at FF; shift hold -3.1 ps at FF on the ``ctl_wdata`` inputs
+  already listed. No bus port is negative in any of them; the least is +5.4 ps of setup at
+  ``fti_data[13]`` (SS) and +10.3 ps of hold at ``fti_data[83]`` (FF).
 - ``make bus-latency`` on the final netlists of b34eb5c: two hops on every loaded bit.
 
 Not checked
