@@ -143,10 +143,14 @@ soft_blockage [expr {$table_x0 + $table_width}] $table_low $table_x1 [expr {$tab
 
 # INNER CORNERS
 # Every wire between the band over a south pair and the open area turns round
-# the pair's inner corner, where cells can be wired from two sides only.
+# the pair's inner corner, where cells can be wired from two sides only. Timing
+# repair once put 97 buffers into the 10 x 20 um beside one corner under a soft
+# blockage, and detailed routing left 82 violations there, so these are hard.
 set pad $::env(CORNER_PAD)
-soft_blockage $open_x0 [expr {$band_y0 - $pad}] [expr {$open_x0 + $pad}] [expr {$band_y0 + $pad}]
-soft_blockage [expr {$open_x1 - $pad}] [expr {$band_y0 - $pad}] $open_x1 [expr {$band_y0 + $pad}]
+foreach corner_x [list $open_x0 [expr {$open_x1 - $pad}]] {
+    odb::dbBlockage_create $block [expr {round($corner_x * $dbu)}] [expr {round(($band_y0 - $pad) * $dbu)}] \
+        [expr {round(($corner_x + $pad) * $dbu)}] [expr {round(($band_y0 + $pad) * $dbu)}]
+}
 
 # EDGE STRIPS
 # The north row and the table stack stop up to 2.16 um short of the core's top,
