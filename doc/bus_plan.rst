@@ -201,6 +201,8 @@ at FF), and the ``fto_data[78]`` output keeps +26.2 ps of hold at FF against its
 Open
 ----
 
+- The sign-off command's ``sdc`` check has not given a verdict on these constraints
+  (``runs/bus_plan.rst``).
 - The partition has not been built with these budgets. Its flow now optimizes against them, and
   the figures above must be taken again on the new layouts of both levels.
 - ``dsp_data[25]`` has no window on this layout (-0.7 ps). Its budget splits the shortfall.

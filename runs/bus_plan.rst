@@ -83,9 +83,10 @@ Checks
 Not checked
 -----------
 
-- The sign-off command's ``sdc`` check gave no verdict: the first run was stopped by our own
-  time-out after the sessions above, and a second was still running when this record was
-  written.
+- The sign-off command's ``sdc`` check gave no verdict. Of three runs of ``--only sdc``, the
+  first two were stopped by our own time-outs (25 and 55 minutes) and the third by hand, each
+  while the func audit session at SS was still running (over 30 minutes in the third). The
+  timing sessions above finished in the second and third runs.
 - The partition has not been built against these budgets, and no figure here is from a layout
   that was. The ranges follow this pair of layouts bit by bit.
 - No figure is from the sign-off extraction except the sign-off sessions named above.
