@@ -3,6 +3,31 @@
 # extraction only from the SPEF file.
 set_propagated_clock [all_clocks]
 
+# ROUTER VIOLATIONS
+# Where the router ends with violations (three wires round an inner SRAM corner
+# of the partition), the nets it names get new guides and are routed again,
+# for at most two rounds. Extraction stops on a short, so this comes first.
+set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
+for {set round 1} {$round <= 2} {incr round} {
+    set stream [open $drc_report]
+    set nets [lsort -unique [regexp -all -inline {net:[^ \n]+} [read $stream]]]
+    close $stream
+    if {[llength $nets] == 0} {
+        break
+    }
+    puts "router violations, round $round: [llength $nets] nets routed again"
+    global_route -start_incremental
+    foreach name $nets {
+        set net [[ord::get_db_block] findNet [string range $name 4 end]]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/maze.log \
+        -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+}
+
 # ROUTED ECO
 # A level with ROUTED_ECO set mends its last setup, hold and slew misses on
 # the routed database. The constraints are read again with the tree built,
