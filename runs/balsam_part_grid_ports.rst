@@ -1,0 +1,112 @@
+Partition grid, port budgets and routing at the inner corners
+==============================================================
+
+These runs took the partition from the layout of b34eb5c (the routed ECO of aedd4a1, rebuilt
+on a new machine with the same figures: route -22.8 ps, TNS -0.42 ns, hold +1.0 ps) to the
+layout of this record's commit. Every flow run used 8 threads unless the table says otherwise,
+and the RTL is unchanged.
+
+What the reports showed
+-----------------------
+
+Sign-off slack at SS in func on the b34eb5c layout failed on 106 endpoints. Timing the worst of
+each kind with the sign-off's own inputs split them into three causes:
+
+- ``dsp_valid``, ``ret_ready`` and ``fto_ready`` into the enables of inferred clock gates of the
+  port stations. A gate is clocked about 100 ps before the register that the port budget counts
+  from (the gate at 275 ps, the reference register at 375 ps), so an input with a 450 ps budget
+  had 90 ps from the pin to the gate's enable::
+
+      825.1   input external delay (reference 375.1 + 450)
+      947.7   clockgate$_23/ENA
+      915.3   data required time
+      -32.4   slack (VIOLATED)
+
+- ``fti_data`` and ``dsp_data`` into the station registers, whose clock arrives behind a gate
+  about 60 ps before the reference, with hold buffers on the input (85 ps on ``fti_data[107]``).
+- Two SRAM read paths, ``u_bank1.u_sram0`` into ``u_rate_matcher.u_fetch.b_words`` (-19.9 ps),
+  where the read data pin drives 56 fF of wire and an AOI221 input 217 ps away.
+
+The static drop (1.72% on VDD, 1.69% on VSS against 1.0%, reproduced by a run of ir alone on
+this machine) peaked at a clock leaf buffer at (130.25, 254.07) um. That point is at the top of
+the pin channel between ``u_bank2.u_sram1`` and ``u_bank3.u_sram1``. The regular M3 strap pair
+under x 131.0 um lies inside the SRAM's 1 um halo and is cut over the SRAM's height, so the rails
+on that side of the channel were fed from the pair at x 120.2 um, 10 um away. Of the 90
+instances over 1%, 84 lay in such channels, near their ends.
+
+Fixes
+-----
+
+- **SRAM supply vias.** The grid joins each M5 strap to an SRAM's 96 nm M4 stripe with a via
+  whose M4 plate covers the crossing. The SRAMs have no layout, so the 96 nm plate stands alone
+  and breaks M4.W.3. A grid step (``flow/balsam_part/post_pdn.tcl``) trims all 9,533 plates to
+  72 nm. The DRC windows over the SRAMs (``runs/balsam_part_drc_windows.rst``) went from 2,800
+  M4.W.3 markers to none.
+- **Channel straps.** Every pin channel of up to 20 um gets an M3 pair under each M5 strap that
+  clears both halos (six pairs), so no rail in a channel is more than about 5 um from a strap.
+- **Port budgets.** The budgets of ``doc/bus_plan.rst`` (by range of pins, derived from the
+  b34eb5c layouts) replace the freeze's 450 ps in the flow and sign-off constraints.
+- **Control inputs in shift.** The flow takes the control inputs' earliest arrival 10 ps before
+  its reference, since with both corners loaded it read their shift hold 3 ps better than
+  sign-off does.
+- **Inner corners.** With the new budgets, timing repair legalized 97 buffers into the 10 x 20 um
+  beside the inner corner of the south-west pair, under its soft blockage, and detailed routing
+  ended with 82 violations there. The rows are now cut out of both corner boxes. The router then
+  left 3 violations on wires turning round the same corner, and the routed stage gives the nets
+  it names new guides and routes them again before extraction.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - global route (ps, ns)
+     - route (ps, ns)
+     - hold (ps)
+     - router DRC
+   * - b34eb5c
+     - none (rebuilt)
+     - -185.3, -41.3
+     - -22.8, -0.42
+     - +1.0
+     - 0
+   * - part-trim (6 threads)
+     - via trim, control inputs
+     - -197.9, -47.3
+     - -16.8, -0.37
+     - +1.5
+     - 0
+   * - part-ungated (6 threads)
+     - as above, no clock gates at the three port stations
+     - -244.9, -119.2
+     - stopped: 77 shorts
+     -
+     - failed
+   * - part-straps (5 threads)
+     - via trim, control inputs, channel straps
+     - -245.4, -63.9
+     - -49.1, -1.40
+     - +10.1
+     - 0
+   * - part-budgets
+     - as above, derived port budgets
+     - -165.3, -19.2
+     - stopped: 82 violations at the inner corner
+     -
+     - failed
+   * - part-corners
+     - as above, rows cut out of the inner corners
+     - -216.0, -44.8
+     - stopped: 3 violations at the same corner
+     -
+     - failed
+
+Ungating the port stations was not kept. The station's multiplexers filled the feedthrough
+strip, which is 5.4 um wide, and the run with only ``u_dsp_port`` and ``u_ret_port`` ungated
+read -535.1 ps at global route and was stopped. The worst endpoints of part-straps at route were
+``dsp_valid`` into clock gates on the freeze's budget, which the derived budgets address. A hard
+placement blockage over the corners was tried first and stopped in detailed placement, since
+99 fixed end caps lay under it.
