@@ -1,6 +1,6 @@
 # Bus port budgets of balsam_part in func mode, written by scripts/bus_plan.py
 # from flat timing of the routed layouts at b34eb5c. The same lines stand in
-# constraints/balsam_part.func.sdc and constraints/balsam_part.flow.sdc, after {*}$core is set.
+# constraints/balsam_part.func.sdc, after {*}$core is set.
 
 set_input_delay {*}$core -max 429 [get_ports {dsp_data[0] dsp_data[1] dsp_data[2] dsp_data[3]}]
 set_input_delay {*}$core -min 0 [get_ports {dsp_data[0] dsp_data[1] dsp_data[2] dsp_data[3]}]

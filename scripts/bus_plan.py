@@ -42,7 +42,9 @@ HOPS = {
 }
 
 SDC_FILES = {
-    "func": ["constraints/balsam_part.func.sdc", "constraints/balsam_part.flow.sdc"],
+    # The flow keeps the freeze's 450 ps budgets until a layout built with these
+    # routes clean (runs/balsam_part_grid_ports.rst).
+    "func": ["constraints/balsam_part.func.sdc"],
     "shift": ["constraints/balsam_part.shift.sdc"],
 }
 FRAGMENT = "constraints/balsam_part.bus_budgets.{mode}.sdc"

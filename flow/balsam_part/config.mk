@@ -74,7 +74,6 @@ export MACRO_PLACE_HALO   = 1 1
 export MACRO_ROWS_HALO_X  = 1
 export MACRO_ROWS_HALO_Y  = 1
 export PDN_TCL            = $(PART_FLOW)/pdn.tcl
-export POST_PDN_TCL       = $(PART_FLOW)/post_pdn.tcl
 
 # Routing stops at M5, so M6 and M7 stay free over the partition.
 export MIN_ROUTING_LAYER     = M2

@@ -143,49 +143,10 @@ soft_blockage [expr {$table_x0 + $table_width}] $table_low $table_x1 [expr {$tab
 
 # INNER CORNERS
 # Every wire between the band over a south pair and the open area turns round
-# the pair's inner corner, where cells can be wired from two sides only. Timing
-# repair once legalized 97 buffers into the 10 x 20 um beside one corner, under
-# its soft blockage, and detailed routing left 82 violations there. The rows are
-# therefore cut out of each corner box, which no legalizer can fill, and the
-# soft blockage keeps global placement out.
-proc cut_rows_out {x0 y0 x1 y1} {
-    set block [ord::get_db_block]
-    set dbu [$block getDefUnits]
-    set box_x0 [expr {round($x0 * $dbu)}]
-    set box_x1 [expr {round($x1 * $dbu)}]
-    set box_y0 [expr {round($y0 * $dbu)}]
-    set box_y1 [expr {round($y1 * $dbu)}]
-    set shortest [expr {round(2.0 * $dbu)}]
-    foreach row [$block getRows] {
-        set bbox [$row getBBox]
-        if {[$bbox xMax] <= $box_x0 || [$bbox xMin] >= $box_x1 || [$bbox yMax] <= $box_y0 || [$bbox yMin] >= $box_y1} {
-            continue
-        }
-        set site [$row getSite]
-        set step [$site getWidth]
-        set name [$row getName]
-        set orient [$row getOrient]
-        set row_x0 [$bbox xMin]
-        set row_x1 [$bbox xMax]
-        set row_y [$bbox yMin]
-        odb::dbRow_destroy $row
-        set west_sites [expr {($box_x0 - $row_x0) / $step}]
-        if {$west_sites * $step >= $shortest} {
-            odb::dbRow_create $block ${name}_west $site $row_x0 $row_y $orient HORIZONTAL $west_sites $step
-        }
-        set east_x0 [expr {$row_x0 + (($box_x1 - $row_x0 + $step - 1) / $step) * $step}]
-        set east_sites [expr {($row_x1 - $east_x0) / $step}]
-        if {$east_sites * $step >= $shortest} {
-            odb::dbRow_create $block ${name}_east $site $east_x0 $row_y $orient HORIZONTAL $east_sites $step
-        }
-    }
-}
-
+# the pair's inner corner, where cells can be wired from two sides only.
 set pad $::env(CORNER_PAD)
-foreach corner_x [list $open_x0 [expr {$open_x1 - $pad}]] {
-    soft_blockage $corner_x [expr {$band_y0 - $pad}] [expr {$corner_x + $pad}] [expr {$band_y0 + $pad}]
-    cut_rows_out $corner_x [expr {$band_y0 - $pad}] [expr {$corner_x + $pad}] [expr {$band_y0 + $pad}]
-}
+soft_blockage $open_x0 [expr {$band_y0 - $pad}] [expr {$open_x0 + $pad}] [expr {$band_y0 + $pad}]
+soft_blockage [expr {$open_x1 - $pad}] [expr {$band_y0 - $pad}] $open_x1 [expr {$band_y0 + $pad}]
 
 # EDGE STRIPS
 # The north row and the table stack stop up to 2.16 um short of the core's top,
