@@ -5,8 +5,11 @@ The SRAMs have no layout in the kit, so over an SRAM the GDS holds only the supp
 vias that join its M5 straps to the SRAM's M4 supply stripes. Each such via carries an M4 plate
 of 120 x 96 nm. With no stripe drawn under it, the plate stands alone, and 96 nm is an even
 multiple of M4's 24 nm minimum width, which the flow's KLayout deck flags as M4.W.3. An earlier
-sign-off run of the cluster found 4,401 of these markers in its sample of windows. The grid step
-``flow/balsam_part/post_pdn.tcl`` trims the plates to 72 nm.
+sign-off run of the cluster found 4,401 of these markers in its sample of windows. A grid step
+that trims the plates to 72 nm (``flow/balsam_part/post_pdn.tcl`` at commit 176d944) was tried
+on an experimental layout (part-trim in ``runs/balsam_part_grid_ports.rst``). It is not in the
+landed flow, because no layout with it and the derived port budgets has yet routed clean, so
+``make drc-windows`` on the landed layout still fails on M4.W.3.
 
 The sign-off's drc check samples 10 um windows over the whole die, so it can miss the SRAMs.
 ``scripts/drc_windows.py`` (``make drc-windows``) runs the same deck on windows drawn over

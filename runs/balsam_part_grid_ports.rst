@@ -1,10 +1,11 @@
 Partition grid, port budgets and routing at the inner corners
 ==============================================================
 
-These runs took the partition from the layout of b34eb5c (the routed ECO of aedd4a1, rebuilt
-on a new machine with the same figures: route -22.8 ps, TNS -0.42 ns, hold +1.0 ps) to the
-layout of this record's commit. Every flow run used 8 threads unless the table says otherwise,
-and the RTL is unchanged.
+These runs started from the partition's layout of b34eb5c (the routed ECO of aedd4a1, rebuilt
+on a new machine with the same figures: route -22.8 ps, TNS -0.42 ns, hold +1.0 ps). None of
+them ended in a layout that routed clean with all the fixes below, so the landed flow keeps the
+inputs of b34eb5c and its layout, and the sign-off constraints take the derived port budgets.
+Every flow run used 8 threads unless the table says otherwise, and the RTL is unchanged.
 
 What the reports showed
 -----------------------
@@ -103,6 +104,12 @@ Runs
      - stopped: 3 violations at the same corner
      -
      - failed
+   * - part-reroute
+     - as above, violating nets given new guides and routed again (two rounds)
+     - -216.0, -44.8
+     - stopped: 2 violations left
+     -
+     - failed
 
 Ungating the port stations was not kept. The station's multiplexers filled the feedthrough
 strip, which is 5.4 um wide, and the run with only ``u_dsp_port`` and ``u_ret_port`` ungated
@@ -110,3 +117,25 @@ read -535.1 ps at global route and was stopped. The worst endpoints of part-stra
 ``dsp_valid`` into clock gates on the freeze's budget, which the derived budgets address. A hard
 placement blockage over the corners was tried first and stopped in detailed placement, since
 99 fixed end caps lay under it.
+
+What was kept
+-------------
+
+The landed flow is that of b34eb5c, and its layout the same. The grid step that trims the via
+plates, the channel straps, the control inputs' earlier arrival and the corner cut were taken
+out again, because no layout with them and the derived budgets has routed clean yet, and the
+landing checks route the partition. The routed stage keeps its second pass over nets that the
+router leaves in violation, which does nothing on a clean route. The flow constraints keep the
+freeze's 450 ps budgets, and the sign-off constraints the derived ones, so the flow repairs the
+bus inputs against a budget that is tighter than sign-off's for most pins and looser for a few.
+
+Open
+----
+
+- The inner corner of the south-west pair does not route with the derived budgets in the flow.
+  The next attempt widens the corner cut (``CORNER_PAD``) or moves the wires that turn there
+  onto M5, judged at global route.
+- The via trim (M4.W.3) and the channel straps (static drop) are not in the landed layout. The
+  drop of the channel straps was not measured: the run of ir alone on part-straps stopped on
+  expected data that the bench had not yet written, and no other layout with them completed.
+- The SRAM read path into the rate matcher (-19.9 ps) is unchanged.
