@@ -317,3 +317,69 @@ standard-cell area of the synthesized netlist (SRAMs, 19,663 um2, come on top). 
      -
      -
      - ``test_gaps.rst``
+   * - part-trim
+     - ``balsam_part``
+     - 5f5a6ad; trim of the SRAM via plates, control inputs 10 ps earlier (6 threads)
+     - route
+     - -16.8
+     - -0.37
+     - +1.5
+     - not read
+     - 0
+     - not read
+     - ``balsam_part_grid_ports.rst``
+   * - part-ungated
+     - ``balsam_part``
+     - 5f5a6ad; as part-trim, port stations without clock gates (6 threads)
+     - detailed route, stopped on 77 shorts
+     - -244.9 (global route)
+     - -119.2 (global route)
+     - not reached
+     - not read
+     - 77 shorts
+     - not read
+     - ``balsam_part_grid_ports.rst``
+   * - part-straps
+     - ``balsam_part``
+     - 5f5a6ad; as part-trim, channel straps (5 threads)
+     - route
+     - -49.1
+     - -1.40
+     - +10.1
+     - not read
+     - 0
+     - not read
+     - ``balsam_part_grid_ports.rst``
+   * - part-budgets
+     - ``balsam_part``
+     - 5f5a6ad; as part-straps, derived port budgets in the flow
+     - detailed route, stopped
+     - -165.3 (global route)
+     - -19.2 (global route)
+     - not reached
+     - not read
+     - 82
+     - not read
+     - ``balsam_part_grid_ports.rst``
+   * - part-corners
+     - ``balsam_part``
+     - 5f5a6ad; as part-budgets, rows cut out of the inner corners
+     - detailed route, stopped
+     - -216.0 (global route)
+     - -44.8 (global route)
+     - not reached
+     - not read
+     - 3
+     - not read
+     - ``balsam_part_grid_ports.rst``
+   * - part-reroute
+     - ``balsam_part``
+     - 5f5a6ad; as part-corners, violating nets routed again in two rounds
+     - detailed route, stopped
+     - -216.0 (global route)
+     - -44.8 (global route)
+     - not reached
+     - not read
+     - 2
+     - not read
+     - ``balsam_part_grid_ports.rst``
