@@ -10,12 +10,16 @@ placed four times around a spine that holds the top (`balsam_cluster`).
 ![routed partition](runs/images/balsam_part_routed_placement.png)
 
 The design is **not signed off**. Both levels are routed to GDS with no router violation. The
-partition had a whole sign-off run at a49a868, and the cluster at e826f33. The partition's last
-setup misses are now mended on the routed database by an ECO (`runs/balsam_part_eco.rst`),
-judged by runs of single sign-off groups at aedd4a1. The misses left (bus inputs on the freeze's
-port budgets, now derived again from the routed layouts in `doc/bus_plan.rst`, one SRAM read path, shift hold on the control inputs, slew at both levels, the
-static drop, the M4 via rule and the far-hop budgets) stand in `signoff/pending` with their
-figures.
+partition had a whole sign-off run at a49a868, and the cluster at e826f33. The partition's
+setup misses are mended on the routed database by an ECO (`runs/balsam_part_eco.rst`), and its
+port budgets are now derived from the routed layouts by range of pins (`doc/bus_plan.rst`).
+The misses left (one SRAM read path, shift hold on the control inputs, slew, the static drop in
+the pin channels, the M4 via rule at the SRAM supply vias) stand in `signoff/pending` with
+their figures. Fixes for both were built on trial layouts (`runs/balsam_part_grid_ports.rst`;
+the via fix cleared M4.W.3 in DRC windows over every SRAM, the drop fix was not measured) but
+are not in the landed flow, because the trial layout with them and the derived budgets did not
+yet route clean. The views for chip integration are
+built by `make handoff` and described in `doc/integration.rst`.
 
 The RTL is frozen at commit 5f5a6ad (`runs/rtl_freeze.rst`). Later RTL changes need a reason from
 a report, a review or a failing test. The partition outline at the freeze is a 253.80 x 255.42 um
@@ -40,7 +44,7 @@ their run.
 | equivalence of the netlist with the RTL | proved | partition: synthesized and routed netlists proved in the sign-off run; both routed netlists proved by the equivalence checker in the landing checks | sign-off equiv group; `runs/landing_checks.rst` |
 | partition utilization | 58% | 57.6% synthesized (17,707 um2 of cells, 19,663 um2 of SRAM over 64,826 um2), 64% routed | `doc/plan.rst` |
 | SLVT share | at most 25% of cells | partition 2,553 of 137,568 cells (1.9%) after the routed ECO; cluster none | routed partition netlist at aedd4a1 |
-| static IR drop | 1.0% partition, 2.0% top | partition 1.72% (VDD) and 1.69% (VSS), worst in the edge strips; top 1.97% and 1.64% with the top's own cells only and bumps at a 50 um pitch; the run at 5f5a6ad with the partition's whole run beside it read 20.2% and 21.7% at the top | `runs/balsam_part_rework.rst`, `runs/balsam_cluster_signoff.rst` |
+| static IR drop | 1.0% partition, 2.0% top | partition 1.72% (VDD) and 1.69% (VSS) on the layout of b34eb5c, worst at the ends of the pin channels; top 1.97% and 1.64% with the top's own cells only and bumps at a 50 um pitch; the run at 5f5a6ad with the partition's whole run beside it read 20.2% and 21.7% at the top | `runs/balsam_part_grid_ports.rst`, `runs/balsam_cluster_signoff.rst` |
 | clock insertion | partition-facing registers in step with the partitions | trunk 260 ps, partitions' registers 634 ps, facing registers 646 ps, port registers within 11.4 ps of the mean (limit 35.7), at 2edc3b5 | `runs/balsam_cluster_clock_tree.rst` |
 | channel between partitions | at most 10 um | 8.1 um | cluster floorplan |
 | planned size | about 72,000 cells per partition, 35,000 top | 113,192 cells per partition, 97,245 in the top | `runs/balsam_part_size.rst`, `runs/balsam_part_route.rst` |
@@ -80,6 +84,7 @@ synthesis, layout, simulation and equivalence tools named in `tools/README.rst`.
 | `make signoff` | both levels to GDS from the checkout, the sign-off command on each, then the project's own checks (outside the landing checks) |
 | `make targets` | bus latency, threshold share, IR share and flat timing across both levels |
 | `make handoff` | each level's views for chip integration (GDS, LEF, timing models by mode and corner, netlists with and without supplies, SPEF by corner, SDC by mode) from its final database, their checks and a manifest, under `build/handoff/`; `LAYOUT_BUILD=DIR` reads the layouts of another build instead of building them (`doc/integration.rst`) |
+| `make drc-windows` | the flow's KLayout deck on 10 um windows over every SRAM of the partition's final GDS and one in the logic; judges M4.W.3 and prints every rule's count |
 
 The test command is `make check`. The last trial in a fresh clone on 8 threads took 56 minutes
 while other runs shared the machine, and an earlier one 38 minutes on an idle machine, above the
