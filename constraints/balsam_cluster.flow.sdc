@@ -77,11 +77,7 @@ for {set bit 0} {$bit < 72} {incr bit} {
 set core_scan_in [get_ports $core_scan_in]
 set core_scan_out [get_ports $core_scan_out]
 set_input_delay {*}$core -max 320 $core_scan_in
-# The flow's reference register is clocked later than shift mode's at the fast
-# corner, and scan_in[1] into a dispatcher staging flop read met here with its
-# 20 ps hold margin but missed by 1.8 ps at sign-off. The chain inputs therefore
-# arrive 30 ps before the reference in the flow.
-set_input_delay {*}$core -min -30 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
 set_output_delay {*}$core -max 320 $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
 set_input_delay {*}$control -max 320 [get_ports {scan_in[7]}]

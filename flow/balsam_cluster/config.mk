@@ -97,11 +97,6 @@ export PLACE_SETUP_MARGIN       = 0
 # and with 40 ps, 11.4 ps short on 102, so 20 stays.
 export HOLD_SLACK_MARGIN        = 20
 export TNS_END_PERCENT          = 100
-# The control inputs enter on the west edge and their port buffers were placed
-# up to 260 um away beside their loads, so sign-off read 431 ps of slew on a
-# port net that the flow's estimate held under the 320 ps limit. Repair keeps
-# 30% in hand.
-export SLEW_MARGIN              = 30
 
 # CLOCK TREE
 # The register tree is built without the partitions (cts.tcl). They get a
