@@ -383,3 +383,14 @@ standard-cell area of the synthesized netlist (SRAMs, 19,663 um2, come on top). 
      - 2
      - not read
      - ``balsam_part_grid_ports.rst``
+   * - cluster-margins
+     - ``balsam_cluster``
+     - 5f5a6ad; chain inputs 30 ps early and a 30% slew margin in the flow
+     - route
+     - -26.7
+     - -0.29
+     - -3.2
+     - not read
+     - 0
+     - not read
+     - ``balsam_cluster_margins.rst``
