@@ -33,7 +33,7 @@ their run.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C with OCV and 20 ps uncertainty | 714 ps, WNS >= 0 | partition: -32.4 ps at sign-off (106 endpoints, -1.01 ns; 104 at bus inputs on the freeze's budget, two from SRAM read data), -22.8 ps on the router's extraction after the routed ECO; cluster: met, +19.1 ps at sign-off, +14.7 ps on the router's extraction, with the partitions' minimum period 3.8 ps short | `runs/balsam_part_eco.rst` |
+| core clock, setup at SS 0.63 V 100 C with OCV and 20 ps uncertainty | 714 ps, WNS >= 0 | partition: -19.9 ps at sign-off on two endpoints, both SRAM read data into the rate matcher, with every bus input meeting the derived budgets (worst +5.4 ps), at 7a4dca3 on the layout of b34eb5c; -22.8 ps on the router's extraction after the routed ECO; cluster: met, +19.1 ps at sign-off, +14.7 ps on the router's extraction, with the partitions' minimum period 3.8 ps short | `runs/balsam_part_grid_ports.rst`, `runs/balsam_part_eco.rst` |
 | hold at SS and FF, 8 ps uncertainty | met | partition: met in func at every corner (+7.2 ps at FF), -3.1 ps in shift at FF on 11 control inputs; cluster: met in func, -1.8 ps in shift at FF on one scan input | `runs/balsam_part_eco.rst` |
 | routing | no router violation | 0 at both levels, no antenna violation | `runs/balsam_part_route.rst`, `runs/balsam_cluster_route.rst` |
 | encode time, base graph 1, Z = 384 | at most 128 cycles | 108 cycles (`FIGURE encode_cycles`) | bench `workload` |
