@@ -129,6 +129,32 @@ router leaves in violation, which does nothing on a clean route. The flow constr
 freeze's 450 ps budgets, and the sign-off constraints the derived ones, so the flow repairs the
 bus inputs against a budget that is tighter than sign-off's for most pins and looser for a few.
 
+Sign-off on the landed layout
+-----------------------------
+
+Slack and electrical at 7a4dca3 (the layout of b34eb5c with the derived budgets in the
+sign-off constraints), func at SS::
+
+    -0.019895  u_rate_matcher.u_fetch.b_words[64]$_DFF_P_/D   from u_bank1.u_sram0.u_ram/rd_out[64]
+    -0.005608  u_rate_matcher.u_fetch.b_words[100]$_DFF_P_/D  from u_bank1.u_sram0.u_ram/rd_out[100]
+     0.005368  u_ft_station.u_skid.skid_data[13]$_DFFE_PP_/D  from fti_data[13]
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - freeze budgets (b34eb5c)
+     - derived budgets (7a4dca3)
+   * - setup at SS, func
+     - -32.4 ps, 106 endpoints
+     - -19.9 ps, 2 endpoints
+   * - worst bus input at SS, func
+     - -32.4 ps
+     - +5.4 ps
+   * - hold at FF, func
+     - met
+     - met (worst +7.2 ps)
+
 Open
 ----
 
