@@ -93,3 +93,12 @@ The route slack check was seen to fail on a log with negative slack and no row i
 ``signoff/pending``, on a log without a timing line and on a missing log. The figures in the
 fresh clone equal those of the working build (-82.5 and -93.4 ps), so the flow repeats exactly at
 eight threads.
+
+Trial at 7a4dca3
+----------------
+
+A fresh clone at 7a4dca3, with an empty HOME and 8 threads, passed all 33 steps in 48 min 13 s
+while sign-off runs shared the machine. The longest steps were the partition's flow (1,392 s),
+the two levels' testbench, coverage and mutant groups side by side with it (1,146 and 1,154 s),
+and the partition's early sign-off run (1,119 s). The partition routed at -22.8 ps and the
+cluster's flow took 506 s. The new bus budget check took under a second.

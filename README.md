@@ -86,7 +86,7 @@ synthesis, layout, simulation and equivalence tools named in `tools/README.rst`.
 | `make handoff` | each level's views for chip integration (GDS, LEF, timing models by mode and corner, netlists with and without supplies, SPEF by corner, SDC by mode) from its final database, their checks and a manifest, under `build/handoff/`; `LAYOUT_BUILD=DIR` reads the layouts of another build instead of building them (`doc/integration.rst`) |
 | `make drc-windows` | the flow's KLayout deck on 10 um windows over every SRAM of the partition's final GDS and one in the logic; judges M4.W.3 and prints every rule's count |
 
-The test command is `make check`. The last trial in a fresh clone on 8 threads took 56 minutes
-while other runs shared the machine, and an earlier one 38 minutes on an idle machine, above the
-30 minutes aimed at. The testbench with coverage and mutants takes 9 to 10 minutes at each level
-and the partition's flow to GDS 10 (`runs/landing_checks.rst`).
+The test command is `make check`. The last trial in a fresh clone on 8 threads, at 7a4dca3,
+passed its 33 steps in 48 minutes while other runs shared the machine, and an earlier one took
+38 minutes on an idle machine, above the 30 minutes aimed at. The testbench with coverage and
+mutants took 19 minutes at each level in that trial, beside both flows (`runs/landing_checks.rst`).
