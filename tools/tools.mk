@@ -127,8 +127,9 @@ FINAL_DIR := $(BUILD_DIR)/final
 # finish stages load that flavour's libraries and GDS as well.
 ECO_ROUNDS      ?= 3
 ECO_HOLD_MARGIN ?= $(HOLD_SLACK_MARGIN)
+ECO_SETUP_MARGIN ?= 0
 export ROUTE_ECO_TCL := $(TOOLS_DIR)/route_eco.tcl
-export ECO_ROUNDS ECO_HOLD_MARGIN
+export ECO_ROUNDS ECO_HOLD_MARGIN ECO_SETUP_MARGIN
 ORFS_ROUTED = $(ORFS) $(if $(ECO_VT),ASAP7_USE_VT="$(ASAP7_USE_VT) $(ECO_VT)")
 
 route: groute
