@@ -40,9 +40,12 @@ set control_inputs [get_ports {ctl_req ctl_we ctl_addr* ctl_wdata*}]
 set_max_delay 714 -ignore_clock_latency -from $control_inputs
 # Shift mode times hold from these inputs at the port (5 ns outside, 0 at the
 # earliest), so once the tree is built the flow repairs that hold too. Before
-# the tree the hold check stays cut, as in the functional mode.
+# the tree the hold check stays cut, as in the functional mode. With both
+# corners loaded the flow takes the mean arrival from another reference register
+# than sign-off does, and read these paths 3 ps better at the fast corner, so
+# the earliest arrival here is 10 ps before that reference.
 if {[info exists ::clock_tree_built]} {
-    set_input_delay {*}$core -min 0 $control_inputs
+    set_input_delay {*}$core -min -10 $control_inputs
 } else {
     set_false_path -hold -from $control_inputs
 }

@@ -74,6 +74,7 @@ export MACRO_PLACE_HALO   = 1 1
 export MACRO_ROWS_HALO_X  = 1
 export MACRO_ROWS_HALO_Y  = 1
 export PDN_TCL            = $(PART_FLOW)/pdn.tcl
+export POST_PDN_TCL       = $(PART_FLOW)/post_pdn.tcl
 
 # Routing stops at M5, so M6 and M7 stay free over the partition.
 export MIN_ROUTING_LAYER     = M2
@@ -119,6 +120,11 @@ export POST_DETAIL_ROUTE_TCL    = $(COMMON_FLOW)/post_route.tcl
 # sizes, buffers and routes again. The share of SLVT cells is held well under
 # the specification's 25%.
 export ROUTED_ECO     = 1
+# Sign-off read its worst paths up to 6 ps later than the router's extraction,
+# and a few pins up to 1.5% over the slew limit that the router had under it, so
+# the ECO aims 10 ps past zero and repairs to a 305 ps slew.
+export ECO_SETUP_MARGIN = 10
+export ECO_SLEW_LIMIT   = 305
 export ECO_VT         = SLVT
 export ECO_LEFS       = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 ECO_SLOW_LIBS         = $(filter-out %FAKE.lib,$(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_*.lib*)))

@@ -37,6 +37,12 @@ if {[info exists ::env(ROUTED_ECO)] && $::env(ROUTED_ECO) eq "1"} {
     read_sdc $::env(FLOW_SDC_FILE)
     set_propagated_clock [all_clocks]
 
+    # Sign-off read a few pins 1 to 2% over the slew limit that the router's
+    # extraction had under it, so the ECO repairs to a tighter limit.
+    if {[info exists ::env(ECO_SLEW_LIMIT)] && $::env(ECO_SLEW_LIMIT) ne ""} {
+        set_max_transition $::env(ECO_SLEW_LIMIT) [current_design]
+    }
+
     # The twin flavour's LEF joins the database here, and its Liberty came
     # with the stage's libraries.
     foreach lef $::env(ECO_LEFS) {
