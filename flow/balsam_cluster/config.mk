@@ -120,6 +120,22 @@ export POST_GLOBAL_ROUTE_TCL    = $(COMMON_FLOW)/post_grt.tcl
 # DETAILED ROUTE
 export POST_DETAIL_ROUTE_TCL    = $(COMMON_FLOW)/post_route.tcl
 
+# ROUTED ECO
+# Sign-off read 20 pins over the slew limit on long port nets and one chain
+# input short of hold, on the routed layout, after the flow's repairs had passed
+# them on its estimates. The routed database is therefore repaired once more on
+# its own extraction: slew and capacitance, then hold, then setup. The cluster
+# keeps its two flavours, so no cell changes its threshold here.
+export ROUTED_ECO     = 1
+export ECO_LEFS       =
+export VT_SWAP_TO     = SL
+export VT_SWAP_SHARE  = 0
+export VT_SWAP_ROUNDS = 0
+export VT_SWAP_PATHS  = 0
+# The ECO's hold margin is 5 ps, not the flow's 20: at 20 it added 29,700 hold
+# buffers, at 5 it added 3,140 and left hold at +12.5 ps.
+export ECO_HOLD_MARGIN = 5
+
 # EQUIVALENCE
 # Both clocks are listed, so the proof runs without the control rule.
 EQ_CLOCKS = clk_core clk_ctl
