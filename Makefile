@@ -52,6 +52,37 @@ bump-sources:
 	$(PYTHON) scripts/bump_sources.py --def build/balsam_cluster/final/balsam_cluster.def \
 		--pitch 50 --pad 16 --out signoff/balsam_cluster.bumps.toml
 
+# STATIC DROP OF THE TOP GRID
+# The sign-off check loads each partition at the middle of its supply pins, so
+# this check draws the partition's power through taps along its own M5 straps
+# instead, spread by its power map, and judges the top's share of the drop
+# (runs/balsam_cluster_ir_top.rst). IR_TOP_PART_POWER = uniform spreads the
+# partition's power evenly over its outline.
+IR_TOP_DEF        ?= build/balsam_cluster/final/balsam_cluster.def
+IR_TOP_PART_LEF   ?= build/balsam_part/abstract/balsam_part.lef
+IR_TOP_PART_DEF   ?= build/balsam_part/final/balsam_part.def
+IR_TOP_PART_POWER ?= build/signoff/balsam_part/power/instances.tsv
+IR_TOP_PART_MW    ?= $(shell awk -F, '$$1 == "balsam_part" && $$2 == "power_mw" {print $$3}' runs/signoff.csv)
+IR_TOP_POWER      ?= build/signoff/balsam_cluster/power/instances.tsv
+IR_TOP_BUMPS      ?= signoff/balsam_cluster.bumps.toml
+IR_TOP_LIMIT      ?= $(shell awk -F= '/^ir_drop_pct/ {print $$2}' signoff/balsam_cluster.limits.toml)
+IR_TOP_LOAD       ?= spread
+IR_TOP_THREADS    ?= 1
+IR_TOP_WORK       ?= build/ir_top/$(IR_TOP_LOAD)
+IR_TOP_KIT        := $(FLOW_HOME)/platforms/asap7
+IR_TOP_LEFS        = $(IR_TOP_KIT)/lef/asap7_tech_1x_201209.lef $(IR_TOP_KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(IR_TOP_KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(IR_TOP_PART_LEF)
+
+.PHONY: ir-top
+ir-top:
+	mkdir -p $(IR_TOP_WORK)
+	$(PYTHON) scripts/ir_top_map.py --def $(IR_TOP_PART_DEF) --lef "$(IR_TOP_KIT)/lef/*.lef" \
+		$(if $(filter uniform,$(IR_TOP_PART_POWER)),,--power $(IR_TOP_PART_POWER)) --out $(IR_TOP_WORK)/part_map.tsv
+	$(PYTHON) scripts/ir_top.py --def $(IR_TOP_DEF) --lef $(IR_TOP_LEFS) --rc $(IR_TOP_KIT)/setRC.tcl \
+		--bumps $(IR_TOP_BUMPS) --top-power $(IR_TOP_POWER) --part-map $(IR_TOP_WORK)/part_map.tsv \
+		--part-mw "$(IR_TOP_PART_MW)" --limit "$(IR_TOP_LIMIT)" --load $(IR_TOP_LOAD) \
+		--threads $(IR_TOP_THREADS) --work $(IR_TOP_WORK)
+
 # FULL SIGN-OFF
 # Both levels are rebuilt to GDS from the checkout, the sign-off command runs on
 # each in turn, and then the project's own checks run. Every step runs even if
