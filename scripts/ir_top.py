@@ -28,6 +28,7 @@ parser.add_argument("--tap-pitch", type=float, default=5.4, help="tap spacing al
 parser.add_argument("--bump-size", type=float, default=1.6, help="side of the square drawn at each feed point, in um")
 parser.add_argument("--probe-layers", default="M6 M7 M8 M9", help="layers whose straps get probes")
 parser.add_argument("--probe-pitch", type=float, default=5.4, help="probe spacing along each strap, in um")
+parser.add_argument("--grid-edit", default="", help="a Tcl script that changes the net's wires before the solve")
 parser.add_argument("--openroad", default="openroad")
 parser.add_argument("--script", default=str(HERE / "ir_top.tcl"), help="the session's Tcl script")
 parser.add_argument("--threads", type=int, default=2, help="threads of each rail's session")
@@ -45,7 +46,7 @@ def fail(message):
 
 
 # INPUTS
-for path in [args.def_file, args.rc, args.bumps, args.top_power, args.part_map] + args.lef:
+for path in [args.def_file, args.rc] + ([args.grid_edit] if args.grid_edit else []) + [args.bumps, args.top_power, args.part_map] + args.lef:
     if not Path(path).is_file():
         fail(f"{path} does not exist")
 try:
@@ -110,7 +111,8 @@ environment = dict(os.environ, IR_LEFS=" ".join(args.lef), IR_RC=args.rc,
                    IR_PART_MASTER=args.part_master, IR_PART_W=repr(part_w), IR_MAP=args.part_map,
                    IR_TAP_PITCH=str(args.tap_pitch), IR_TOP_POWER=str(work / "top_power.tsv"),
                    IR_BUMP_SIZE=str(args.bump_size), IR_OUT=str(work), IR_PROBE_LAYERS=args.probe_layers,
-                   IR_PROBE_PITCH=str(args.probe_pitch))
+                   IR_PROBE_PITCH=str(args.probe_pitch),
+                   IR_GRID_EDIT=os.path.abspath(args.grid_edit) if args.grid_edit else "")
 runs = {}
 for net in args.nets:
     log = open(work / f"{net}.log", "w")
@@ -134,6 +136,13 @@ for net, (run, _) in runs.items():
         problems.append(f"{net}: the session ended with {run.returncode} before a result, see {work / (net + '.log')}")
         continue
     partitions = set(re.findall(r"^IRTOP partition (\S+)", text, re.M))
+    matched = re.search(r"^IRTOP top_power (\S+)", text, re.M)
+    if not matched or float(matched.group(1)) < 0.999 * top_total:
+        problems.append(f"{net}: only {matched.group(1) if matched else 'no'} W of the top's {top_total:.6g} W "
+                        f"found an instance in {args.def_file}")
+    taps = re.search(r"^IRTOP taps \d+ power (\S+)", text, re.M)
+    if args.load == "spread" and (not taps or abs(float(taps.group(1)) - len(partitions) * part_w) > 1e-3 * part_w):
+        problems.append(f"{net}: the taps carry {taps.group(1) if taps else 'no'} W, not {len(partitions)} x {part_w:.6g} W")
     groups = {}
     probes = {layer: [] for layer in args.probe_layers.split()}
     with open(work / f"{net}.voltage.csv") as table:

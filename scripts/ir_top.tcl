@@ -208,6 +208,14 @@ if {$::env(IR_LOAD) eq "centre"} {
     error "IR_LOAD is $::env(IR_LOAD), not centre or spread"
 }
 
+# GRID UNDER TRIAL
+# A script named by IR_GRID_EDIT can change the net's wires here, after the
+# partitions' pins have become wires, to judge a grid change before the flow
+# runs.
+if {[info exists ::env(IR_GRID_EDIT)] && $::env(IR_GRID_EDIT) ne ""} {
+    source $::env(IR_GRID_EDIT)
+}
+
 # SOURCES
 # The solver feeds a net at its pins, so the die's own pins become plain
 # wires and the bump points become the only pins.
