@@ -394,3 +394,16 @@ standard-cell area of the synthesized netlist (SRAMs, 19,663 um2, come on top). 
      - 0
      - not read
      - ``balsam_cluster_margins.rst``
+   * - cluster-ir-top
+     - ``balsam_cluster``
+     - layout of b34eb5c with the partition LEF it was routed against; ``make ir-top``
+     - static drop of the top grid with the partitions' current spread over their M5 straps:
+       4.96% VDD, 4.39% VSS (limit 2.0%); 1.76% and 1.84% with M6 at 5.4 um, M7 at 10.8 um
+       and an edge row of bumps for each rail (trial in the check, not in the flow)
+     - not checked
+     - not checked
+     - not checked
+     - not read
+     - not checked
+     - not read
+     - ``balsam_cluster_ir_top.rst``

@@ -44,7 +44,7 @@ their run.
 | equivalence of the netlist with the RTL | proved | partition: synthesized and routed netlists proved in the sign-off run; both routed netlists proved by the equivalence checker in the landing checks | sign-off equiv group; `runs/landing_checks.rst` |
 | partition utilization | 58% | 57.6% synthesized (17,707 um2 of cells, 19,663 um2 of SRAM over 64,826 um2), 64% routed | `doc/plan.rst` |
 | SLVT share | at most 25% of cells | partition 2,553 of 137,568 cells (1.9%) after the routed ECO; cluster none | routed partition netlist at aedd4a1 |
-| static IR drop | 1.0% partition, 2.0% top | partition 1.72% (VDD) and 1.69% (VSS) on the layout of b34eb5c, worst at the ends of the pin channels; top 1.97% and 1.64% with the top's own cells only and bumps at a 50 um pitch; the run at 5f5a6ad with the partition's whole run beside it read 20.2% and 21.7% at the top | `runs/balsam_part_grid_ports.rst`, `runs/balsam_cluster_signoff.rst` |
+| static IR drop | 1.0% partition, 2.0% top | partition 1.72% (VDD) and 1.69% (VSS) on the layout of b34eb5c, worst at the ends of the pin channels; top 1.97% and 1.64% with the top's own cells only and bumps at a 50 um pitch; the run at 5f5a6ad with the partition's whole run beside it read 20.2% and 21.7% at the top. With the partitions at 170.986 mW each, the sign-off check, which puts a block's whole current on its centre line, reads 16.9% and 16.4% at the top on the layout of b34eb5c; our own check (`make ir-top`), which stands in for it and draws each partition's current along its M5 straps, reads 4.96% and 4.39%, and 1.76% and 1.84% in a trial with M6 at 5.4 um, M7 at 10.8 um and one more row of bumps per rail, not yet in the flow | `runs/balsam_part_grid_ports.rst`, `runs/balsam_cluster_signoff.rst`, `runs/balsam_cluster_ir_top.rst` |
 | clock insertion | partition-facing registers in step with the partitions | trunk 260 ps, partitions' registers 634 ps, facing registers 646 ps, port registers within 11.4 ps of the mean (limit 35.7), at 2edc3b5 | `runs/balsam_cluster_clock_tree.rst` |
 | channel between partitions | at most 10 um | 8.1 um | cluster floorplan |
 | planned size | about 72,000 cells per partition, 35,000 top | 113,192 cells per partition, 97,245 in the top | `runs/balsam_part_size.rst`, `runs/balsam_part_route.rst` |
@@ -84,6 +84,7 @@ synthesis, layout, simulation and equivalence tools named in `tools/README.rst`.
 | `make signoff` | both levels to GDS from the checkout, the sign-off command on each, then the project's own checks (outside the landing checks) |
 | `make targets` | bus latency, threshold share, IR share and flat timing across both levels |
 | `make handoff` | each level's views for chip integration (GDS, LEF, timing models by mode and corner, netlists with and without supplies, SPEF by corner, SDC by mode) from its final database, their checks and a manifest, under `build/handoff/`; `LAYOUT_BUILD=DIR` reads the layouts of another build instead of building them (`doc/integration.rst`) |
+| `make ir-top` | the static drop of the top grid with each partition's power drawn through taps along its own M5 straps, spread by its power map; it stands in for the sign-off check, which loads a hardened block at the middle of its pins (`runs/balsam_cluster_ir_top.rst`); inputs are named by the `IR_TOP_*` variables, and it fails over 2.0% on either rail |
 | `make drc-windows` | the flow's KLayout deck on 10 um windows over every SRAM of the partition's final GDS and one in the logic; judges M4.W.3 and prints every rule's count |
 
 The test command is `make check`. The last trial in a fresh clone on 8 threads, at 7a4dca3,
