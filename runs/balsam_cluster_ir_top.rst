@@ -249,9 +249,9 @@ We propose, for ``flow/balsam_cluster/pdn.tcl`` and the bump plan:
   checkerboard today, so it needs the edge rows before ``signoff/balsam_cluster.bumps.toml``
   is written again.
 
-With all three the check reads 1.76% and 1.84%, inside 2.0% with 1.1 mV to spare on VSS. The
-worst nodes are then the partition taps at the SRAM rows, with about 6 mV in M9 and 2 to 4 mV in
-the partition's own M5 straps. Over the spine the denser M6 and M7 take about twice the tracks
+With all three the check reads 1.76% and 1.84%, inside 2.0% with 1.1 mV to spare on VSS, and
+1.37% and 1.44% with the partitions' power spread evenly. The worst nodes are then the partition
+taps at the SRAM rows, with about 6 mV in M9 and 2 to 4 mV in the partition's own M5 straps. Over the spine the denser M6 and M7 take about twice the tracks
 they take now, which the top's routing has not been tried with. With the copies kept inside the
 four partition outlines, so that the spine keeps the present pitches, the check reads 1.77% and
 1.87%, and the top's own cells 1.52% and 1.81%. In ``pdn.tcl`` that would be M6 and M7 straps
