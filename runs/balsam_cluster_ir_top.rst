@@ -253,7 +253,7 @@ With all three the check reads 1.76% and 1.84%, inside 2.0% with 1.1 mV to spare
 1.37% and 1.44% with the partitions' power spread evenly. The worst nodes are then the partition
 taps at the SRAM rows, with about 6 mV in M9 and 2 to 4 mV in the partition's own M5 straps. Over the spine the denser M6 and M7 take about twice the tracks
 they take now, which the top's routing has not been tried with. With the copies kept inside the
-four partition outlines, so that the spine keeps the present pitches, the check reads 1.77% and
+four partition outlines (``IR_TRIAL_REGIONS``), so that the spine keeps the present pitches, the check reads 1.77% and
 1.87%, and the top's own cells 1.52% and 1.81%. In ``pdn.tcl`` that would be M6 and M7 straps
 in the ``partitions`` grid, midway between the top's. The north and south partitions stand
 265.68 um apart, which is not a multiple of 10.8 um, so their offsets must be set apart. That
