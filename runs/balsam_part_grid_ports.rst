@@ -155,13 +155,97 @@ sign-off constraints), func at SS::
      - met
      - met (worst +7.2 ps)
 
+Via trim and margins (30a713f)
+------------------------------
+
+Three more attempts at the derived budgets in the flow, and one layout that keeps the freeze's
+budgets in the flow, were run on 8 threads. A flow run on 8 threads gave exactly the figures of
+the same inputs on 6 threads (part-trim), so the results below repeat at any thread count that
+we tried.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change from ee66c20
+     - global route (ps)
+     - route (ps, ns)
+     - hold (ps)
+     - router DRC
+   * - part-trim8
+     - via trim, control inputs 10 ps early
+     - -197.9
+     - -16.8, -0.37
+     - +1.5
+     - 0
+   * - part-corner15
+     - derived budgets, via trim, channel straps, control inputs, corner cut widened to 15 um
+     - -210.6
+     - stopped: 61 violations at (46-50, 87-94) um
+     -
+     - failed
+   * - part-budgets2
+     - derived budgets, via trim, control inputs; no straps, no corner cut
+     - -253.5
+     - stopped: 141 violations at (45-55, 85-95) um
+     -
+     - failed
+   * - part-eco-margins
+     - as part-trim8, and the routed ECO aims 10 ps past zero and repairs to a 305 ps slew
+     - -197.9
+     - -16.8, -0.37
+     - +1.5
+     - 0
+
+Every run with the derived budgets in the flow, with or without straps and with the corner cut
+10 or 15 um wide, jammed the same inner corner of the south-west pair. The violations lie on
+the SRAM's own corner, outside the cut rows, so they come from wires turning round the macro
+rather than from cells beside it. Repair had filled the corner with setup buffers on lane and
+schedule nets (``u_encoder.g_lane[*]``, ``u_sched_seq.z_mask``), not with hold buffers. We
+stop this line here: three different attempts failed at one place.
+
+The landed flow is part-eco-margins. Its ECO found 38 pins over the tighter slew limit and
+repaired 23 nets, and otherwise gained little. Sign-off slack and electrical on part-trim8,
+with the derived budgets in the sign-off constraints:
+
+::
+
+    fail setup/func/SS: -0.022325 ns, fti_data[13] to u_ft_station.u_skid.main_data[13]$_DFFE_PP_/D;
+         19 of 55036 endpoints miss, by 0.1197 ns in all
+    fail hold/shift/FF: -0.001041 ns, ctl_wdata[31] to u_ctl_slave.access_wdata[31]$_DFFE_PP_/D;
+         1 of 55034 endpoints miss
+    fail slew/func/SS: 4 pins over; worst _135152_/B2 0.3248 ns (at most 0.32)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ee66c20 (layout of b34eb5c)
+     - part-trim8
+   * - setup at SS, func
+     - -19.9 ps, 2 endpoints (SRAM read into the rate matcher)
+     - -22.3 ps, 19 endpoints (bus inputs into the station registers)
+   * - hold at FF, shift
+     - -3.1 ps, 11 endpoints
+     - -1.0 ps, 1 endpoint
+   * - pins over the slew limit at SS
+     - 1 (0.3211 ns)
+     - 4 (worst 0.3248 ns)
+
+The SRAM read path met on part-trim8. Its misses are all bus inputs into the station registers
+of ``u_ft_station`` and ``u_dsp_port``. In the worst path the pin-to-register logic takes 164 ps,
+but the register's clock leaves its inferred clock gate 63 ps before the reference register
+that the budget counts from, so the station loses that much of its budget. A repair of these
+paths lies in the partition's clock tree, not in the flow's margins: the routed ECO read the
+same paths short with and without a 10 ps margin.
+
 Open
 ----
 
-- The inner corner of the south-west pair does not route with the derived budgets in the flow.
-  The next attempt widens the corner cut (``CORNER_PAD``) or moves the wires that turn there
-  onto M5, judged at global route.
-- The via trim (M4.W.3) and the channel straps (static drop) are not in the landed layout. The
-  drop of the channel straps was not measured: the run of ir alone on part-straps stopped on
-  expected data that the bench had not yet written, and no other layout with them completed.
-- The SRAM read path into the rate matcher (-19.9 ps) is unchanged.
+- The station registers of the bus ports are clocked about 60 ps before the reference register
+  through their inferred clock gates, which costs the bus inputs their margin. The partition's
+  clock tree is still the stock one.
+- The channel straps (static drop) are not in the landed layout, and their drop was not
+  measured.
+- Every layout with the derived budgets in the flow jams the inner corner of the south-west
+  pair, so the flow keeps the freeze's budgets.

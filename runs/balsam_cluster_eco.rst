@@ -1,0 +1,78 @@
+Cluster routed ECO
+==================
+
+The cluster's flow read its routed layout at +14.7 ps setup and -4.7 ps hold, and sign-off read
+the same layout with one shift hold miss (``scan_in[1]`` into a dispatcher staging flop, -1.8 ps
+at FF, -1.0 ps at TT) and 20 pins over the slew limit. The flow's own report showed the same
+hold path at -4.66 ps at the fast corner: the tree was built and repaired before routing, and
+the cluster makes no timing repair after global route, so nothing mended the path once the
+wires were known. The cluster now runs the routed ECO that the partition already had: the
+database is extracted, repaired for limits, hold and setup, routed again and kept only where a
+round gained. No cell changes its threshold at the cluster.
+
+Runs
+----
+
+All runs restart from the global route of the cluster at ee66c20 (8 threads), on the partition
+views of b34eb5c unless the row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - ECO hold margin
+     - hold buffers
+     - route setup, hold (router's extraction)
+     - router DRC
+   * - ee66c20 (no ECO)
+     -
+     - 24,740
+     - +14.7 ps, -4.7 ps
+     - 0
+   * - cluster-eco20
+     - 20 ps (the flow's margin)
+     - 54,442
+     - +9.4 ps, +20.1 ps
+     - 0
+   * - cluster-eco5
+     - 5 ps
+     - 27,880
+     - +13.6 ps, +12.5 ps
+     - 0
+
+With the flow's 20 ps margin the ECO more than doubled the hold buffers for a miss of a few
+picoseconds, so the landed setting is 5 ps.
+
+Sign-off on cluster-eco5
+------------------------
+
+The slack and electrical groups ran on cluster-eco5. Every timing session but the last (shift
+at FF) finished before the machine's disk filled and the command stopped while writing its
+report, so the figures below are read from the sessions' own tables and reports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ee66c20
+     - cluster-eco5
+   * - setup at SS, func
+     - +19.1 ps
+     - +7.1 ps (``s_axis_tdata[23]`` into ``u_in_port``)
+   * - hold at FF, func
+     - +1.6 ps
+     - +12.3 ps
+   * - hold in shift
+     - -1.8 ps at FF, -1.0 ps at TT (``scan_in[1]``)
+     - +37.6 ps at SS, +22.2 ps at TT; the FF session did not finish
+   * - partitions' minimum period
+     - -3.8 ps
+     - -3.8 ps (from the partition's views, unchanged)
+   * - pins over the slew limit at SS
+     - 20, worst 0.431 ns
+     - the same 20, with the same figures
+
+The slew misses did not move. They sit on the port nets of the control inputs, whose first
+buffer stands about 260 um from the west pin, and the router's extraction reads these nets
+under the limit, so the ECO's limit repair never sees them. The fix is a buffer placed at each
+control input pin before placement; it is not yet written.
