@@ -13,8 +13,9 @@ round gained. No cell changes its threshold at the cluster.
 Runs
 ----
 
-All runs restart from the global route of the cluster at ee66c20 (8 threads), on the partition
-views of b34eb5c unless the row says otherwise.
+The first two ECO runs restart from the global route of the cluster at ee66c20 (8 threads), on
+the partition views of b34eb5c. cluster-eco5-views is a whole flow of the cluster at 4e4c89f
+(6 threads) on the views of the landed partition flow, part-eco-margins.
 
 .. list-table::
    :header-rows: 1
@@ -38,6 +39,11 @@ views of b34eb5c unless the row says otherwise.
      - 5 ps
      - 27,880
      - +13.6 ps, +12.5 ps
+     - 0
+   * - cluster-eco5-views (views of the partition of 30a713f)
+     - 5 ps
+     - 28,437
+     - +5.7 ps, +10.9 ps
      - 0
 
 With the flow's 20 ps margin the ECO more than doubled the hold buffers for a miss of a few

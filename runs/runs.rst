@@ -407,3 +407,80 @@ standard-cell area of the synthesized netlist (SRAMs, 19,663 um2, come on top). 
      - not checked
      - not read
      - ``balsam_cluster_ir_top.rst``
+   * - part-trim8
+     - ``balsam_part``
+     - 5f5a6ad; via trim, control inputs 10 ps early (8 threads)
+     - GDS
+     - -16.8
+     - -0.37
+     - +1.5
+     - not read
+     - 0
+     - not read
+     - ``balsam_part_grid_ports.rst``
+   * - part-corner15
+     - ``balsam_part``
+     - 5f5a6ad; derived budgets, via trim, channel straps, corner cut 15 um
+     - detailed route, stopped
+     - -210.6 (global route)
+     - not read
+     - not reached
+     - not read
+     - 61
+     - not read
+     - ``balsam_part_grid_ports.rst``
+   * - part-budgets2
+     - ``balsam_part``
+     - 5f5a6ad; derived budgets, via trim, control inputs
+     - detailed route, stopped
+     - -253.5 (global route)
+     - -31.6 (global route)
+     - not reached
+     - not read
+     - 141
+     - not read
+     - ``balsam_part_grid_ports.rst``
+   * - part-eco-margins
+     - ``balsam_part``
+     - 5f5a6ad; as part-trim8, routed ECO 10 ps past zero and to a 305 ps slew (30a713f)
+     - GDS
+     - -16.8
+     - -0.37
+     - +1.5
+     - not read
+     - 0
+     - not read
+     - ``balsam_part_grid_ports.rst``
+   * - cluster-eco20
+     - ``balsam_cluster``
+     - 5f5a6ad; routed ECO with a 20 ps hold margin
+     - GDS
+     - +9.4
+     - 0.0
+     - +20.1
+     - not read
+     - 0
+     - not read
+     - ``balsam_cluster_eco.rst``
+   * - cluster-eco5
+     - ``balsam_cluster``
+     - 5f5a6ad; routed ECO with a 5 ps hold margin (4e4c89f)
+     - GDS
+     - +13.6
+     - 0.0
+     - +12.5
+     - not read
+     - 0
+     - not read
+     - ``balsam_cluster_eco.rst``
+   * - cluster-eco5-views
+     - ``balsam_cluster``
+     - 5f5a6ad; as cluster-eco5, on the views of part-eco-margins
+     - GDS
+     - +5.7
+     - 0.0
+     - +10.9
+     - not read
+     - 0
+     - not read
+     - ``balsam_cluster_eco.rst``

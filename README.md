@@ -9,17 +9,19 @@ placed four times around a spine that holds the top (`balsam_cluster`).
 
 ![routed partition](runs/images/balsam_part_routed_placement.png)
 
-The design is **not signed off**. Both levels are routed to GDS with no router violation. The
-partition had a whole sign-off run at a49a868, and the cluster at e826f33. The partition's
-setup misses are mended on the routed database by an ECO (`runs/balsam_part_eco.rst`), and its
-port budgets are now derived from the routed layouts by range of pins (`doc/bus_plan.rst`).
-The misses left (one SRAM read path, shift hold on the control inputs, slew, the static drop in
-the pin channels, the M4 via rule at the SRAM supply vias) stand in `signoff/pending` with
-their figures. Fixes for both were built on trial layouts (`runs/balsam_part_grid_ports.rst`;
-the via fix cleared M4.W.3 in DRC windows over every SRAM, the drop fix was not measured) but
-are not in the landed flow, because the trial layout with them and the derived budgets did not
-yet route clean. The views for chip integration are
-built by `make handoff` and described in `doc/integration.rst`.
+The design is **not signed off**, and release 1.0 is not tagged. Both levels route to GDS with
+no router violation. A `make signoff` from a clean checkout at ee66c20 rebuilt the landed
+layouts exactly and built every hand-off view, but its sign-off runs were stopped by the
+machine's memory limit (`runs/signoff_ee66c20.rst`). Since then the partition's grid trims the
+SRAM supply vias that broke M4.W.3, its routed ECO repairs to a tighter slew limit, and the
+cluster mends its hold on the routed database too (`runs/balsam_part_grid_ports.rst`,
+`runs/balsam_cluster_eco.rst`). The partition's port budgets are derived from the routed layouts by range of pins
+(`doc/bus_plan.rst`). The misses left stand in `signoff/pending` with their figures: bus inputs
+into station registers whose clock gates run early, a few slew pins, and the static drop inside
+the partition and on the top grid. The sign-off command's IR check loads each partition on its
+centre line, so the top grid's drop is judged by our own check, `make ir-top`
+(`runs/balsam_cluster_ir_top.rst`). The views for chip integration are built by `make handoff`
+and described in `doc/integration.rst`.
 
 The RTL is frozen at commit 5f5a6ad (`runs/rtl_freeze.rst`). Later RTL changes need a reason from
 a report, a review or a failing test. The partition outline at the freeze is a 253.80 x 255.42 um
