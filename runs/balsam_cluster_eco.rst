@@ -82,3 +82,18 @@ The slew misses did not move. They sit on the port nets of the control inputs, w
 buffer stands about 260 um from the west pin, and the router's extraction reads these nets
 under the limit, so the ECO's limit repair never sees them. The fix is a buffer placed at each
 control input pin before placement; it is not yet written.
+
+Sign-off on cluster-eco5-views
+------------------------------
+
+Slack and electrical on cluster-eco5-views, the layout that the landed flows give::
+
+    OPEN  slack        35 of 36 items passed
+            fail min_period/func/SS: -0.013634 ns (at least 0), u_part0/clk_core; 4 of 4 endpoints miss
+    OPEN  electrical   7 of 13 items passed
+            fail slew/func/SS: 14 pins over; worst rebuffer4950/A 0.4384 ns (at most 0.32)
+
+Every setup and hold check of the cluster's own paths passed in both modes: setup +8.8 ps at SS,
+hold +8.0 ps at FF and +19.5 ps at TT. The minimum period comes from the partition's views,
+whose own worst path (the bus inputs, ``runs/balsam_part_grid_ports.rst``) is now the longer
+one. The slew misses fell from 20 to 14, on the same kind of long port nets.
