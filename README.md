@@ -30,13 +30,12 @@ core in a 255.96 x 257.58 um die, from 58% utilization of the synthesized cells 
 
 ## Targets
 
-Timing figures are from the layouts of aedd4a1 (`runs/balsam_part_eco.rst`); other rows name
-their run.
+Each row names the run and layout that its figures come from.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C with OCV and 20 ps uncertainty | 714 ps, WNS >= 0 | partition: -19.9 ps at sign-off on two endpoints, both SRAM read data into the rate matcher, with every bus input meeting the derived budgets (worst +5.4 ps), at 7a4dca3 on the layout of b34eb5c; -22.8 ps on the router's extraction after the routed ECO; cluster: met, +19.1 ps at sign-off, +14.7 ps on the router's extraction, with the partitions' minimum period 3.8 ps short | `runs/balsam_part_grid_ports.rst`, `runs/balsam_part_eco.rst` |
-| hold at SS and FF, 8 ps uncertainty | met | partition: met in func at every corner (+7.2 ps at FF), -3.1 ps in shift at FF on 11 control inputs; cluster: met in func, -1.8 ps in shift at FF on one scan input | `runs/balsam_part_eco.rst` |
+| core clock, setup at SS 0.63 V 100 C with OCV and 20 ps uncertainty | 714 ps, WNS >= 0 | partition: -22.3 ps at sign-off on 19 endpoints, all bus inputs into station registers whose clock gates run about 60 ps early, the SRAM read path met (part-trim8, the landed flow without its ECO margins); -16.8 ps on the router's extraction with the landed flow (30a713f); cluster: every own path met, +8.8 ps at sign-off, with the partitions' minimum period -13.6 ps from their views (cluster flow of 4e4c89f on the views of 30a713f) | `runs/balsam_part_grid_ports.rst`, `runs/balsam_cluster_eco.rst` |
+| hold at SS and FF, 8 ps uncertainty | met | partition: met in func, -1.0 ps in shift at FF on one control input (part-trim8); cluster: met in func and shift, +8.0 ps at FF (4e4c89f on the views of 30a713f) | `runs/balsam_part_grid_ports.rst`, `runs/balsam_cluster_eco.rst` |
 | routing | no router violation | 0 at both levels, no antenna violation | `runs/balsam_part_route.rst`, `runs/balsam_cluster_route.rst` |
 | encode time, base graph 1, Z = 384 | at most 128 cycles | 108 cycles (`FIGURE encode_cycles`) | bench `workload` |
 | symbols per output | at least 16 per cycle | 16.000 (`FIGURE symbols_per_cycle`) | bench `workload`; `runs/workload_rate.rst` |
