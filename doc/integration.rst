@@ -335,46 +335,41 @@ so those are estimates. So are the drop figures, which take the plan's SRAM powe
      - figure
      - run
    * - partition setup at SS, func (estimate)
-     - -32.4 ps on 106 of 55,036 endpoints, -1.01 ns: 104 from bus inputs on the freeze's 450 ps
-       budgets, two from ``u_bank1.u_sram0`` read data into the rate matcher (-19.9 ps)
-     - slack group at aedd4a1, ``runs/balsam_part_eco.rst``
+     - -22.3 ps on 19 of 55,036 endpoints, all bus inputs into station registers whose clock
+       gates run about 63 ps early; the SRAM read path meets
+     - slack group on part-trim8, ``runs/balsam_part_grid_ports.rst``
    * - partition hold in shift at FF (estimate)
-     - -3.1 ps on 11 endpoints, ``ctl_wdata`` into the control slave
-     - slack group at aedd4a1
+     - -1.0 ps on one endpoint, ``ctl_wdata[31]`` into the control slave
+     - slack group on part-trim8
    * - partition slew at SS
-     - one pin, 0.3211 ns against 0.32 ns
-     - electrical group at aedd4a1
+     - 4 pins, worst 0.3248 ns against 0.32 ns, before the routed ECO's tighter limit
+     - electrical group on part-trim8
    * - partition static drop (estimate)
-     - 1.72% on ``VDD``, 1.69% on ``VSS``, against 1.0%
-     - ``runs/balsam_part_rework.rst``; not run after the routed ECO
+     - 1.72% on ``VDD``, 1.69% on ``VSS``, against 1.0%, worst at the ends of the pin channels
+     - ir group on the layout of b34eb5c, ``runs/balsam_part_grid_ports.rst``
    * - cluster minimum period of the partitions at SS (estimate)
-     - -3.8 ps, from the partition's own miss as its views give it
-     - slack group at aedd4a1
-   * - cluster hold in shift at FF
-     - -1.8 ps (-1.0 ps at TT), ``scan_in[1]`` into a dispatcher staging flop
-     - slack group at aedd4a1
+     - -13.6 ps, from the partition's own miss as its views give it
+     - slack group on the cluster flow of 4e4c89f, ``runs/balsam_cluster_eco.rst``
    * - cluster slew at SS
-     - 20 pins over 0.32 ns, worst 0.431 ns
-     - electrical group at aedd4a1
+     - 14 pins over 0.32 ns, worst 0.438 ns, on long port nets
+     - electrical group on the cluster flow of 4e4c89f
    * - cluster DRC
      - M4.W.3, 4,401 markers inside the partitions at their M4-to-M5 vias on the SRAM supply
-       stripes
-     - ``runs/balsam_cluster_signoff.rst``
-   * - static drop over both levels (estimate)
-     - ``VDD`` 1.72% + 1.97% = 3.69%, ``VSS`` 1.69% + 1.64% = 3.33%, against 3%; the top's figure
-       counts only its own 32.4 mW
-     - ``runs/balsam_cluster_signoff.rst``
+       stripes of the GDS of b34eb5c; the partition's grid now trims those vias, not yet judged
+       at the cluster
+     - ``runs/balsam_cluster_signoff.rst``, ``runs/balsam_part_drc_windows.rst``
+   * - top grid static drop (estimate)
+     - 4.96% on ``VDD`` and 4.39% on ``VSS`` against 2.0%, with the partitions' current spread
+       over their M5 straps (``make ir-top``); the sign-off check, which loads each partition on
+       its centre line, reads 16.9% and 16.4%
+     - ``runs/balsam_cluster_ir_top.rst``
    * - flat timing, func (estimate)
-     - far-hop budgets over at ``u_part0`` and ``u_part2`` ``fto_*`` (469.5 and 471.3 of 450 ps)
-       and ``u_part1`` ``fti_*`` (453.5 ps); north-pair ``fto_*`` under the zero minimum budget
-       by 33.9 ps at SS and 10.1 ps at FF; setup inside the top -4.0 ps at SS; shift not run
-     - layouts of aedd4a1, ``runs/flat_timing.rst``
+     - the inside of a partition over its derived budget at SS (dsp_data 0.6 ps, fti_data 6.5 ps
+       on the layouts of b34eb5c)
+     - ``runs/bus_plan.rst``, ``runs/signoff_ee66c20.rst``
    * - whole sign-off runs
-     - the partition's last whole run is of a49a868 and the cluster's of e826f33; neither level
-       has a whole run on its current GDS
-     - ``runs/signoff.csv``
-   * - mutants
-     - one survivor (partition 14)
-     - ``runs/mutants.rst``
+     - the partition's last whole run is of a49a868 and the cluster's of e826f33; the runs from a
+       clean checkout at ee66c20 were stopped by the memory limit
+     - ``runs/signoff.csv``, ``runs/signoff_ee66c20.rst``
 
 The hand-off views of this delivery and their checks are recorded in ``runs/handoff_views.rst``.
