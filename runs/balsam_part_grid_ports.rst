@@ -239,13 +239,40 @@ that the budget counts from, so the station loses that much of its budget. A rep
 paths lies in the partition's clock tree, not in the flow's margins: the routed ECO read the
 same paths short with and without a 10 ps margin.
 
+Channel straps, static drop
+---------------------------
+
+Power and ir on the layout of part-straps (via trim, control inputs, channel straps; the freeze's
+budgets in the flow), with the derived budgets in the sign-off constraints::
+
+    PASS  power        3 of 3 items passed
+    drop/VDD: 0.81243 % (at most 1), 5.69 mV at clkbuf_7_3__f_clk_core (148.338, 53.19)
+    drop/VSS: 0.83557 % (at most 1), 5.85 mV at clkbuf_leaf_31_clk_core (103.248, 83.7)
+    figures: power_mw=171.25
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - b34eb5c (one M3 pair a channel)
+     - part-straps (six more pairs)
+   * - ``VDD``
+     - 1.72%, at the top of a pin channel
+     - 0.81%, at a clock buffer at (148.3, 53.2) um
+   * - ``VSS``
+     - 1.69%
+     - 0.84%
+
+The six strap pairs halve the drop. The run's only failing item was the pending row of the old
+drop.
+
 Open
 ----
 
 - The station registers of the bus ports are clocked about 60 ps before the reference register
   through their inferred clock gates, which costs the bus inputs their margin. The partition's
   clock tree is still the stock one.
-- The channel straps (static drop) are not in the landed layout, and their drop was not
-  measured.
+- The channel straps (static drop 0.81% and 0.84% on part-straps) are not in the landed flow;
+  part-straps routed at -49.1 ps on the freeze's budgets, and its sign-off slack was not run.
 - Every layout with the derived budgets in the flow jams the inner corner of the south-west
   pair, so the flow keeps the freeze's budgets.
