@@ -335,15 +335,9 @@ so those are estimates. So are the drop figures, which take the plan's SRAM powe
      - figure
      - run
    * - partition setup at SS, func (estimate)
-     - -22.3 ps on 19 of 55,036 endpoints, all bus inputs into station registers whose clock
-       gates run about 63 ps early; the SRAM read path meets
-     - slack group on part-trim8, ``runs/balsam_part_grid_ports.rst``
-   * - partition hold in shift at FF (estimate)
-     - -1.0 ps on one endpoint, ``ctl_wdata[31]`` into the control slave
-     - slack group on part-trim8
-   * - partition slew at SS
-     - 4 pins, worst 0.3248 ns against 0.32 ns, before the routed ECO's tighter limit
-     - electrical group on part-trim8
+     - -22.6 ps, all bus inputs into station registers whose clock gates run about 63 ps early;
+       the SRAM read path, hold at every corner and slew meet
+     - timing sessions of a whole run on the flow of 30a713f, ``runs/balsam_part_grid_ports.rst``
    * - partition static drop (estimate)
      - 1.72% on ``VDD``, 1.69% on ``VSS``, against 1.0%, worst at the ends of the pin channels
      - ir group on the layout of b34eb5c, ``runs/balsam_part_grid_ports.rst``

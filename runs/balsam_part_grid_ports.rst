@@ -239,6 +239,40 @@ that the budget counts from, so the station loses that much of its budget. A rep
 paths lies in the partition's clock tree, not in the flow's margins: the routed ECO read the
 same paths short with and without a 10 ps margin.
 
+Sign-off timing of the landed flow
+---------------------------------
+
+The timing sessions of a whole sign-off run on part-eco-margins (the landed flow of 30a713f)
+read, with the derived budgets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup
+     - hold
+     - pins over the slew limit
+   * - func, SS
+     - -22.6 ps (``fti_data[13]`` into ``u_ft_station``)
+     - +14.4 ps
+     - 0
+   * - func, TT
+     - +55.5 ps
+     - +12.1 ps
+     - 0
+   * - func, FF
+     - +90.9 ps
+     - +9.1 ps
+     - 0
+   * - shift, SS, TT and FF
+     - met (+4.26 ns and more)
+     - +14.4, +7.5 and +0.7 ps (``ctl_wdata[31]`` at FF)
+     - 0
+
+The ECO's tighter slew limit cleared every slew miss, and the control inputs' earlier arrival
+in the flow cleared the shift hold misses, if by only 0.7 ps. The bus inputs into the station
+registers are the one timing class left.
+
 Channel straps, static drop
 ---------------------------
 

@@ -17,7 +17,8 @@ SRAM supply vias that broke M4.W.3, its routed ECO repairs to a tighter slew lim
 cluster mends its hold on the routed database too (`runs/balsam_part_grid_ports.rst`,
 `runs/balsam_cluster_eco.rst`). The partition's port budgets are derived from the routed layouts by range of pins
 (`doc/bus_plan.rst`). The misses left stand in `signoff/pending` with their figures: bus inputs
-into station registers whose clock gates run early, a few slew pins, and the static drop inside
+into station registers whose clock gates run early, slew on long port nets of the cluster, and
+the static drop inside
 the partition and on the top grid. The sign-off command's IR check loads each partition on its
 centre line, so the top grid's drop is judged by our own check, `make ir-top`
 (`runs/balsam_cluster_ir_top.rst`). The views for chip integration are built by `make handoff`
@@ -34,8 +35,9 @@ Each row names the run and layout that its figures come from.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C with OCV and 20 ps uncertainty | 714 ps, WNS >= 0 | partition: -22.3 ps at sign-off on 19 endpoints, all bus inputs into station registers whose clock gates run about 60 ps early, the SRAM read path met (part-trim8, the landed flow without its ECO margins); -16.8 ps on the router's extraction with the landed flow (30a713f); cluster: every own path met, +8.8 ps at sign-off, with the partitions' minimum period -13.6 ps from their views (cluster flow of 4e4c89f on the views of 30a713f) | `runs/balsam_part_grid_ports.rst`, `runs/balsam_cluster_eco.rst` |
-| hold at SS and FF, 8 ps uncertainty | met | partition: met in func, -1.0 ps in shift at FF on one control input (part-trim8); cluster: met in func and shift, +8.0 ps at FF (4e4c89f on the views of 30a713f) | `runs/balsam_part_grid_ports.rst`, `runs/balsam_cluster_eco.rst` |
+| core clock, setup at SS 0.63 V 100 C with OCV and 20 ps uncertainty | 714 ps, WNS >= 0 | partition: -22.6 ps at sign-off, all bus inputs into station registers whose clock gates run about 60 ps early, the SRAM read path met; -16.8 ps on the router's extraction (landed flow, 30a713f); cluster: every own path met, +8.8 ps at sign-off, with the partitions' minimum period -13.6 ps from their views (cluster flow of 4e4c89f on the views of 30a713f) | `runs/balsam_part_grid_ports.rst`, `runs/balsam_cluster_eco.rst` |
+| hold at SS and FF, 8 ps uncertainty | met | partition: met in func and shift at every corner, +0.7 ps in shift at FF (30a713f); cluster: met in func and shift, +8.0 ps at FF (4e4c89f on the views of 30a713f) | `runs/balsam_part_grid_ports.rst`, `runs/balsam_cluster_eco.rst` |
+| slew at SS, FF and TT | at most 0.32 ns | partition: no pin over (30a713f); cluster: 14 pins over, worst 0.438 ns, on long port nets (4e4c89f on the views of 30a713f) | `runs/balsam_part_grid_ports.rst`, `runs/balsam_cluster_eco.rst` |
 | routing | no router violation | 0 at both levels, no antenna violation | `runs/balsam_part_route.rst`, `runs/balsam_cluster_route.rst` |
 | encode time, base graph 1, Z = 384 | at most 128 cycles | 108 cycles (`FIGURE encode_cycles`) | bench `workload` |
 | symbols per output | at least 16 per cycle | 16.000 (`FIGURE symbols_per_cycle`) | bench `workload`; `runs/workload_rate.rst` |
