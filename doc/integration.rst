@@ -335,12 +335,16 @@ so those are estimates. So are the drop figures, which take the plan's SRAM powe
      - figure
      - run
    * - partition setup at SS, func (estimate)
-     - -22.6 ps, all bus inputs into station registers whose clock gates run about 63 ps early;
-       the SRAM read path, hold at every corner and slew meet
-     - timing sessions of a whole run on the flow of 30a713f, ``runs/balsam_part_grid_ports.rst``
+     - -7.4 ps on two ``u_bank1.u_sram0`` read endpoints; ``scan_out[3]`` 28.7 ps over its
+       100 ps func budget
+     - slack group on the flow of ce8b0f0, ``runs/balsam_part_grid_ports.rst``
+   * - partition slew at SS
+     - 3 pins, worst 0.3449 ns, on the scan enable's tree
+     - electrical group on the flow of ce8b0f0
    * - partition static drop (estimate)
-     - 1.72% on ``VDD``, 1.69% on ``VSS``, against 1.0%, worst at the ends of the pin channels
-     - ir group on the layout of b34eb5c, ``runs/balsam_part_grid_ports.rst``
+     - 0.81% on ``VDD``, 0.84% on ``VSS`` on a layout with the same grid and placement; not run
+       on the landed layout
+     - power and ir groups on part-straps, ``runs/balsam_part_grid_ports.rst``
    * - cluster minimum period of the partitions at SS (estimate)
      - -13.6 ps, from the partition's own miss as its views give it
      - slack group on the cluster flow of 4e4c89f, ``runs/balsam_cluster_eco.rst``

@@ -300,13 +300,55 @@ budgets in the flow), with the derived budgets in the sign-off constraints::
 The six strap pairs halve the drop. The run's only failing item was the pending row of the old
 drop.
 
+Channel straps on the landed flow (ce8b0f0)
+------------------------------------------
+
+part-straps2 is the flow of 30a713f with the channel straps (``flow/balsam_part/pdn.tcl`` of
+b172bf7), on 8 threads. It followed part-straps exactly to global route (-245.4 ps) and routed
+clean at -49.1 ps, TNS -1.40 ns, hold +4.6 ps on the freeze's budgets. Sign-off slack and
+electrical with the derived budgets:
+
+::
+
+    fail setup/func/SS: -0.007351 ns, u_bank1.u_sram0.u_ram/rd_out[117] to
+         u_rate_matcher.u_fetch.b_words[117]$_DFF_P_/D; 2 of 55036 endpoints miss
+    fail output_setup/func/SS: -0.028676 ns, u_encoder.g_lane[0].u_shift_lane.acc_n[47]$_DFFE_PP_/QN
+         to scan_out[3]; 1 of 311 endpoints miss
+    fail slew/func/SS: 3 pins over; worst load_slew45273/A 0.3449 ns, clockgate$_58/SE 0.3448 ns
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - part-eco-margins (30a713f)
+     - part-straps2 (ce8b0f0)
+   * - setup at SS, func
+     - -22.6 ps, 15 bus inputs
+     - -7.4 ps, 2 SRAM read endpoints
+   * - scan output in func (100 ps budget)
+     - met
+     - -28.7 ps at ``scan_out[3]``
+   * - hold, worst corner
+     - +0.7 ps (shift, FF)
+     - +1.0 ps (shift, FF)
+   * - pins over the slew limit at SS
+     - 0
+     - 3, on the scan enable's tree
+   * - static drop
+     - 1.72% and 1.69% (grid of b34eb5c)
+     - 0.81% and 0.84% (measured on part-straps, same grid and placement)
+
+We land part-straps2: it meets the partition's share of the drop, and its timing misses are
+smaller than the bus-input class it replaces. The scan output path and the scan enable's slew
+are new and are listed in ``signoff/pending``.
+
 Open
 ----
 
 - The station registers of the bus ports are clocked about 60 ps before the reference register
   through their inferred clock gates, which costs the bus inputs their margin. The partition's
   clock tree is still the stock one.
-- The channel straps (static drop 0.81% and 0.84% on part-straps) are not in the landed flow;
-  part-straps routed at -49.1 ps on the freeze's budgets, and its sign-off slack was not run.
+- The landed layout's own drop was not measured; part-straps, with the same grid and
+  placement, read 0.81% and 0.84%.
 - Every layout with the derived budgets in the flow jams the inner corner of the south-west
   pair, so the flow keeps the freeze's budgets.

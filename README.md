@@ -34,9 +34,9 @@ Each row names the run and layout that its figures come from.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C with OCV and 20 ps uncertainty | 714 ps, WNS >= 0 | partition: -22.6 ps at sign-off, all bus inputs into station registers whose clock gates run about 60 ps early, the SRAM read path met; -16.8 ps on the router's extraction (landed flow, 30a713f); cluster: every own path met, +8.8 ps at sign-off, with the partitions' minimum period -13.6 ps from their views (cluster flow of 4e4c89f on the views of 30a713f) | `runs/balsam_part_grid_ports.rst`, `runs/balsam_cluster_eco.rst` |
-| hold at SS and FF, 8 ps uncertainty | met | partition: met in func and shift at every corner, +0.7 ps in shift at FF (30a713f); cluster: met in func and shift, +8.0 ps at FF (4e4c89f on the views of 30a713f) | `runs/balsam_part_grid_ports.rst`, `runs/balsam_cluster_eco.rst` |
-| slew at SS, FF and TT | at most 0.32 ns | partition: no pin over (30a713f); cluster: 14 pins over, worst 0.438 ns, on long port nets (4e4c89f on the views of 30a713f) | `runs/balsam_part_grid_ports.rst`, `runs/balsam_cluster_eco.rst` |
+| core clock, setup at SS 0.63 V 100 C with OCV and 20 ps uncertainty | 714 ps, WNS >= 0 | partition: -7.4 ps at sign-off on two SRAM read endpoints, and `scan_out[3]` 28.7 ps over its 100 ps func budget; -49.1 ps on the router's extraction against the freeze budgets (landed flow, ce8b0f0); cluster: every own path met, +8.8 ps at sign-off, with the partitions' minimum period -13.6 ps from the views of 30a713f (cluster flow of 4e4c89f) | `runs/balsam_part_grid_ports.rst`, `runs/balsam_cluster_eco.rst` |
+| hold at SS and FF, 8 ps uncertainty | met | partition: met in func and shift at every corner, +1.0 ps in shift at FF (ce8b0f0); cluster: met in func and shift, +8.0 ps at FF (4e4c89f on the views of 30a713f) | `runs/balsam_part_grid_ports.rst`, `runs/balsam_cluster_eco.rst` |
+| slew at SS, FF and TT | at most 0.32 ns | partition: 3 pins over at SS, worst 0.345 ns, on the scan enable's tree (ce8b0f0; none on the flow of 30a713f); cluster: 14 pins over, worst 0.438 ns, on long port nets (4e4c89f on the views of 30a713f) | `runs/balsam_part_grid_ports.rst`, `runs/balsam_cluster_eco.rst` |
 | routing | no router violation | 0 at both levels, no antenna violation | `runs/balsam_part_route.rst`, `runs/balsam_cluster_route.rst` |
 | encode time, base graph 1, Z = 384 | at most 128 cycles | 108 cycles (`FIGURE encode_cycles`) | bench `workload` |
 | symbols per output | at least 16 per cycle | 16.000 (`FIGURE symbols_per_cycle`) | bench `workload`; `runs/workload_rate.rst` |
@@ -46,7 +46,7 @@ Each row names the run and layout that its figures come from.
 | equivalence of the netlist with the RTL | proved | partition: synthesized and routed netlists proved in the sign-off run; both routed netlists proved by the equivalence checker in the landing checks | sign-off equiv group; `runs/landing_checks.rst` |
 | partition utilization | 58% | 57.6% synthesized (17,707 um2 of cells, 19,663 um2 of SRAM over 64,826 um2), 64% routed | `doc/plan.rst` |
 | SLVT share | at most 25% of cells | partition 2,553 of 137,568 cells (1.9%) after the routed ECO; cluster none | routed partition netlist at aedd4a1 |
-| static IR drop | 1.0% partition, 2.0% top | partition 1.72% (VDD) and 1.69% (VSS) on the layout of b34eb5c, worst at the ends of the pin channels; top 1.97% and 1.64% with the top's own cells only and bumps at a 50 um pitch; the run at 5f5a6ad with the partition's whole run beside it read 20.2% and 21.7% at the top. With the partitions at 170.986 mW each, the sign-off check, which puts a block's whole current on its centre line, reads 16.9% and 16.4% at the top on the layout of b34eb5c; our own check (`make ir-top`), which stands in for it and draws each partition's current along its M5 straps, reads 4.96% and 4.39%, and 1.76% and 1.84% in a trial with M6 at 5.4 um, M7 at 10.8 um and one more row of bumps per rail, not yet in the flow | `runs/balsam_part_grid_ports.rst`, `runs/balsam_cluster_signoff.rst`, `runs/balsam_cluster_ir_top.rst` |
+| static IR drop | 1.0% partition, 2.0% top | partition 0.81% (VDD) and 0.84% (VSS) with the channel straps of the landed grid, measured on part-straps (same grid and placement), against 1.72% and 1.69% before; top: the sign-off check, which puts a block's whole current on its centre line, reads 16.9% and 16.4% with the partitions at 170.986 mW on the layout of b34eb5c; our own check (`make ir-top`), which stands in for it and draws each partition's current along its M5 straps, reads 4.96% and 4.39%, and 1.76% and 1.84% in a trial with M6 at 5.4 um, M7 at 10.8 um and one more row of bumps per rail, not yet in the flow | `runs/balsam_part_grid_ports.rst`, `runs/balsam_cluster_ir_top.rst` |
 | clock insertion | partition-facing registers in step with the partitions | trunk 260 ps, partitions' registers 634 ps, facing registers 646 ps, port registers within 11.4 ps of the mean (limit 35.7), at 2edc3b5 | `runs/balsam_cluster_clock_tree.rst` |
 | channel between partitions | at most 10 um | 8.1 um | cluster floorplan |
 | planned size | about 72,000 cells per partition, 35,000 top | 113,192 cells per partition, 97,245 in the top | `runs/balsam_part_size.rst`, `runs/balsam_part_route.rst` |
