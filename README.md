@@ -13,15 +13,16 @@ The design is **not signed off**, and release 1.0 is not tagged. Both levels rou
 no router violation. A `make signoff` from a clean checkout at ee66c20 rebuilt the landed
 layouts exactly and built every hand-off view, but its sign-off runs were stopped by the
 machine's memory limit (`runs/signoff_ee66c20.rst`). Since then the partition's grid trims the
-SRAM supply vias that broke M4.W.3, its routed ECO repairs to a tighter slew limit, and the
-cluster mends its hold on the routed database too (`runs/balsam_part_grid_ports.rst`,
-`runs/balsam_cluster_eco.rst`). The partition's port budgets are derived from the routed layouts
-by range of pins (`doc/bus_plan.rst`). The misses left stand in `signoff/pending` with their
-figures: bus inputs into station registers whose clock gates run early, slew on long port nets
-of the cluster, and the static drop inside the partition and on the top grid. The sign-off
-command's IR check loads each partition on its centre line, so the top grid's drop is judged by
-our own check, `make ir-top` (`runs/balsam_cluster_ir_top.rst`). The views for chip integration
-are built by `make handoff` and described in `doc/integration.rst`.
+SRAM supply vias that broke M4.W.3 and feeds its pin channels with more M3 straps, its routed
+ECO repairs to a tighter slew limit, and the cluster mends its hold on the routed database too
+(`runs/balsam_part_grid_ports.rst`, `runs/balsam_cluster_eco.rst`). The partition's port budgets
+are derived from the routed layouts by range of pins (`doc/bus_plan.rst`). The misses left stand
+in `signoff/pending` with their figures: two SRAM read endpoints and one scan output of the
+partition, slew on the partition's scan enable tree and on long port nets of the cluster, and
+the top grid's static drop. The sign-off command's IR check loads each partition on its centre
+line, so the top grid's drop is judged by our own check, `make ir-top`
+(`runs/balsam_cluster_ir_top.rst`). The views for chip integration are built by `make handoff`
+and described in `doc/integration.rst`.
 
 The RTL is frozen at commit 5f5a6ad (`runs/rtl_freeze.rst`). Later RTL changes need a reason from
 a report, a review or a failing test. The partition outline at the freeze is a 253.80 x 255.42 um
