@@ -484,3 +484,14 @@ standard-cell area of the synthesized netlist (SRAMs, 19,663 um2, come on top). 
      - 0
      - not read
      - ``balsam_cluster_eco.rst``
+   * - part-straps2
+     - ``balsam_part``
+     - 5f5a6ad; landed flow with channel straps (ce8b0f0)
+     - GDS
+     - -49.1
+     - -1.40
+     - +4.6
+     - not read
+     - 0
+     - not read
+     - ``balsam_part_grid_ports.rst``
