@@ -15,7 +15,9 @@ Runs
 
 The first two ECO runs restart from the global route of the cluster at ee66c20 (8 threads), on
 the partition views of b34eb5c. cluster-eco5-views is a whole flow of the cluster at 4e4c89f
-(6 threads) on the views of the landed partition flow, part-eco-margins.
+(6 threads) on the views of part-eco-margins, and cluster-straps-views one at a190ebd (8
+threads) on the views of the landed partition flow with its channel straps, part-straps2.
+No sign-off run has read cluster-straps-views yet.
 
 .. list-table::
    :header-rows: 1
@@ -44,6 +46,11 @@ the partition views of b34eb5c. cluster-eco5-views is a whole flow of the cluste
      - 5 ps
      - 28,437
      - +5.7 ps, +10.9 ps
+     - 0
+   * - cluster-straps-views (views of the partition of ce8b0f0)
+     - 5 ps
+     - not counted
+     - +6.5 ps, +5.1 ps
      - 0
 
 With the flow's 20 ps margin the ECO more than doubled the hold buffers for a miss of a few

@@ -495,3 +495,14 @@ standard-cell area of the synthesized netlist (SRAMs, 19,663 um2, come on top). 
      - 0
      - not read
      - ``balsam_part_grid_ports.rst``
+   * - cluster-straps-views
+     - ``balsam_cluster``
+     - 5f5a6ad; landed cluster flow on the views of part-straps2 (a190ebd)
+     - GDS
+     - +6.5
+     - 0.0
+     - +5.1
+     - not read
+     - 0
+     - not read
+     - ``balsam_cluster_eco.rst``
