@@ -239,11 +239,20 @@ that the budget counts from, so the station loses that much of its budget. A rep
 paths lies in the partition's clock tree, not in the flow's margins: the routed ECO read the
 same paths short with and without a 10 ps margin.
 
-Sign-off timing of the landed flow
----------------------------------
+Whole run on part-eco-margins (30a713f)
+---------------------------------------
 
-The timing sessions of a whole sign-off run on part-eco-margins (the landed flow of 30a713f)
-read, with the derived budgets:
+A whole sign-off run (three jobs) on part-eco-margins judged these groups before the session
+ended, with drc, ir, routing, gate-level simulation, mutants and the record still running::
+
+    PASS  size, placement, structure, design, grid, equiv, lvs, crossings, coverage, bench, rtl,
+          macros, power, parasitics, corners
+    FAIL  electrical   13 of 14 items passed (only the pending row of the old slew miss failed)
+    OPEN  slack        35 of 36 items passed
+            fail setup/func/SS: -0.022639 ns, fti_data[13] to u_ft_station.u_skid.skid_data[13]$_DFFE_PP_/D;
+                 15 of 55036 endpoints miss
+
+Its timing sessions read, with the derived budgets:
 
 .. list-table::
    :header-rows: 1
