@@ -46,11 +46,12 @@ signoff-bench: vectors
 
 # BUMP FEED POINTS
 # The cluster's sign-off run feeds its mesh at the bumps. The committed list is
-# written from the M9 straps of the cluster's final DEF.
+# written from the M9 straps of the cluster's final DEF, with an edge row of a
+# rail's bumps wherever the checkerboard leaves that rail far from an edge.
 .PHONY: bump-sources
 bump-sources:
 	$(PYTHON) scripts/bump_sources.py --def build/balsam_cluster/final/balsam_cluster.def \
-		--pitch 50 --pad 16 --out signoff/balsam_cluster.bumps.toml
+		--pitch 50 --pad 16 --edge-inset 5.4 --out signoff/balsam_cluster.bumps.toml
 
 # STATIC DROP OF THE TOP GRID
 # The sign-off check loads each partition at the middle of its supply pins, so

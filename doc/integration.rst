@@ -102,15 +102,19 @@ Power
 -----
 
 The block has one supply, ``VDD`` and ``VSS``. The cluster has M1 and M2 rails, M5 straps in the
-spine, M6 and M7 straps over the whole die that land on the partitions' M5 supply pins, and a
-mesh of M8 and M9 straps (1.6 um wide at a 10.8 um pitch) that spreads each bump's current.
+spine, M6 and M7 straps over the whole die that land on the partitions' M5 supply pins (each
+rail's M6 straps every 5.4 um and M7 straps every 10.8 um), and a mesh of M8 and M9 straps
+(1.6 um wide at a 10.8 um pitch) that spreads each bump's current.
 The cluster's database has no supply pins, so its LEF gives ``VDD`` and ``VSS`` as pins made of
 its straps on every layer. The accelerator must join them at the bump sites below, on M9, which
 are the sites that the drop figures assume.
 
 The bumps of each rail stand at a 50 um pitch, the two rails in a checkerboard with a row every
 25 um: ``VDD`` rows at y 25, 75, ... um with bumps from x 25 um, and ``VSS`` rows at y 50, 100, ...
-um with bumps from x 50 um, each a 16 um pad over the M9 straps of its rail.
+um with bumps from x 50 um, each a 16 um pad over the M9 straps of its rail. The checkerboard
+leaves ``VDD`` 44 um short of the mesh's north edge and ``VSS`` 43 um short of its south edge,
+so each rail has one more row there, 5.4 um inside the mesh: ``VDD`` at y 513.76 um (x as the row
+at 475 um) and ``VSS`` at y 12.76 um (x as the row at 50 um).
 ``signoff/balsam_cluster.bumps.toml`` lists the feed points that the sign-off run uses, three on
 every M9 strap under a pad, and ``make bump-sources`` writes it from the final layout.
 

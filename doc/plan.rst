@@ -593,7 +593,10 @@ Power
 Partitions have M1 and M2 rails and M3 and M5 straps, with their supply pins on M5; the M5
 straps cross the SRAMs' M4 stripes. The top joins the partitions' pins from M6 and M7 and
 carries a mesh on M8 and M9, fed at bump sites. The bumps of each rail stand at a 50 um pitch, the
-two rails in a checkerboard, each a 16 um pad over the M9 straps of its rail. The sign-off run
+two rails in a checkerboard, each a 16 um pad over the M9 straps of its rail, with one more row
+of each rail along the mesh edge that its last checkerboard row leaves open (``VDD`` north,
+``VSS`` south). Each rail's M6 straps stand every 5.4 um and its M7 straps every 10.8 um, so
+that a partition's current reaches M7 within a few microns of M6. The sign-off run
 feeds each rail at three points on every strap of that rail under a pad (``make bump-sources``
 writes them from the final layout). The 3% static drop per rail is shared as 1.0%
 inside a partition and 2.0% at the top, because the two drops add. SRAM power is taken as 5 mW

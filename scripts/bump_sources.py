@@ -8,6 +8,9 @@ parser.add_argument("--layer", default="M9")
 parser.add_argument("--pitch", type=float, required=True, help="bump pitch of each rail in um")
 parser.add_argument("--pad", type=float, required=True, help="bump pad width in um")
 parser.add_argument("--points", type=int, default=3, help="feed points along the strap under each pad")
+parser.add_argument("--edge-inset", type=float, default=None,
+                    help="add a row of a rail's bumps this far inside the mesh's north or south edge "
+                         "wherever its last row stands more than three quarters of a pitch from that edge")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
@@ -53,6 +56,26 @@ while y <= mesh[3]:
     y += half
     row += 1
 
+# EDGE ROWS
+# The checkerboard leaves one rail's last row up to a pitch from the north or
+# south edge of the mesh. There a row of that rail is added, a copy of its
+# nearest row moved to the given inset, so that no strip of the die is farther
+# than three quarters of a pitch from both rails' bumps.
+edges = {"VDD": [], "VSS": []}
+if args.edge_inset is not None:
+    if not 0 < args.edge_inset < half:
+        raise SystemExit(f"--edge-inset {args.edge_inset} is not between 0 and half the pitch")
+    for name in sites:
+        rows = sorted({y for _, y in sites[name]})
+        if not rows:
+            raise SystemExit(f"no {name} bump row inside the mesh")
+        for nearest, edge, y in ((rows[0], mesh[1], mesh[1] + args.edge_inset),
+                                 (rows[-1], mesh[3], mesh[3] - args.edge_inset)):
+            if abs(nearest - edge) > 0.75 * args.pitch:
+                row = [(x, y) for x, yy in sites[name] if yy == nearest]
+                edges[name].append(y)
+                sites[name].extend(row)
+
 points = {"VDD": [], "VSS": []}
 for name in sites:
     for bx, by in sites[name]:
@@ -78,6 +101,9 @@ for name in sites:
 with open(args.out, "w") as out:
     out.write(f"# Written by scripts/bump_sources.py from {args.def_file.split('/')[-1]}: bumps every {args.pitch:g} um\n")
     out.write(f"# for each rail, {args.pad:g} um pads, {args.points} feed points on each {args.layer} strap under a pad.\n")
+    for name in ("VDD", "VSS"):
+        for y in edges[name]:
+            out.write(f"# An edge row of {name} bumps at y = {y:.3f} um, {args.edge_inset:g} um inside the mesh.\n")
     out.write("[power]\n")
     for name in ("VDD", "VSS"):
         listed = ", ".join(f'["{args.layer}", {x:.3f}, {y:.3f}]' for x, y in points[name])

@@ -12,8 +12,12 @@ define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.16 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.16 -pitch 21.6 -offset 4.0
+# Each partition draws its current through the M6 straps that cross its M5
+# supply pins and on to M7. At 10.8 um (M6) and 21.6 um (M7) the current ran up
+# to 10.8 um along M6 to reach an M7 strap, 10 to 20 mV of the top's drop: both
+# now stand twice as dense.
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.16 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.16 -pitch 10.8 -offset 4.0
 # M8 and M9 spread each bump's current. At a 21.6 um pitch the north and south
 # ends of the spine, up to 52 um past the last row of a rail's bumps, dropped
 # 2.97% against the top's 2.0%; the straps now stand twice as dense.
