@@ -104,3 +104,28 @@ Every setup and hold check of the cluster's own paths passed in both modes: setu
 hold +8.0 ps at FF and +19.5 ps at TT. The minimum period comes from the partition's views,
 whose own worst path (the bus inputs, ``runs/balsam_part_grid_ports.rst``) is now the longer
 one. The slew misses fell from 20 to 14, on the same kind of long port nets.
+
+Port buffers at the pins (cluster-port-buffers, not kept)
+---------------------------------------------------------
+
+The slew misses' nets were measured on the landed cluster's final database: each control input
+(``ctl_addr``, ``ctl_wdata``, ``ctl_req``, ``ctl_we``) and ``rst_ctl_n``, ``rst_core_n`` has a
+single load, a buffer 264 to 274 um from its pin at the west edge (x = 0.1 um, y = 263 to
+267 um). Between them lies the west channel, 8.1 um high between the two west partitions, which
+the plan gives the control wires alone: the cluster keeps rows in the spine only, so nothing can
+be placed in the channel.
+
+The attempt was a hook after global placement (``port_buffers.tcl``, sourced after the scan
+stitch) that moved each input port's buffer farther than 100 um from its pin to the pin, and
+marked it do-not-touch, so that the long wire would become the buffer's own output net, which
+the repairs can split. cluster-port-buffers is the cluster-grid flow with that hook (4 threads).
+It moved 86 buffers, the farthest 262 um, and the flow routed clean (+4.4 ps, hold +5.3 ps).
+The nets did not change: detailed placement put each moved buffer on the nearest legal site,
+which is in the spine, 257 um east of the pin (``input3249`` on ``ctl_addr[16]``: x = 2.16 um
+after global placement, 259.63 um after detailed placement), and the final database again
+shows every control input driving 264 to 274 um of wire to its first buffer. The hook was not
+kept, and no sign-off run was made of this layout.
+
+A buffer at the pin needs placement sites in the channel (rows with their own taps at its west
+end), or a stronger assumed driver at the control inputs, which the integration notes state as
+a ``BUFx4``; neither is tried yet.

@@ -307,3 +307,65 @@ What it leaves out
   (``NET.current.csv``) but not judged, and the kit gives no current limits.
 - The trials changed the grid in the check's session, not in the flow, so their DRC and their
   effect on the top's routing are unknown.
+
+The grid in the flow (cluster-grid)
+-----------------------------------
+
+The proposal above is now in the cluster's flow: ``flow/balsam_cluster/pdn.tcl`` draws each
+rail's M6 straps every 5.4 um and its M7 straps every 10.8 um over the whole die, and
+``scripts/bump_sources.py --edge-inset 5.4`` adds one row of a rail's bumps wherever its last
+checkerboard row stands more than three quarters of a pitch from the mesh's north or south edge.
+On this die that is a ``VDD`` row at y = 513.76 um (12 bumps, the x of the row at 475 um) and a
+``VSS`` row at y = 12.76 um (12 bumps, the x of the row at 50 um): 132 bumps and 561 feed points
+on ``VDD``, 132 and 627 on ``VSS``. The script refuses an inset outside (0, pitch/2) (seen with
+30 um: exit 1).
+
+cluster-grid is the cluster's whole flow with these changes (6 threads), on the views and GDS of
+the landed partition as the clean-checkout sign-off of 6a35e55 rebuilt them. Its routing and the
+same flow without the change (the cluster of that sign-off, 8 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - global route WNS, hold
+     - overflow (H / V / total tiles)
+     - route WNS, hold (router's extraction)
+     - router DRC
+   * - landed grid (6a35e55)
+     - -2.5 ps, -9.1 ps
+     - 3 / 6 / 454
+     - +6.5 ps, +5.1 ps
+     - 0
+   * - cluster-grid
+     - -0.7 ps, -19.0 ps
+     - 2 / 5 / 608
+     - +2.5 ps, +5.4 ps
+     - 0
+
+M6 and M7 lose about 9% of their tracks to the straps; their use by signals stays at 5% and 9%.
+The router's violations stay at zero, and the ECO left no pin over its limits.
+
+``make ir-top`` on both final DEFs, with the same power inputs: the partition's map from the
+run of power and ir on the partition of ce8b0f0 (with that run's own DEF for the positions), the
+partitions at 170.986 mW each, and the cluster's own cells from the map of the cluster run of
+b34eb5c, 32.606 mW of it matching instance names. The cells of the top are the smaller part and
+the map is older than the layout, so the top cells' figure is an estimate; the partitions' taps
+carry 95% of the current.
+
+::
+
+    landed grid, committed bumps
+    VDD      34.60    4.94     2.00  ir_top_tap_u_part3_6813 M5 (407.96, 516.20)
+    VSS      29.80    4.26     2.00  ir_top_tap_u_part2_6444 M5 (607.96, 33.12)
+
+    cluster-grid, bumps with the edge rows
+    VDD      12.30    1.76     2.00  ir_top_tap_u_part2_4642 M5 (402.56, 201.60)
+          u_part2      12.30 mV  1.76 % at ir_top_tap_u_part2_4642 (402.56, 201.60); mV from the bump to M9 7.7, M8 0.2, M7 0.7, M6 1.2, M5 2.6
+    VSS      12.10    1.73     2.00  ir_top_tap_u_part3_6908 M5 (402.76, 521.63)
+          u_part3      12.06 mV  1.72 % at ir_top_tap_u_part3_6908 (402.76, 521.63); mV from the bump to M9 4.4, M8 1.0, M7 2.6, M6 2.2, M5 1.9
+
+The M6 step fell from 10 to 20 mV to 1 to 2 mV, and the open edges' M9 step from 14 to 16 mV
+to 4 to 8 mV. What is left is mostly M9 between bumps. Not yet run on cluster-grid: the sign-off
+command's DRC, IR drop and timing groups, and the check with the whole cluster run's own power
+maps.

@@ -361,3 +361,60 @@ Open
   placement, read 0.81% and 0.84%.
 - Every layout with the derived budgets in the flow jams the inner corner of the south-west
   pair, so the flow keeps the freeze's budgets.
+
+Bounds for the routed ECO (part-scanout-flow, part-eco-bounds)
+--------------------------------------------------------------
+
+Three sign-off misses of the landed partition have causes that the routed ECO can reach:
+
+- ``scan_out[3]`` -28.7 ps against its 100 ps functional budget. The flow times the chain
+  outputs as shift paths (450 ps over 14 core periods), so nothing held them to the functional
+  bound. With that bound, the router's extraction of the landed layout (the clean-checkout
+  rebuild of 6a35e55) reads ``scan_out[3]`` at -98.8 ps and ``scan_out[2]`` at -2.0 ps: a lane
+  register drives the port across the partition through three buffers and a weak port buffer
+  (``HB1xp67``, 133 ps).
+- Three pins over the slew limit on the scan enable's tree, which the router's extraction read
+  under the ECO's 305 ps limit; an own timing session on the same layout reads
+  ``load_slew45273/A`` at 353 ps.
+- Two SRAM read endpoints at -7.4 ps, which the router's extraction reads at +2.0 ps.
+
+part-scanout-flow put the functional bound on the chain outputs into the flow's constraints
+(single cycle, 100 ps). Placement then changed, and the router ended with 26 violations
+(end-of-line keep-out on M4) at (49.7, 88.8) um, the same south-west inner SRAM corner where the
+three derived-budget attempts jammed; extraction refused the layout (33 faults) and the run
+stopped. Not kept.
+
+part-eco-bounds leaves placement and route as they were and gives the bound to the routed ECO
+alone: ``constraints/balsam_part.eco.sdc``, read after the flow's constraints when
+``ECO_SDC_FILE`` is set, takes the chain outputs out of their multicycle and gives them the
+functional 100 ps. The ECO also aims 20 ps past zero (was 10) and repairs to a 285 ps slew (was
+305). The flow was run whole (6 threads) and is the landed one up to detailed route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (router's extraction, own timing session at SS with the flow and ECO constraints)
+     - landed (6a35e55 rebuilt)
+     - part-eco-bounds
+   * - route WNS, TNS, hold
+     - -49.1 ps, -1.40 ns, +4.6 ps
+     - -49.1 ps, -1.40 ns, +4.5 ps
+   * - worst chain output
+     - ``scan_out[3]`` -98.8 ps
+     - ``scan_out[6]`` +47.2 ps (``scan_out[3]`` +75.3 ps, its cells now SLVT)
+   * - pins over the 320 ps slew limit
+     - 2 (``load_slew45273/A`` 353 ps, ``clockgate$_58/SE`` 353 ps)
+     - none
+   * - worst SRAM read into the rate matcher's fetch register
+     - +2.0 ps (``b_words[88]``)
+     - +2.4 ps (``b_words[1]``)
+   * - router DRC
+     - 0
+     - 0
+
+The SRAM read paths did not move: the ECO's rounds ended short of the 20 ps target. On
+``b_words[1]`` the SRAM's ``rd_out[1]`` (240 ps after the clock, with the 10% derate of the
+typical-only view) drives five loads over about 236 um of unbuffered wire, from the north row's
+west end (32.8, 170.6) um to the fetch register at (144.0, 45.4) um, and the first gate takes
+357 ps. A buffer at the SRAM's read pins is the next attempt; it is not written. No sign-off
+run has read part-eco-bounds yet.

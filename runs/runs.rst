@@ -506,3 +506,47 @@ standard-cell area of the synthesized netlist (SRAMs, 19,663 um2, come on top). 
      - 0
      - not read
      - ``balsam_cluster_eco.rst``
+   * - part-scanout-flow
+     - ``balsam_part``
+     - 5f5a6ad; landed flow with the chain outputs' functional bound in the flow constraints
+     - detailed route (stopped: 26 router violations at the south-west inner SRAM corner)
+     - -247.8 (global route)
+     - -57.7 (global route)
+     - +1.1 (global route)
+     - not read
+     - 26
+     - not read
+     - ``balsam_part_grid_ports.rst``
+   * - part-eco-bounds
+     - ``balsam_part``
+     - 5f5a6ad; landed flow, ECO with the chain outputs' functional bound, 20 ps margin, 285 ps slew
+     - GDS
+     - -49.1
+     - -1.40
+     - +4.5
+     - not read
+     - 0
+     - not read
+     - ``balsam_part_grid_ports.rst``
+   * - cluster-grid
+     - ``balsam_cluster``
+     - 5f5a6ad; M6 at 5.4 um and M7 at 10.8 um, on the views of the landed partition
+     - GDS
+     - +2.5
+     - 0.0
+     - +5.4
+     - 608 tiles
+     - 0
+     - not read
+     - ``balsam_cluster_ir_top.rst``
+   * - cluster-port-buffers
+     - ``balsam_cluster``
+     - 5f5a6ad; cluster-grid with the input port buffers moved to their pins (not kept)
+     - GDS
+     - +4.4
+     - 0.0
+     - +5.3
+     - 520 tiles
+     - 0
+     - not read
+     - ``balsam_cluster_eco.rst``

@@ -120,11 +120,15 @@ export POST_DETAIL_ROUTE_TCL    = $(COMMON_FLOW)/post_route.tcl
 # sizes, buffers and routes again. The share of SLVT cells is held well under
 # the specification's 25%.
 export ROUTED_ECO     = 1
-# Sign-off read its worst paths up to 6 ps later than the router's extraction,
-# and a few pins up to 1.5% over the slew limit that the router had under it, so
-# the ECO aims 10 ps past zero and repairs to a 305 ps slew.
-export ECO_SETUP_MARGIN = 10
-export ECO_SLEW_LIMIT   = 305
+# Sign-off read its worst paths up to 10 ps later than the router's extraction,
+# and a few pins on the scan enable's tree up to 8% over the slew limit that the
+# router had under it, so the ECO aims 20 ps past zero and repairs to a 285 ps
+# slew.
+export ECO_SETUP_MARGIN = 20
+export ECO_SLEW_LIMIT   = 285
+# The functional mode's bound on the chain outputs, which the flow's shift
+# timing leaves loose, is added for the routed ECO alone.
+export ECO_SDC_FILE     = $(PROJECT_DIR)/constraints/balsam_part.eco.sdc
 export ECO_VT         = SLVT
 export ECO_LEFS       = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 ECO_SLOW_LIBS         = $(filter-out %FAKE.lib,$(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_*.lib*)))

@@ -35,6 +35,11 @@ for {set round 1} {$round <= 2} {incr round} {
 if {[info exists ::env(ROUTED_ECO)] && $::env(ROUTED_ECO) eq "1"} {
     set ::clock_tree_built 1
     read_sdc $::env(FLOW_SDC_FILE)
+    # A level may add bounds that only the routed ECO repairs to, so that the
+    # placement and route before it stay those of the flow constraints.
+    if {[info exists ::env(ECO_SDC_FILE)] && $::env(ECO_SDC_FILE) ne ""} {
+        read_sdc $::env(ECO_SDC_FILE)
+    }
     set_propagated_clock [all_clocks]
 
     # Sign-off read a few pins 1 to 2% over the slew limit that the router's
