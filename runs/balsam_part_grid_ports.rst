@@ -418,3 +418,34 @@ typical-only view) drives five loads over about 236 um of unbuffered wire, from 
 west end (32.8, 170.6) um to the fetch register at (144.0, 45.4) um, and the first gate takes
 357 ps. A buffer at the SRAM's read pins is the next attempt; it is not written. No sign-off
 run has read part-eco-bounds yet.
+
+Sign-off of part-eco-bounds
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/balsam_part.toml -j 2 --only slack,electrical`` on part-eco-bounds (41
+min)::
+
+    FAIL  electrical   13 of 14 items passed, 2480 s
+            fail pending/*: nothing fails under the pending row balsam_part:electrical: remove the row
+    OPEN  slack        34 of 36 items passed, 2485 s
+            fail setup/func/SS: -0.00729 ns (at least 0), u_bank1.u_sram0.u_ram/rd_out[117] to
+                 u_rate_matcher.u_fetch.b_words[117]$_DFF_P_/D; 2 of 55036 endpoints miss
+            fail hold/shift/FF: -0.000127 ns (at least 0), ctl_wdata[30] to
+                 u_ctl_slave.access_wdata[30]$_DFFE_PP_/D; 2 of 55034 endpoints miss
+
+Every pin now meets the slew limit in every mode and corner, and every chain output meets its
+functional budget (``output_setup/func/SS`` passes). The two SRAM read endpoints stay at -7.3
+ps. A new miss of 0.1 ps is shift-mode hold at the fast corner from ``ctl_wdata[30]`` (2
+endpoints); the landed layout read that check at +1.0 ps.
+
+In an own session at the fast corner alone, with the flow's constraints (control inputs 10 ps
+before the reference), this path reads -8.6 ps on part-eco-bounds, yet the routed ECO, whose
+session holds the slow and the fast corner, reported no hold miss below +4.5 ps and left it.
+Two runs gave the ECO the control inputs' hold against an earlier arrival in
+``balsam_part.eco.sdc``, 20 ps (part-eco-ctl20) and 40 ps (part-eco-ctl40) before the reference:
+both ECOs made exactly the same rounds and figures as part-eco-bounds, so the bound never
+reached the repair. The likely cause is the one the sign-off command's notes give for sessions
+with several corners: the input's reference arrival is taken at the slow corner while the
+capture clock is the fast one's, so the ECO reads these paths far better than a single corner
+does. A hold round of its own in a session of the fast corner alone is the next attempt; it is
+not written. Neither variant was kept.

@@ -550,3 +550,14 @@ standard-cell area of the synthesized netlist (SRAMs, 19,663 um2, come on top). 
      - 0
      - not read
      - ``balsam_cluster_eco.rst``
+   * - part-eco-ctl20, part-eco-ctl40
+     - ``balsam_part``
+     - 5f5a6ad; part-eco-bounds with the control inputs' ECO hold against an arrival 20 or 40 ps early (not kept)
+     - GDS
+     - -49.1
+     - -1.40
+     - +4.5
+     - not read
+     - 0
+     - not read
+     - ``balsam_part_grid_ports.rst``
