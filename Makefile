@@ -87,8 +87,13 @@ ir-top:
 # FULL SIGN-OFF
 # Both levels are rebuilt to GDS from the checkout, the sign-off command runs on
 # each in turn, and then the project's own checks run. Every step runs even if
-# an earlier one failed, and the target fails if any did.
-SIGNOFF_JOBS ?= 4
+# an earlier one failed, and the target fails if any did. Each run records its
+# figures in runs/signoff.csv, for the record check of the next one. At four
+# jobs the partition's whole run took 3 h 50 min, most of it DRC windows, gate
+# simulation and mutants run four at a time on 15 cores; eight jobs keep the
+# peak memory (about 10.5 GB for the run and 2 to 4 GB for each timing session)
+# within the machine.
+SIGNOFF_JOBS ?= 8
 
 .PHONY: signoff
 signoff: vectors
@@ -96,7 +101,7 @@ signoff: vectors
 	$(MAKE) balsam_cluster-final balsam_cluster-def
 	status=0; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out build/signoff/$$level || status=1; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/$$level || status=1; \
 	done; \
 	for check in check-floorplan scan-sim xcheck balsam_cluster-clock-report ir-top; do \
 	  $(MAKE) $$check || status=1; \
