@@ -89,7 +89,7 @@ ir-top:
 # each in turn, and then the project's own checks run. Every step runs even if
 # an earlier one failed, and the target fails if any did. Each run records its
 # figures in runs/signoff.csv, for the record check of the next one. At four
-# jobs the partition's whole run took 3 h 50 min, most of it DRC windows, gate
+# jobs the partition's whole run took 3 h 42 min, most of it DRC windows, gate
 # simulation and mutants run four at a time on 15 cores; eight jobs keep the
 # peak memory (about 10.5 GB for the run and 2 to 4 GB for each timing session)
 # within the machine.

@@ -339,39 +339,39 @@ so those are estimates. So are the drop figures, which take the plan's SRAM powe
      - figure
      - run
    * - partition setup at SS, func (estimate)
-     - -7.4 ps on two ``u_bank1.u_sram0`` read endpoints; ``scan_out[3]`` 28.7 ps over its
-       100 ps func budget
-     - slack group on the flow of ce8b0f0, ``runs/balsam_part_grid_ports.rst``
-   * - partition slew at SS
-     - 3 pins, worst 0.3449 ns, on the scan enable's tree
-     - electrical group on the flow of ce8b0f0
+     - -7.3 ps on two ``u_bank1.u_sram0`` read endpoints (the chain outputs now meet their
+       functional budget)
+     - slack group on part-eco-bounds, the flow of fb096bc, ``runs/balsam_part_grid_ports.rst``
+   * - partition hold at FF, shift
+     - -0.1 ps on two endpoints from ``ctl_wdata[30]``
+     - slack group on part-eco-bounds
    * - partition static drop (estimate)
-     - 0.81% on ``VDD``, 0.84% on ``VSS`` on a layout with the same grid and placement; not run
-       on the landed layout
-     - power and ir groups on part-straps, ``runs/balsam_part_grid_ports.rst``
-   * - cluster minimum period of the partitions at SS (estimate)
-     - -13.6 ps, from the partition's own miss as its views give it
-     - slack group on the cluster flow of 4e4c89f, ``runs/balsam_cluster_eco.rst``
+     - met: 0.81% on ``VDD``, 0.84% on ``VSS`` against 1.0%, on the landed layout of 6a35e55;
+       the current flow changes only its routed ECO
+     - whole run at 6a35e55, ``runs/signoff_6a35e55.rst``
    * - cluster slew at SS
-     - 14 pins over 0.32 ns, worst 0.438 ns, on long port nets
-     - electrical group on the cluster flow of 4e4c89f
+     - 20 pins over 0.32 ns, worst 0.411 ns, the first buffers of control inputs whose port nets
+       run about 265 um along the west channel (every timing check of the cluster met: setup
+       +5.9 ps, hold +4.7 ps, the partitions' minimum period +0.6 ps)
+     - slack and electrical groups on the landed cluster of 6a35e55, ``runs/signoff_6a35e55.rst``
    * - cluster DRC
      - M4.W.3, 4,401 markers inside the partitions at their M4-to-M5 vias on the SRAM supply
        stripes of the GDS of b34eb5c; the partition's grid now trims those vias, not yet judged
        at the cluster
      - ``runs/balsam_cluster_signoff.rst``, ``runs/balsam_part_drc_windows.rst``
    * - top grid static drop (estimate)
-     - 4.96% on ``VDD`` and 4.39% on ``VSS`` against 2.0%, with the partitions' current spread
-       over their M5 straps (``make ir-top``); the sign-off check, which loads each partition on
-       its centre line, reads 16.9% and 16.4%
+     - 1.76% on ``VDD`` and 1.73% on ``VSS`` against 2.0% with the grid and bumps of 462ed49
+       (M6 at 5.4 um, M7 at 10.8 um, edge rows of bumps), the partitions' current spread over
+       their M5 straps (``make ir-top``, cluster-grid); not yet read by the sign-off check
      - ``runs/balsam_cluster_ir_top.rst``
    * - flat timing, func (estimate)
      - the inside of a partition over its derived budget at SS (dsp_data 0.6 ps, fti_data 6.5 ps
        on the layouts of b34eb5c)
      - ``runs/bus_plan.rst``, ``runs/signoff_ee66c20.rst``
    * - whole sign-off runs
-     - the partition's last whole run is of a49a868 and the cluster's of e826f33; the runs from a
-       clean checkout at ee66c20 were stopped by the memory limit
-     - ``runs/signoff.csv``, ``runs/signoff_ee66c20.rst``
+     - the partition's whole run from a clean checkout at 6a35e55 (3 h 42 min) ended with slack,
+       electrical and record open, every other group passing; the cluster has had no whole run
+       since e826f33
+     - ``runs/signoff_6a35e55.rst``
 
 The hand-off views of this delivery and their checks are recorded in ``runs/handoff_views.rst``.

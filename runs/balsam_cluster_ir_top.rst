@@ -369,3 +369,11 @@ The M6 step fell from 10 to 20 mV to 1 to 2 mV, and the open edges' M9 step from
 to 4 to 8 mV. What is left is mostly M9 between bumps. Not yet run on cluster-grid: the sign-off
 command's DRC, IR drop and timing groups, and the check with the whole cluster run's own power
 maps.
+
+cluster-eco-bounds is the same cluster flow (bf186a6, 6 threads) on the views and GDS of
+part-eco-bounds, the partition that the current flow builds: it routes with no router violation
+at +1.3 ps, hold +6.1 ps (global route +3.4 ps, hold -18.8 ps), and the equivalence checker
+proved its final netlist equal to the RTL. Its placement, drawn by
+``flow/common/draw_layout.py`` from the final DEF (the partitions grey, the spine's cells blue):
+
+.. image:: images/balsam_cluster_grid_placement.png

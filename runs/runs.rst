@@ -561,3 +561,25 @@ standard-cell area of the synthesized netlist (SRAMs, 19,663 um2, come on top). 
      - 0
      - not read
      - ``balsam_part_grid_ports.rst``
+   * - cluster-eco-bounds
+     - ``balsam_cluster``
+     - 5f5a6ad; cluster flow of bf186a6 (cluster-grid) on the views of part-eco-bounds
+     - GDS
+     - +1.3
+     - 0.0
+     - +6.1
+     - not read
+     - 0
+     - not read
+     - ``balsam_cluster_ir_top.rst``
+   * - clean-6a35e55
+     - both
+     - 5f5a6ad; ``make signoff`` from a clean checkout of 6a35e55 (partition whole run; cluster's slack, electrical, power and ir groups alone)
+     - GDS, sign-off
+     - partition -7.4 and -28.7 (scan output) at sign-off; cluster +5.9
+     - not read
+     - partition +1.0, cluster +4.7 (sign-off, FF)
+     - not read
+     - 0
+     - 21,383 (partition, routed)
+     - ``signoff_6a35e55.rst``

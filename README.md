@@ -10,18 +10,18 @@ placed four times around a spine that holds the top (`balsam_cluster`).
 ![routed partition](runs/images/balsam_part_routed_placement.png)
 
 The design is **not signed off**, and release 1.0 is not tagged. Both levels route to GDS with
-no router violation. A `make signoff` from a clean checkout at ee66c20 rebuilt the landed
-layouts exactly and built every hand-off view, but its sign-off runs were stopped by the
-machine's memory limit (`runs/signoff_ee66c20.rst`). Since then the partition's grid trims the
-SRAM supply vias that broke M4.W.3 and feeds its pin channels with more M3 straps, its routed
-ECO repairs to a tighter slew limit, and the cluster mends its hold on the routed database too
-(`runs/balsam_part_grid_ports.rst`, `runs/balsam_cluster_eco.rst`). The partition's port budgets
-are derived from the routed layouts by range of pins (`doc/bus_plan.rst`). The misses left stand
-in `signoff/pending` with their figures: two SRAM read endpoints and one scan output of the
-partition, slew on the partition's scan enable tree and on long port nets of the cluster, and
-the top grid's static drop. The sign-off command's IR check loads each partition on its centre
-line, so the top grid's drop is judged by our own check, `make ir-top`
-(`runs/balsam_cluster_ir_top.rst`). The views for chip integration are built by `make handoff`
+no router violation. A `make signoff` from a clean checkout at 6a35e55 rebuilt the landed layouts
+exactly and ran the partition's whole sign-off to the end in 3 h 42 min: every group passed but
+slack, electrical and record (and ir, only for a pending row that its passing drop made stale),
+with DRC, LVS, static drop (0.81% and 0.84% against 1.0%), mutants and gate-level simulation
+passing on the whole partition. The cluster's whole run would have ended past the working day;
+its slack and electrical groups, run alone, meet every timing check (setup +5.9 ps, hold +4.7 ps) and leave 20 pins over the slew limit, the worst on control-input port nets, and its IR group still loads each partition on its centre line (15.5%), so the top grid's drop is judged by our own check, `make ir-top` (`runs/signoff_6a35e55.rst`). Since that commit the partition's routed ECO holds
+the scan outputs to their functional budget and repairs to a tighter slew limit, and the
+cluster's grid draws M6 and M7 twice as dense with one more row of bumps for each rail
+(`runs/balsam_part_grid_ports.rst`, `runs/balsam_cluster_ir_top.rst`). The misses left stand in
+`signoff/pending` with their figures: two SRAM read endpoints and a 0.1 ps shift hold miss of
+the partition, slew on long control-port nets of the cluster, the cluster's DRC and levels,
+not yet run on the current layouts, and flat timing across both levels, not yet derived again. The views for chip integration are built by `make handoff`
 and described in `doc/integration.rst`.
 
 The RTL is frozen at commit 5f5a6ad (`runs/rtl_freeze.rst`). Later RTL changes need a reason from
@@ -35,19 +35,19 @@ Each row names the run and layout that its figures come from.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C with OCV and 20 ps uncertainty | 714 ps, WNS >= 0 | partition: -7.4 ps at sign-off on two SRAM read endpoints, and `scan_out[3]` 28.7 ps over its 100 ps func budget; -49.1 ps on the router's extraction against the freeze budgets (landed flow, ce8b0f0); cluster: every own path met, +8.8 ps at sign-off, with the partitions' minimum period -13.6 ps from the views of 30a713f (cluster flow of 4e4c89f) | `runs/balsam_part_grid_ports.rst`, `runs/balsam_cluster_eco.rst` |
-| hold at SS and FF, 8 ps uncertainty | met | partition: met in func and shift at every corner, +1.0 ps in shift at FF (ce8b0f0); cluster: met in func and shift, +8.0 ps at FF (4e4c89f on the views of 30a713f) | `runs/balsam_part_grid_ports.rst`, `runs/balsam_cluster_eco.rst` |
-| slew at SS, FF and TT | at most 0.32 ns | partition: 3 pins over at SS, worst 0.345 ns, on the scan enable's tree (ce8b0f0; none on the flow of 30a713f); cluster: 14 pins over, worst 0.438 ns, on long port nets (4e4c89f on the views of 30a713f) | `runs/balsam_part_grid_ports.rst`, `runs/balsam_cluster_eco.rst` |
-| routing | no router violation | 0 at both levels, no antenna violation | `runs/balsam_part_route.rst`, `runs/balsam_cluster_route.rst` |
+| core clock, setup at SS 0.63 V 100 C with OCV and 20 ps uncertainty | 714 ps, WNS >= 0 | partition: -7.4 ps on two SRAM read endpoints and `scan_out[3]` 28.7 ps over its 100 ps func budget in the whole run of the landed layout at 6a35e55; the current flow (part-eco-bounds) meets every chain output and leaves the two SRAM reads at -7.3 ps; -49.1 ps on the router's extraction against the freeze budgets; cluster: met, +5.9 ps, with the partitions' minimum period +0.6 ps from the landed partition's views (6a35e55) | `runs/signoff_6a35e55.rst`, `runs/balsam_part_grid_ports.rst` |
+| hold at SS and FF, 8 ps uncertainty | met | partition: met in func and shift at every corner, +1.0 ps (whole run at 6a35e55); the current flow misses shift hold at FF by 0.1 ps on two endpoints from `ctl_wdata[30]` (part-eco-bounds); cluster: met in func and shift, +4.7 ps at FF (6a35e55) | `runs/signoff_6a35e55.rst`, `runs/balsam_part_grid_ports.rst` |
+| slew at SS, FF and TT | at most 0.32 ns | partition: 3 pins over at 6a35e55 (worst 0.345 ns, the scan enable's tree), none in the current flow (part-eco-bounds); cluster: 20 pins over at SS, worst 0.411 ns, the first buffers of control inputs 265 um from their pins (6a35e55) | `runs/signoff_6a35e55.rst`, `runs/balsam_part_grid_ports.rst`, `runs/balsam_cluster_eco.rst` |
+| routing | no router violation | 0 at both levels, no antenna violation; sign-off DRC passes on the whole partition GDS at 6a35e55 (0 beyond the stock blocks' markers); the cluster's DRC not run since the partition trims its SRAM supply vias | `runs/signoff_6a35e55.rst`, `runs/balsam_part_route.rst`, `runs/balsam_cluster_route.rst` |
 | encode time, base graph 1, Z = 384 | at most 128 cycles | 108 cycles (`FIGURE encode_cycles`) | bench `workload` |
 | symbols per output | at least 16 per cycle | 16.000 (`FIGURE symbols_per_cycle`) | bench `workload`; `runs/workload_rate.rst` |
 | testbench runs | all pass | 8 of 8 pass at both levels at 629f32a, 67 s together in the partition's run and 49 s in the cluster's on a shared machine (`table` alone 24 to 32 s); the partition's idle bench, an extra bench for mutants and coverage, passes in 0.26 s | sign-off bench group; `runs/test_gaps.rst` |
 | coverage | 90% of lines and branches | partition 99.55% of lines, 99.14% of branches; cluster 99.23% of lines, 99.02% of branches, at 3be08b7 | sign-off coverage group; `runs/test_gaps.rst` |
-| mutants | as the sign-off command requires | pass at both levels: partition 28 of 30 and 20 of 20 in control logic at 3be08b7 (90.0% by the testbench alone), cluster 29 of 30 and 17 of 20 at 9b31ae7; no survivor open | `runs/mutants.rst` |
+| mutants | as the sign-off command requires | pass at both levels: partition 28 of 30 and 20 of 20 in control logic in the whole run at 6a35e55, cluster 29 of 30 and 17 of 20 at 9b31ae7; no survivor open | `runs/signoff_6a35e55.rst`, `runs/mutants.rst` |
 | equivalence of the netlist with the RTL | proved | partition: synthesized and routed netlists proved in the sign-off run; both routed netlists proved by the equivalence checker in the landing checks | sign-off equiv group; `runs/landing_checks.rst` |
 | partition utilization | 58% | 57.6% synthesized (17,707 um2 of cells, 19,663 um2 of SRAM over 64,826 um2), 64% routed | `doc/plan.rst` |
 | SLVT share | at most 25% of cells | partition 2,553 of 137,568 cells (1.9%) after the routed ECO; cluster none | routed partition netlist at aedd4a1 |
-| static IR drop | 1.0% partition, 2.0% top | partition 0.81% (VDD) and 0.84% (VSS) with the channel straps of the landed grid, measured on part-straps (same grid and placement), against 1.72% and 1.69% before; top: the sign-off check, which puts a block's whole current on its centre line, reads 16.9% and 16.4% with the partitions at 170.986 mW on the layout of b34eb5c; our own check (`make ir-top`), which stands in for it and draws each partition's current along its M5 straps, reads 4.96% and 4.39%, and 1.76% and 1.84% in a trial with M6 at 5.4 um, M7 at 10.8 um and one more row of bumps per rail, not yet in the flow | `runs/balsam_part_grid_ports.rst`, `runs/balsam_cluster_ir_top.rst` |
+| static IR drop | 1.0% partition, 2.0% top | partition: 0.81% (VDD) and 0.84% (VSS) in the whole run of the landed layout at 6a35e55; top: `make ir-top`, which stands in for the sign-off check, reads 1.76% and 1.73% with the grid and bumps of the current flow (cluster-grid) and 4.94% and 4.26% with the grid before; the sign-off check, which loads each partition on its centre line, reads 15.5% and 15.1% on the landed cluster of 6a35e55 | `runs/signoff_6a35e55.rst`, `runs/balsam_cluster_ir_top.rst` |
 | clock insertion | partition-facing registers in step with the partitions | trunk 260 ps, partitions' registers 634 ps, facing registers 646 ps, port registers within 11.4 ps of the mean (limit 35.7), at 2edc3b5 | `runs/balsam_cluster_clock_tree.rst` |
 | channel between partitions | at most 10 um | 8.1 um | cluster floorplan |
 | planned size | about 72,000 cells per partition, 35,000 top | 113,192 cells per partition, 97,245 in the top | `runs/balsam_part_size.rst`, `runs/balsam_part_route.rst` |
