@@ -102,3 +102,41 @@ while sign-off runs shared the machine. The longest steps were the partition's f
 the two levels' testbench, coverage and mutant groups side by side with it (1,146 and 1,154 s),
 and the partition's early sign-off run (1,119 s). The partition routed at -22.8 ps and the
 cluster's flow took 506 s. The new bus budget check took under a second.
+
+Route slack held to its figure
+------------------------------
+
+The route check read only the setup WNS of the route log's timing line and only looked for a
+``<level>:slack`` row, so a setup regression of any size at the partition, and a hold miss at
+either level, would have landed. It now reads both the setup and the hold WNS of the line and
+fails when either is negative and has no figure in the level's route row (``part-route``,
+``cluster-route``), or is worse than that figure. The row keeps the route's own figures, which
+differ from sign-off's. Fed hand-written logs with the partition's row at setup -49.1 ps and hold
++4.5 ps, and no cluster row:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - log (setup, hold)
+     - result
+   * - ``balsam_part``
+     - -49.1, +4.5
+     - pass
+   * - ``balsam_part``
+     - -300.0, -80.0
+     - fail, both worse than the row
+   * - ``balsam_part``
+     - -40.0, -0.5
+     - fail, hold worse than the row
+   * - ``balsam_cluster``
+     - +5.0, -80.0
+     - fail, negative hold with no row
+   * - ``balsam_cluster``
+     - -1.0, +3.0
+     - fail, negative setup with no row
+   * - ``balsam_cluster``
+     - +5.0, +3.0
+     - pass
+
+A log without the timing line and a missing log fail as before.

@@ -40,28 +40,46 @@ route_clean() {
     [ "$count" -eq 0 ]
 }
 
-# Negative setup slack after routing must stand in signoff/pending.
-slack_listed() {
+# Negative setup or hold slack after routing must stand in signoff/pending, in
+# the level's route row, with a figure no better than the route's own.
+route_slack_listed() {
     local level=$1
-    local log=$2
+    local key=$2
+    local log=$3
     if [ ! -f "$log" ]; then
         echo "no route log: $log"
         return 1
     fi
-    local wns
-    wns=$(sed -n 's/^timing at route: wns \(-\{0,1\}[0-9.]*\) ps.*/\1/p' "$log" | tail -n 1)
-    if [ -z "$wns" ]; then
+    local line
+    line=$(grep "^timing at route: " "$log" | tail -n 1)
+    local setup hold
+    setup=$(echo "$line" | sed -n 's/.* wns \(-\{0,1\}[0-9.]*\) ps, tns .*/\1/p')
+    hold=$(echo "$line" | sed -n 's/.*hold wns \(-\{0,1\}[0-9.]*\) ps.*/\1/p')
+    if [ -z "$setup" ] || [ -z "$hold" ]; then
         echo "no route timing in $log"
         return 1
     fi
-    echo "$level setup WNS after route: $wns ps"
-    if awk -v wns="$wns" 'BEGIN { exit !(wns < 0) }'; then
-        if ! grep -q "^$level:slack " signoff/pending; then
-            echo "negative slack is not listed in signoff/pending"
-            return 1
+    echo "$level after route: setup WNS $setup ps, hold WNS $hold ps"
+    local row
+    row=$(grep "^$key " signoff/pending)
+    local status=0
+    local kind value listed
+    for kind in setup hold; do
+        if [ "$kind" = setup ]; then value=$setup; else value=$hold; fi
+        if awk -v value="$value" 'BEGIN { exit !(value < 0) }'; then
+            listed=$(echo "$row" | grep -o -E "$kind -?[0-9.]+ ps" | head -n 1 | sed 's/^[a-z]* //; s/ ps$//')
+            if [ -z "$listed" ]; then
+                echo "negative $kind slack $value ps has no figure in a $key row of signoff/pending"
+                status=1
+            elif awk -v value="$value" -v listed="$listed" 'BEGIN { exit !(value < listed) }'; then
+                echo "$kind slack $value ps is worse than the $listed ps of signoff/pending"
+                status=1
+            else
+                echo "$kind slack $value ps is within the $listed ps of signoff/pending"
+            fi
         fi
-        grep "^$level:slack " signoff/pending
-    fi
+    done
+    return $status
 }
 
 # LANES
@@ -99,7 +117,7 @@ partition_checks() {
 cluster_chain() {
     step cluster-flow make balsam_cluster-final NUM_CORES="$threads"
     step cluster-drc route_clean build/balsam_cluster/orfs/reports/asap7/balsam_cluster/base/5_route_drc.rpt
-    step cluster-slack slack_listed balsam_cluster build/balsam_cluster/orfs/logs/asap7/balsam_cluster/base/5_2_route.log
+    step cluster-slack route_slack_listed balsam_cluster cluster-route build/balsam_cluster/orfs/logs/asap7/balsam_cluster/base/5_2_route.log
     step cluster-names python3 scripts/name_clash.py build/balsam_cluster/orfs/results/asap7/balsam_cluster/base/6_final.v
     step cluster-def make balsam_cluster-def NUM_CORES="$threads"
     step cluster-scan make balsam_cluster-scan-sim
@@ -116,7 +134,7 @@ cluster_chain() {
 layout_lane() {
     step part-flow make balsam_part-final NUM_CORES="$threads"
     step part-drc route_clean build/balsam_part/orfs/reports/asap7/balsam_part/base/5_route_drc.rpt
-    step part-slack slack_listed balsam_part build/balsam_part/orfs/logs/asap7/balsam_part/base/5_2_route.log
+    step part-slack route_slack_listed balsam_part part-route build/balsam_part/orfs/logs/asap7/balsam_part/base/5_2_route.log
     step part-names python3 scripts/name_clash.py build/balsam_part/orfs/results/asap7/balsam_part/base/6_final.v
     step part-def make balsam_part-def NUM_CORES="$threads"
     step part-views make balsam_part-abstract NUM_CORES="$threads"
