@@ -243,8 +243,7 @@ Rates
 ~~~~~
 
 With base graph 1, Z = 384, Qm = 8, E of 11,264 bits or more and six code blocks per transport
-block, each output delivers 16 symbols per cycle while its ``tready`` is high. With four and with
-three code blocks the testbench measured 15.99 and 15.96 over the same window. Packets of a
+block, each output delivers 16 symbols in every cycle in which its ``tready`` is high. Packets of a
 single code block cost a header decode each, which limits each output to about 15 symbols per
 cycle when I_LBRM is 1. A partition encodes a block in at most 128 cycles
 from its first schedule step to its last parity write. Smaller lifting sizes take the same
@@ -300,9 +299,11 @@ Address bits 19:16 select the target, and bits 15:0 the register within it.
    * - 14
      - control port status
    * - 15
-     - all four partitions: a write goes to each, a read returns ``u_part0``'s value
+     - all four partitions: a write goes to each, a read goes to ``u_part0`` alone
    * - other
      - none: a read returns 0 and a write is ignored
+
+Bits and offsets that are not listed read 0, and writes to them are ignored.
 
 Cluster registers
 ~~~~~~~~~~~~~~~~~
@@ -397,6 +398,10 @@ Partition registers
      - TABLE
      - read-write
      - schedule table: lane ``addr[12:11]``, word ``addr[10:3]``, half ``addr[2]``
+
+A partition whose ENABLE is 0 takes a few more blocks (the number is not specified). The next
+block for it stalls the input, which holds back new traffic for both outputs until ENABLE is set
+again.
 
 STATUS.IDLE is 1 in a cycle in which all of these hold:
 
