@@ -61,8 +61,9 @@ module rm_setup (
     endfunction
 
     // The same sums with the offset of b less Z, or Z less the offset of b, formed ahead,
-    // so that only one carry chain is left in the cycle.
-    function [15:0] add_pos_ahead;
+    // so that only one carry chain is left in the cycle. The sum keeps the carry out of its
+    // column in bit 16, because two positions below M can add up to 131 columns.
+    function [16:0] add_pos_ahead;
         input [15:0] a;
         input [15:0] b;
         input [10:0] b_less_z;
@@ -72,9 +73,9 @@ module rm_setup (
             sum  = {1'b0, a[8:0]} + {1'b0, b[8:0]};
             over = {2'b00, a[8:0]} + b_less_z;
             if (!over[10]) begin
-                add_pos_ahead = {a[15:9] + b[15:9] + 7'd1, over[8:0]};
+                add_pos_ahead = {{1'b0, a[15:9]} + {1'b0, b[15:9]} + 8'd1, over[8:0]};
             end else begin
-                add_pos_ahead = {a[15:9] + b[15:9], sum[8:0]};
+                add_pos_ahead = {{1'b0, a[15:9]} + {1'b0, b[15:9]}, sum[8:0]};
             end
         end
     endfunction
@@ -276,7 +277,7 @@ module rm_setup (
     reg [15:0] fs_pos;
     reg [15:0] m_pos;
     reg [15:0] u_pos;
-    reg [15:0] sum_pos;
+    reg [16:0] sum_pos;        // column carry in bit 16
 
     wire [15:0] k0_pos = {k0_col, 9'd0};
 
@@ -337,7 +338,13 @@ module rm_setup (
                 sum_pos <= add_pos_ahead(u_pos, step_pos, step_less_z);
             end
             S_ROWB: begin
-                u_pos <= less_pos(sum_pos, m_pos) ? sum_pos : sub_pos_ahead(sum_pos, m_pos, z_less_m);
+                // A carried sum is at least 128 columns, so it is always reduced by M. The
+                // difference is below M and comes out right from the wrapped column.
+                if (!sum_pos[16] && less_pos(sum_pos[15:0], m_pos)) begin
+                    u_pos <= sum_pos[15:0];
+                end else begin
+                    u_pos <= sub_pos_ahead(sum_pos[15:0], m_pos, z_less_m);
+                end
             end
             default: begin
             end
@@ -345,7 +352,8 @@ module rm_setup (
     end
 
     // ROW STARTS
-    wire [15:0] row_start = less_pos(u_pos, fs_pos) ? u_pos : add_pos_ahead(u_pos, filler_pos, filler_less_z);
+    wire [16:0] past_fillers = add_pos_ahead(u_pos, filler_pos, filler_less_z);
+    wire [15:0] row_start    = less_pos(u_pos, fs_pos) ? u_pos : past_fillers[15:0];
 
     always @(posedge clk) begin
         if (state == S_WRAP) begin
