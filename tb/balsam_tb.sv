@@ -991,6 +991,13 @@ module balsam_tb;
         pad_check = 1'b0;
     endtask
 
+    // Base graph 1 blocks with rows of nearly a whole circular buffer, so that an interleaver
+    // row start plus the row length reaches 128 columns before it is reduced modulo N_cb.
+    task automatic run_row_starts;
+        run_phase(0);
+        check_counters("after the row starts");
+    endtask
+
     // MAIN SEQUENCE
     initial begin
         rst_core_n = 1'b0;
@@ -1101,6 +1108,7 @@ module balsam_tb;
             "reset_ctl":   run_reset_ctl;
             "errors":      run_errors;
             "short_packets": run_short;
+            "row_starts":  run_row_starts;
             default:       abort({"unknown test ", test_name});
         endcase
 

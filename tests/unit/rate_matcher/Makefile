@@ -20,7 +20,9 @@ RUNS := random_clean:random:1:300:0:0:0:0:0 \
         rate_z384_pair:rate384:9:24:0:0:0:89:0 \
         rate_z384_pair_busy:rate384:10:24:30:0:0:89:0 \
         rate_z128:rate128:5:24:0:0:0:0:0 \
-        rate_z16:rate16:6:24:0:0:0:0:0
+        rate_z16:rate16:6:24:0:0:0:0:0 \
+        row_carry:row_carry:12:24:0:0:0:0:0 \
+        row_carry_busy:row_carry:13:24:30:20:50:0:0
 
 .PHONY: all run verilator lint clean
 

@@ -10,7 +10,50 @@ LIFTING_SIZES = sorted({a * 2 ** j for a in (2, 3, 5, 7, 9, 11, 13, 15)
 K0_NUMERATOR = {0: (0, 17, 33, 56), 1: (0, 13, 25, 43)}
 
 
+def row_carry(case):
+    """A row start of the interleaver and the row length add up to 128 columns or more."""
+    z = case["z"]
+    k = (22 if case["bg"] == 0 else 10) * z
+    first_filler = case["k_prime"] - 2 * z
+    end_filler = k - 2 * z
+    ncb = case["ncb"]
+    usable = ncb - max(0, min(ncb, end_filler) - first_filler)
+    start = case["k0"] - max(0, min(case["k0"], end_filler) - first_filler)
+    if start >= usable:
+        start = 0
+    step = (case["e"] // case["qm"]) % usable
+    for _ in range(case["qm"] - 1):
+        total = start + step
+        if total // z >= 128:
+            return True
+        start = total - usable if total >= usable else total
+    return False
+
+
+def make_row_carry_case(rng):
+    # Base graph 1 at the whole buffer, rows of nearly one buffer, rv 0 or 1
+    while True:
+        z = rng.choice((32, 64, 352)) if rng.random() < 0.75 else rng.choice(LIFTING_SIZES)
+        k = 22 * z
+        n = 66 * z
+        k_prime = k - rng.randrange(2 * z) if rng.random() < 0.5 else k
+        rv = rng.choice((0, 0, 1))
+        qm = 8 if rv == 1 else rng.choice((4, 6, 8))
+        usable = n - (k - k_prime)
+        for _ in range(400):
+            length = rng.randrange(62 * z, usable)
+            if z <= 64 and rng.random() < 0.3:
+                length += usable
+            case = dict(bg=0, z=z, qm=qm, k_prime=k_prime, filler=k - k_prime, e=qm * length,
+                        ncb=n, k0=K0_NUMERATOR[0][rv] * z)
+            if row_carry(case):
+                case["columns"] = [rng.getrandbits(384) for _ in range(68)]
+                return case
+
+
 def make_case(rng, mode, rate_qm):
+    if mode == "row_carry":
+        return make_row_carry_case(rng)
     if mode == "random":
         bg = rng.randrange(2)
         z = rng.choice(LIFTING_SIZES + [384, 384, 16, 2, 3])
@@ -118,7 +161,7 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--count", type=int, default=100)
     parser.add_argument("--mode", default="random",
-                        choices=("random", "rate384", "rate128", "rate16"))
+                        choices=("random", "rate384", "rate128", "rate16", "row_carry"))
     parser.add_argument("--qm", type=int, default=8, choices=(2, 4, 6, 8))
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -126,7 +169,8 @@ def main():
     rng = random.Random(args.seed)
     os.makedirs(args.out, exist_ok=True)
     total_beats = 0
-    tally = dict.fromkeys(("E<K", "E>2Ncb", "Ncb<N", "k0 in fillers", "fillers", "bg2"), 0)
+    tally = dict.fromkeys(("E<K", "E>2Ncb", "Ncb<N", "k0 in fillers", "fillers", "bg2",
+                           "row carry"), 0)
     sizes = set()
     with open(os.path.join(args.out, "desc.hex"), "w") as desc_file, \
             open(os.path.join(args.out, "cols.hex"), "w") as cols_file, \
@@ -149,6 +193,7 @@ def main():
             tally["k0 in fillers"] += case["k_prime"] - 2 * z <= case["k0"] < k - 2 * z
             tally["fillers"] += case["filler"] > 0
             tally["bg2"] += case["bg"]
+            tally["row carry"] += row_carry(case)
             sizes.add(z)
 
     print("%d cases, %d lifting sizes: %s" % (args.count, len(sizes),
