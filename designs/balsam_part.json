@@ -75,6 +75,7 @@
       "+test=limits_hold",
       "+test=reset_core",
       "+test=reset_ctl",
+      "+test=reset_read",
       "+test=row_starts",
       "+test=short_packets",
       "+test=table",

@@ -46,9 +46,11 @@ A core reset alone (``rst_core_n`` low, ``rst_ctl_n`` high):
   arrives, so a source that continues an interrupted packet has its remaining beats discarded
   and counted;
 - makes the control port answer any access to a ``clk_core`` target (cluster registers and
-  partitions) with read data 0 and no write, and sets CTL_STATUS.DROPPED. CTL_STATUS.CORE_RESET
-  reads 1 from at most three ``clk_ctl`` cycles after ``rst_core_n`` falls until at most three
-  ``clk_ctl`` cycles after the core logic has left reset.
+  partitions) with read data 0 and no write, and sets CTL_STATUS.DROPPED. An access that the
+  target acknowledged before its logic reset can still complete as usual, and a read then
+  returns the register's value. CTL_STATUS.CORE_RESET reads 1 from at most three ``clk_ctl``
+  cycles after ``rst_core_n`` falls until at most three ``clk_ctl`` cycles after the core logic
+  has left reset.
 
 A control reset alone (``rst_ctl_n`` low, ``rst_core_n`` high) clears the control port's own
 logic and CTL_STATUS. An access in progress is abandoned without an acknowledge. Traffic on the

@@ -49,7 +49,7 @@ reason = "address, write flag and data are held while the request is high, and t
 scheme = "qualified"
 from = ["u_cluster_regs.read_data", "part_rdata_q"]
 to = ["u_ctl_master.read_data"]
-reason = "read data registered in clk_core and held until the control master takes it on the synchronized acknowledge"
+reason = "read data registered in clk_core without a reset, so that it is held, through a core reset too, until the control master takes it on the synchronized acknowledge"
 
 [[crossing]]
 scheme = "other"

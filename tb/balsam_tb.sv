@@ -718,6 +718,48 @@ module balsam_tb;
         ctl_expect(CLUSTER | CTRL, 32'h1, 32'h1, "cluster ENABLE after the control reset");
     endtask
 
+    // CORE RESET DURING A READ
+    // rst_core_n falls offset ns after ctl_req rises and is held for six clk_ctl cycles. The
+    // read must return the value, or 0 with CTL_STATUS.DROPPED set.
+    task automatic read_across_core_reset(input [31:0] address, input [31:0] value, input integer offset,
+                                          inout integer answered, inout integer dropped);
+        reg [31:0] rdata;
+        reg [31:0] status;
+        integer polls;
+        fork
+            ctl_read(address, rdata);
+            begin
+                #(HOLD + offset);
+                rst_core_n = 1'b0;
+                repeat (6) @(posedge clk_ctl);
+                #(HOLD);
+                rst_core_n = 1'b1;
+            end
+        join
+
+        // the last poll also gives DROPPED
+        polls = 0;
+        do begin
+            ctl_read(CTL_PORT, status);
+            polls = polls + 1;
+        end while (status[0] && polls < 100);
+        if (status[0]) begin
+            abort("CTL_STATUS.CORE_RESET still set after the core reset was released");
+        end
+
+        if (rdata == value && !status[1]) begin
+            answered = answered + 1;
+        end else if (rdata == 32'h0 && status[1]) begin
+            dropped = dropped + 1;
+        end else begin
+            fail($sformatf("read of %h with rst_core_n falling %0d ns after the request returned %h, DROPPED %0b",
+                           address, offset, rdata, status[1]));
+        end
+        if (status[1]) begin
+            ctl_write(CTL_PORT, 32'h2);
+        end
+    endtask
+
     // RUNS
     task automatic run_workload;
         real rate [0:1];
@@ -929,6 +971,41 @@ module balsam_tb;
         check_counters("after the control reset");
     endtask
 
+    // The fall sweeps 0 to 71 ns, with table reads at even and cluster register reads at odd
+    // times. The schedule tables survive a core reset, so the table word reads the same in every
+    // round. The cluster's ENABLE is cleared by each reset and set again before its next read.
+    task automatic run_reset_read;
+        localparam [63:0] WORD = 64'hE6BD_4017_1C93_A5F2;
+        reg [75:0] entry;
+        integer answered [0:1];
+        integer dropped [0:1];
+        ctl_write(BROADCAST | CTRL, 32'h0);
+        for (int lane = 0; lane < 4; lane++) begin
+            entry = {2'(lane), 8'd254, WORD};
+            ctl_write(table_address(BROADCAST, entry, 1'b0), WORD[31:0]);
+            ctl_write(table_address(BROADCAST, entry, 1'b1), WORD[63:32]);
+        end
+
+        for (int k = 0; k < 2; k++) begin
+            answered[k] = 0;
+            dropped[k] = 0;
+        end
+        for (int offset = 0; offset < 72; offset++) begin
+            if (offset % 2 == 0) begin
+                entry = {2'(offset / 2 % 4), 8'd254, WORD};
+                read_across_core_reset(table_address(part(offset / 8 % 4), entry, 1'b1), WORD[63:32], offset,
+                                       answered[0], dropped[0]);
+            end else begin
+                ctl_write(CLUSTER | CTRL, 32'h1);
+                read_across_core_reset(CLUSTER | CTRL, 32'h1, offset, answered[1], dropped[1]);
+            end
+        end
+        $display("table reads across a core reset: %0d answered, %0d dropped, %0d wrong",
+                 answered[0], dropped[0], 36 - answered[0] - dropped[0]);
+        $display("cluster register reads across a core reset: %0d answered, %0d dropped, %0d wrong",
+                 answered[1], dropped[1], 36 - answered[1] - dropped[1]);
+    endtask
+
     task automatic run_errors;
         reg [31:0] value;
         reg [75:0] entry;
@@ -1106,6 +1183,7 @@ module balsam_tb;
             "limits_hold": run_hold;
             "reset_core":  run_reset_core;
             "reset_ctl":   run_reset_ctl;
+            "reset_read":  run_reset_read;
             "errors":      run_errors;
             "short_packets": run_short;
             "row_starts":  run_row_starts;

@@ -154,10 +154,10 @@ module ctl_slave (
     end
 
     // READ DATA
+    // No reset, so that the data holds through a core reset. The control master can still
+    // take it on an acknowledge that reached its synchronizer before the reset.
     always @(posedge clk) begin
-        if (rst) begin
-            rdata <= 32'd0;
-        end else if (decode) begin
+        if (decode) begin
             rdata <= (is_register & ~access_we) ? reg_rdata : 32'd0;
         end else if (step == STEP_READ) begin
             rdata <= table_high ? tbl_rdata[63:32] : tbl_rdata[31:0];

@@ -83,10 +83,10 @@ module cluster_regs (
         end
     end
 
+    // No reset, so that the data holds through a core reset. The control master can still
+    // take it on an acknowledge that reached its synchronizer before the reset.
     always @(posedge clk) begin
-        if (rst) begin
-            read_data <= 32'd0;
-        end else if (access) begin
+        if (access) begin
             read_data <= ctl_we ? 32'd0 : selected;
         end
     end

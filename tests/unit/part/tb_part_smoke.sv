@@ -326,7 +326,7 @@ module tb_part_smoke;
         repeat (5) @(posedge clk_ctl);
         rst_core_n = 1'b1;
         repeat (10) @(posedge clk_core);
-        if ($isunknown({dsp_ready, ret_valid, fti_ready, fto_valid, ctl_ack, ctl_rdata, scan_out})) begin
+        if ($isunknown({dsp_ready, ret_valid, fti_ready, fto_valid, ctl_ack, scan_out})) begin
             $display("ERROR a control output is unknown after reset");
             errors++;
         end
