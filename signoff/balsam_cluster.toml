@@ -35,9 +35,9 @@ model = ["tb/models/fakeram_256x64.v"]
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ctl_master.request_mask", "u_cluster_regs.ack", "part_ack_q", "u_core_reset.hold_stage"]
+from = ["u_ctl_master.request_mask", "u_cluster_regs.ack", "part_ack_q"]
 to = ["u_cluster_regs.*", "u_ctl_master.*"]
-reason = "four-phase control handshake: each request and acknowledge, and the core reset state, into a two-flop synchronizer"
+reason = "four-phase control handshake: each request and acknowledge flop, with no logic after it, into a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"

@@ -121,7 +121,6 @@ module balsam_cluster (
     cluster_regs u_cluster_regs (
         .clk                (clk),
         .rst                (rst),
-        .hold               (port_hold),
         .ctl_req            (target_req[0]),
         .ctl_we             (target_we),
         .ctl_addr           (target_addr),

@@ -2,7 +2,6 @@
 module cluster_regs (
     input  wire        clk,
     input  wire        rst,
-    input  wire        hold,
 
     // CONTROL HANDSHAKE
     input  wire        ctl_req,       // from clk_ctl
@@ -146,7 +145,9 @@ module cluster_regs (
         end
     end
 
-    assign ctl_ack   = ack & ~hold;
+    // The acknowledge flop drives the master's synchronizer directly, with no port hold, as a
+    // partition's does. The master answers an access cut by a core reset on its own view of it.
+    assign ctl_ack   = ack;
     assign ctl_rdata = read_data;
     assign enable    = enable_bit;
 

@@ -84,7 +84,6 @@ module tb_top_control;
     cluster_regs u_cluster_regs (
         .clk                (clk_core),
         .rst                (core_rst),
-        .hold               (core_hold),
         .ctl_req            (target_req[0]),
         .ctl_we             (target_we),
         .ctl_addr           (target_addr),
@@ -148,12 +147,27 @@ module tb_top_control;
         end
     end
 
-    assign target_ack[4:1]      = {part_ack[4] & ~core_hold, part_ack[3] & ~core_hold,
-                                   part_ack[2] & ~core_hold, part_ack[1] & ~core_hold};
+    assign target_ack[4:1]      = {part_ack[4], part_ack[3], part_ack[2], part_ack[1]};
     assign target_rdata[159:32] = {part_rdata[4], part_rdata[3], part_rdata[2], part_rdata[1]};
 
-    // ACCESSES
+    // HANDSHAKE ORDER
+    // An acknowledge at the master's synchronizers falls only after its request has fallen, or
+    // when the core logic reset clears the flop that drives it.
     integer errors;
+    reg [4:0] ack_before = 5'd0;
+
+    always @(negedge clk_core) begin
+        for (int target = 0; target < 5; target++) begin
+            if (ack_before[target] && !target_ack[target] && target_req[target] && !core_rst) begin
+                $display("ERROR: acknowledge of target %0d fell at %0t with its request high and the core out of reset",
+                         target, $time);
+                errors = errors + 1;
+            end
+        end
+        ack_before <= target_ack;
+    end
+
+    // ACCESSES
     reg [31:0] answer;
 
     task automatic access(input we, input [31:0] address, input [31:0] data, output [31:0] result);
@@ -221,6 +235,12 @@ module tb_top_control;
 
     integer part;
     integer waited;
+    integer offset;
+    integer answered;
+    integer dropped;
+    reg [31:0] address;
+    reg [31:0] value;
+    reg [31:0] status;
     reg     acknowledged;
 
     always @(posedge clk_ctl) begin
@@ -362,6 +382,47 @@ module tb_top_control;
         expect_read(STATUS, 32'd0, "CTL_STATUS after control reset");
         expect_read(CLUSTER, 32'd1, "CTRL kept over control reset");
         expect_read(CLUSTER | 32'h18, 32'd2, "TB_COUNT kept over control reset");
+
+        // CORE RESET SWEPT OVER A READ
+        // rst_core_n falls at each time step of a read's first 120 (about four clk_ctl cycles)
+        // and stays low for six clk_ctl cycles. The read returns the register's value, or 0 with
+        // CTL_STATUS.DROPPED.
+        answered = 0;
+        dropped  = 0;
+        for (offset = 0; offset < 240; offset = offset + 1) begin
+            if (offset < 120) begin
+                address = CLUSTER;
+                value   = 32'd1;
+            end else begin
+                address = partition(offset % 4) | 32'h14;
+                value   = 32'h5A00 + offset;
+            end
+            write(address, value);
+            fork
+                access(1'b0, address, 32'd0, answer);
+                begin
+                    @(posedge clk_ctl);
+                    #(offset % 120);
+                    rst_core_n = 1'b0;
+                    repeat (6) @(posedge clk_ctl);
+                    rst_core_n = 1'b1;
+                end
+            join
+            status = 32'd1;
+            while (status[0]) access(1'b0, STATUS, 32'd0, status);
+            if (answer === value && !status[1]) begin
+                answered = answered + 1;
+            end else if (answer === 32'd0 && status[1]) begin
+                dropped = dropped + 1;
+            end else begin
+                $display("ERROR: read of %h with rst_core_n falling %0d after the request returned %h, DROPPED %0b",
+                         address, offset % 120, answer, status[1]);
+                errors = errors + 1;
+            end
+            write(STATUS, 32'h2);
+        end
+        $display("reads across a core reset: %0d answered, %0d dropped, %0d wrong", answered, dropped,
+                 240 - answered - dropped);
 
         if (errors == 0) begin
             $display("PASS control, core reset seen for %0d status reads after release", waited);
