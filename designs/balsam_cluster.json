@@ -83,6 +83,7 @@
       "+test=reset_read",
       "+test=row_starts",
       "+test=short_packets",
+      "+test=single_blocks",
       "+test=table",
       "+test=workload"
     ]

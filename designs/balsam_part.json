@@ -78,6 +78,7 @@
       "+test=reset_read",
       "+test=row_starts",
       "+test=short_packets",
+      "+test=single_blocks",
       "+test=table",
       "+test=workload"
     ],

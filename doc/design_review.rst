@@ -250,8 +250,10 @@ The review of C1 to C7 found no fault in C2, C4 and the start rule of C5, and th
        about 15 symbols per cycle.
      - medium
      - The rate statement of the interface now names six code blocks per transport block and
-       gives the single-block limit. The decode is not shortened further.
-     - interface, "Rates"
+       gives the single-block limit. Each dispatch port's staging buffer holds 29 rows, so the
+       rest of the block enters at a row a cycle once the decode ends, and a packet takes the
+       47 cycles of this case (41 without I_LBRM). The decode is not shortened further.
+     - interface, "Rates"; testbench run ``single_blocks`` (input pace)
    * - C-F5
      - No level holds a minimum-delay budget for the hops across the partition boundary, where
        the whole clock insertion is uncommon at FF.

@@ -147,6 +147,9 @@ module balsam_tb;
     integer header_stall;
     integer header_beats;                        // beats of block 0 still to count after a header
     integer header_worst;
+    integer headers_taken;                       // headers of the current phase
+    integer first_header_cycle;
+    integer last_header_cycle;
 
     // reset windows, -1 when unused
     integer core_fall;
@@ -156,6 +159,7 @@ module balsam_tb;
 
     // workload measurement
     integer codewords [0:1];
+    integer window_first [0:1];
     integer window_last [0:1];
     integer window_start [0:1];
     integer window_end [0:1];
@@ -321,7 +325,7 @@ module balsam_tb;
                     end
 
                     // steady window of the workload
-                    if (codewords[o] >= 1 && codewords[o] <= window_last[o]) begin
+                    if (codewords[o] >= window_first[o] && codewords[o] <= window_last[o]) begin
                         if (window_start[o] < 0) begin
                             window_start[o] = cycle;
                         end
@@ -558,6 +562,13 @@ module balsam_tb;
                     fail($sformatf("input held %0d cycles by a header decode, more than 28", header_stall));
                 end
             end
+        end
+        if (s_axis_tvalid && s_axis_tready && s_axis_tuser) begin
+            if (headers_taken == 0) begin
+                first_header_cycle = cycle;
+            end
+            last_header_cycle = cycle;
+            headers_taken = headers_taken + 1;
         end
         if (s_axis_tvalid && s_axis_tready && s_axis_tuser && !s_axis_tlast) begin
             header_open = 1'b1;
@@ -816,6 +827,69 @@ module balsam_tb;
             fail($sformatf("encode cycles %0d outside 1 to 128", longest));
         end
         check_counters("after the workload");
+    endtask
+
+    // One code block per packet, with I_LBRM set in phase 0 and clear in phase 1. The input is
+    // offered every cycle and both outputs are always ready. The input's steady pace, from the
+    // first header of a phase to its last, is held to the symbol rate that it can feed to each
+    // output. The outputs' own rates over their steady windows are printed, not judged, because
+    // the partitions' encoder starts also set them.
+    task automatic run_single_blocks;
+        real    floor_rate [0:1];
+        real    pace;
+        real    fed [0:1];
+        real    rate [0:1];
+        integer phase_symbols [0:1];
+        integer phase_waits;
+        floor_rate[0] = 14.9;
+        floor_rate[1] = 16.0;
+        for (int phase = 0; phase < 2; phase++) begin
+            load_phase(phase);
+            for (int k = 0; k < 2; k++) begin
+                phase_symbols[k] = 0;
+                window_first[k] = codewords[k] + 1;
+                window_last[k] = codewords[k] - 2;
+                for (int i = got[k]; i < expect_total[k]; i++) begin
+                    phase_symbols[k] = phase_symbols[k] + symbols_of(expect_mem[k * OUT_DEPTH + i][575:512]);
+                    window_last[k] = window_last[k] + expect_mem[k * OUT_DEPTH + i][576];
+                end
+                if (window_last[k] < window_first[k]) begin
+                    abort($sformatf("phase %0d gives m%0d too few codewords for a steady window", phase, k));
+                end
+                window_start[k] = -1;
+                window_end[k] = -1;
+                window_symbols[k] = 0;
+            end
+
+            // input pace
+            phase_waits = in_waits;
+            headers_taken = 0;
+            send_phase;
+            if (headers_taken < 4) begin
+                abort($sformatf("phase %0d has %0d packets, too few for a steady pace", phase, headers_taken));
+            end
+            pace = (last_header_cycle - first_header_cycle) * 1.0 / (headers_taken - 1);
+            for (int k = 0; k < 2; k++) begin
+                fed[k] = phase_symbols[k] / (pace * headers_taken);
+            end
+            $display("phase %0d input: %0d packets, one every %0.2f cycles, s_axis_tready low in %0d cycles",
+                     phase, headers_taken, pace, in_waits - phase_waits);
+            $display("phase %0d input feeds %0.3f symbols per cycle to m0 and %0.3f to m1", phase, fed[0], fed[1]);
+            for (int k = 0; k < 2; k++) begin
+                if (fed[k] < floor_rate[phase]) begin
+                    fail($sformatf("phase %0d: input feeds m%0d %0.3f symbols per cycle, below %0.1f",
+                                   phase, k, fed[k], floor_rate[phase]));
+                end
+            end
+
+            wait_outputs($sformatf("phase %0d", phase));
+            for (int k = 0; k < 2; k++) begin
+                rate[k] = window_symbols[k] * 1.0 / (window_end[k] - window_start[k] + 1);
+                $display("phase %0d m%0d: %0d symbols in cycles %0d to %0d, %0.3f per cycle",
+                         phase, k, window_symbols[k], window_start[k], window_end[k], rate[k]);
+            end
+            check_counters($sformatf("after single_blocks phase %0d", phase));
+        end
     endtask
 
     task automatic run_table;
@@ -1113,6 +1187,9 @@ module balsam_tb;
         header_stall = 0;
         header_beats = 0;
         header_worst = 0;
+        headers_taken = 0;
+        first_header_cycle = -1;
+        last_header_cycle = -1;
         reset_at = -1;
         discarded_after_reset = 0;
         core_fall = -1;
@@ -1126,6 +1203,7 @@ module balsam_tb;
             expect_total[k] = 0;
             got[k] = 0;
             codewords[k] = 0;
+            window_first[k] = 1;
             window_last[k] = -1;
             window_start[k] = -1;
             window_end[k] = -1;
@@ -1187,6 +1265,7 @@ module balsam_tb;
             "errors":      run_errors;
             "short_packets": run_short;
             "row_starts":  run_row_starts;
+            "single_blocks": run_single_blocks;
             default:       abort({"unknown test ", test_name});
         endcase
 
