@@ -78,6 +78,8 @@
       "+test=errors",
       "+test=limits_blocks",
       "+test=limits_hold",
+      "+test=rates_long",
+      "+test=rates_paused",
       "+test=reset_core",
       "+test=reset_ctl",
       "+test=reset_read",

@@ -179,10 +179,10 @@ the interface document. Its findings follow the table.
        through the partition's own turn on the return bus, so one block took 242 cycles to
        return its 88 beats.
      - high
-     - A block starts while the return port holds the rate matcher back, or once every encoded
-       block has been returned, and then the next queued block may follow until the first starts
-       to return. The header decode takes 23 cycles (29 with I_LBRM).
-     - ``workload`` (16.000, passes); the same rule on 40 packets
+     - A block starts only while at most one encoded block is owed to the return port, and a
+       start queue of 13 blocks lets the packer fill the free slots meanwhile. The header decode
+       takes 23 cycles (29 with I_LBRM).
+     - ``workload`` (16.000, passes); ``rates_long`` and ``rates_paused``
    * - C6
      - With the thirds of a column side by side in two rows of three pairs, each lane's shifters
        crossed every cut between thirds with about 770 wires, and global route overflowed by
@@ -205,7 +205,7 @@ the interface document. Its findings follow the table.
        views give them, port registers on the register tree.
      - the clock report of the cluster's tree stage; flat timing across both levels
 
-The review of C1 to C7 found no fault in C2, C4 and the start rule of C5, and these:
+The review of C1 to C7 found no fault in C2, C4 and the start rule first given for C5, and these:
 
 .. list-table::
    :header-rows: 1

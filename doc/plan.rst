@@ -139,16 +139,18 @@ sees the banks' outputs on ``bank_rdata[1535:0]``, pulses ``slot_release`` once 
 last word of a block, and returns the block on ``out_valid``, ``out_ready``, ``out_data[127:0]``,
 ``out_last`` in the return format of the interface document.
 
-The packer hands blocks to the encoder through a two-block start queue. The encoder starts a
-block while the return port holds the rate matcher back (the other partition's turn on the
-return bus), or once every encoded block has been returned. In the second case the next queued
-block may follow at once, until the first one starts to return, so an idle partition gets a
-block ahead of its turns. Encoding otherwise stays out of the partition's own turn, because the
-lanes hold all four banks in about half of their cycles and would starve the rate matcher. A
-4-bit count of encoded blocks not yet returned and two flags make this decision. The start rule
-is what limits the workload, not the input: a partition receives three blocks in a burst, and
-starting whenever nothing encoded waits ran them back to back through its own turn, so that one
-block took 242 cycles to return its 88 beats.
+The packer hands blocks to the encoder through a start queue of 13 blocks, so it fills free
+slots whether or not the encoder runs, and a held output still fills all 15. The encoder starts a
+block only while at most one encoded block is owed to the return port, counting a block that
+finishes in the same cycle. A partition returns every other block of its output, and the second
+encoded block is the one that it returns in its next turn. A third would only run the lanes into
+that turn, where they hold all four banks in about half of their cycles and starve the rate
+matcher. The count falls to one when the rate matcher sends the last beat of a block, near the
+end of the partition's own turn, so each encode (at most 116 cycles from its start) runs while
+the other partition returns a block of at least 88 beats and the 22 beats buffered behind this
+rate matcher drain. Back-pressure only lengthens the turns, so the rule depends neither on E
+nor on the pattern of ``tready``. A 2-bit count of encoded blocks not yet returned makes the
+decision.
 
 ``ctl_slave`` synchronizes the control handshake, holds the registers of the interface document
 and drives the encoder's table access.

@@ -134,6 +134,8 @@ module balsam_tb;
     integer expect_regs [0:7];
     integer sticky_base [0:3];
     reg [1:0] ready_random;
+    integer   ready_pause [0:1];                 // percent of cycles with tready low, 0 when unused
+    reg [31:0] pause_state [0:1];                // seeded generator of those cycles
     reg     pad_check;                           // hold the input while a short packet is padded
     integer pad_cycle;
     integer pad_beats;
@@ -164,6 +166,10 @@ module balsam_tb;
     integer window_start [0:1];
     integer window_end [0:1];
     integer window_symbols [0:1];
+    integer window_beats [0:1];
+    integer window_ready [0:1];                  // cycles with tready high in the window
+    integer ready_cycles [0:1];
+    integer ready_before [0:1];                  // ready_cycles before the window opened
     integer first_in_cycle;
     integer first_out_cycle;
     integer last_out_cycle;
@@ -238,11 +244,22 @@ module balsam_tb;
                 m_ready[o] <= 1'b0;
             end else if (ready_random[o]) begin
                 m_ready[o] <= ($urandom_range(9) < 7);
+            end else if (ready_pause[o] > 0) begin
+                pause_state[o] = next_draw(pause_state[o]);
+                m_ready[o] <= (pause_state[o] % 100 >= ready_pause[o]);
             end else begin
                 m_ready[o] <= 1'b1;
             end
         end
     end
+
+    // The pause pattern comes from its own xorshift generator, so that every simulator gives
+    // the same cycles.
+    function automatic [31:0] next_draw(input [31:0] state);
+        next_draw = state ^ (state << 13);
+        next_draw = next_draw ^ (next_draw >> 17);
+        next_draw = next_draw ^ (next_draw << 5);
+    endfunction
 
     // RESET WINDOW CHECKS
     // Ready and valid are sampled low from the fourth clock edge after a reset pin falls until
@@ -293,6 +310,10 @@ module balsam_tb;
             initial offered = 1'b0;
 
             always @(posedge clk_core) begin
+                if (m_ready[o]) begin
+                    ready_cycles[o] = ready_cycles[o] + 1;
+                end
+
                 // a beat once shown stays until it is taken, except across a core reset
                 if (judging && offered && !(core_fall >= 0 && (core_rise < 0 || cycle <= core_rise + HOLD_EDGES))) begin
                     if (!m_valid[o] || m_beat[o] != offered_beat) begin
@@ -328,8 +349,11 @@ module balsam_tb;
                     if (codewords[o] >= window_first[o] && codewords[o] <= window_last[o]) begin
                         if (window_start[o] < 0) begin
                             window_start[o] = cycle;
+                            ready_before[o] = ready_cycles[o] - 1;
                         end
                         window_symbols[o] = window_symbols[o] + symbols_of(m_beat[o][575:512]);
+                        window_beats[o] = window_beats[o] + 1;
+                        window_ready[o] = ready_cycles[o] - ready_before[o];
                         window_end[o] = cycle;
                     end
                     if (m_beat[o][576]) begin
@@ -892,6 +916,69 @@ module balsam_tb;
         end
     endtask
 
+    // Each phase is measured over the steady window of the workload, from the first beat of an
+    // output's second codeword to the last beat of its second-to-last, on every output with at
+    // least three codewords in the phase. The input is offered in every cycle, so codewords wait
+    // for the output throughout that window, and it must give a beat in every cycle in which its
+    // tready is high. The data check holds every beat but a codeword's last to 16 symbols. A
+    // nonzero pause holds m0_axis_tready low in that percentage of cycles, at random.
+    task automatic run_rates(input integer phases, input integer pause);
+        integer first [0:1];
+        integer idle;
+        integer longest;
+        reg [31:0] value;
+        ready_pause[0] = pause;
+        pause_state[0] = 32'd2463534242;
+        for (int phase = 0; phase < phases; phase++) begin
+            for (int k = 0; k < 2; k++) begin
+                first[k] = expect_total[k];
+                codewords[k] = 0;
+                window_start[k] = -1;
+                window_end[k] = -1;
+                window_symbols[k] = 0;
+                window_beats[k] = 0;
+                window_ready[k] = 0;
+            end
+            load_phase(phase);
+            for (int k = 0; k < 2; k++) begin
+                window_last[k] = -2;
+                for (int i = first[k]; i < expect_total[k]; i++) begin
+                    window_last[k] = window_last[k] + expect_mem[k * OUT_DEPTH + i][576];
+                end
+            end
+            send_phase;
+            wait_outputs($sformatf("phase %0d", phase));
+
+            for (int k = 0; k < 2; k++) begin
+                if (window_last[k] < 1) begin
+                    continue;
+                end
+                idle = window_ready[k] - window_beats[k];
+                $display("m%0d phase %0d: %0d beats, %0d symbols in cycles %0d to %0d, tready high in %0d, %0d of those without a beat, %0.3f symbols per ready cycle",
+                         k, phase, window_beats[k], window_symbols[k], window_start[k], window_end[k],
+                         window_ready[k], idle, window_symbols[k] * 1.0 / window_ready[k]);
+                if (idle > 0) begin
+                    fail($sformatf("m%0d phase %0d: no beat in %0d of %0d cycles with tready high (%0.3f symbols per cycle)",
+                                   k, phase, idle, window_ready[k], window_symbols[k] * 1.0 / window_ready[k]));
+                end
+            end
+        end
+        ready_pause[0] = 0;
+
+        longest = 0;
+        for (int p = 0; p < 4; p++) begin
+            ctl_read(part(p) | ENC_CYCLES_MAX, value);
+            if (value > longest) begin
+                longest = value;
+            end
+        end
+        $display("longest encode %0d cycles", longest);
+        if (longest == 0 || longest > 128) begin
+            fail($sformatf("encode cycles %0d outside 1 to 128", longest));
+        end
+        check_counters("after the rate runs");
+    endtask
+
     task automatic run_table;
         reg [31:0] low;
         reg [31:0] high;
@@ -1208,6 +1295,12 @@ module balsam_tb;
             window_start[k] = -1;
             window_end[k] = -1;
             window_symbols[k] = 0;
+            window_beats[k] = 0;
+            window_ready[k] = 0;
+            ready_cycles[k] = 0;
+            ready_before[k] = 0;
+            ready_pause[k] = 0;
+            pause_state[k] = 32'd1;
         end
         for (int i = 0; i < 8; i++) begin
             expect_regs[i] = 0;
@@ -1266,6 +1359,9 @@ module balsam_tb;
             "short_packets": run_short;
             "row_starts":  run_row_starts;
             "single_blocks": run_single_blocks;
+            "rates_long":  run_rates(2, 0);
+            "rates_paused": run_rates(1, 3);
+            "rates_qam64": run_rates(1, 0);
             default:       abort({"unknown test ", test_name});
         endcase
 

@@ -147,8 +147,9 @@ module balsam_part (
     );
 
     // START QUEUE
-    // Two packed blocks can wait for the encoder, so the packer goes on to the next block
-    // while the encoder still works on an earlier one and the dispatch bus keeps moving.
+    // Packed blocks wait here for the encoder, so the packer goes on taking blocks into free
+    // slots while the start gate holds the encoder. Thirteen entries and the two encoded blocks
+    // that the gate allows cover all 15 slots, so a held output fills them as before.
     wire         queued_valid;
     wire         queued_ready;
     wire [3:0]   start_slot;
@@ -158,7 +159,7 @@ module balsam_part (
 
     sync_fifo #(
         .WIDTH (17),
-        .DEPTH (2)
+        .DEPTH (13)
     ) u_start_fifo (
         .clk       (clk_core),
         .rst       (rst),
@@ -172,61 +173,34 @@ module balsam_part (
     );
 
     // START GATE
-    // The lanes take nearly every bank cycle while they run, which leaves the rate matcher too
-    // few reads to keep up with the return bus. A block is therefore started while the return
-    // port holds the rate matcher back (the other partition's turn), or once every encoded
-    // block has been returned. In the second case the next queued block may follow at once,
-    // until the first starts to return, which puts an idle partition a block ahead of its turns.
-    // Starting whenever nothing encoded waits runs the lanes through the partition's own turn
-    // after each burst of arrivals, and the output then stalls for several transport blocks.
+    // A block is started only while at most one encoded block is owed to the return port,
+    // counting the done pulse of this cycle. The second encoded block is the one returned in
+    // the partition's next turn, and a third would only run the lanes into that turn, where
+    // they take the banks that the rate matcher needs. The count falls to one when the rate
+    // matcher sends the last beat of a block, at the end of the partition's own turn, so the
+    // encode runs in the other partition's turn.
     wire out_valid;
     wire out_ready;
     wire out_last;
     wire done_valid;
-    wire beat_out  = out_valid & out_ready;
-    wire block_out = beat_out & out_last;
-    wire held_back = out_valid & ~out_ready;
+    wire block_out = out_valid & out_ready & out_last;
 
-    reg [3:0] blocks_owed;   // encoded blocks with beats still to return
-    reg       returning;     // a block has beats out and its last still to go
-    reg       follow;        // the next block may start behind one started from idle
+    reg [1:0] blocks_owed;   // encoded blocks with beats still to return
 
     always @(posedge clk_core) begin
         if (rst) begin
-            blocks_owed <= 4'd0;
+            blocks_owed <= 2'd0;
         end else begin
-            blocks_owed <= blocks_owed + {3'd0, done_valid} - {3'd0, block_out};
+            blocks_owed <= blocks_owed + {1'b0, done_valid} - {1'b0, block_out};
         end
     end
 
-    always @(posedge clk_core) begin
-        if (rst) begin
-            returning <= 1'b0;
-        end else if (beat_out) begin
-            returning <= ~out_last;
-        end
-    end
-
-    wire none_owed  = (blocks_owed == 4'd0);
-    wire one_owed   = (blocks_owed == 4'd1);
-    wire may_follow = follow & (none_owed | one_owed) & ~returning;
-    wire start_go   = held_back | none_owed | may_follow;
+    wire start_go = (blocks_owed == 2'd0) | ((blocks_owed == 2'd1) & ~done_valid);
 
     wire start_valid = queued_valid & start_go;
     wire start_ready;
-    wire start_take  = queued_valid & queued_ready;
 
     assign queued_ready = start_ready & start_go;
-
-    always @(posedge clk_core) begin
-        if (rst) begin
-            follow <= 1'b0;
-        end else if (start_take) begin
-            follow <= ~held_back & none_owed & ~follow;
-        end else if (returning) begin
-            follow <= 1'b0;
-        end
-    end
 
     // DESCRIPTOR FIFO
     // Only the fields that the rate matcher reads are queued (Z, base graph, Qm, F, E,
@@ -503,6 +477,7 @@ module balsam_part (
         if (checking) begin
             assert ((rm_req & (rm_req - 4'd1)) == 4'd0);
             assert (!pk_req || (pk_row != 8'd255));
+            assert (blocks_owed != 2'd3);
             assert (!((|rm_req) && pk_req) || (rm_read_row / 17 != pk_row / 17));
         end
     end
