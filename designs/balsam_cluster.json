@@ -80,6 +80,7 @@
       "+test=limits_hold",
       "+test=rates_long",
       "+test=rates_paused",
+      "+test=rates_qam64",
       "+test=reset_core",
       "+test=reset_ctl",
       "+test=reset_read",

@@ -182,7 +182,7 @@ the interface document. Its findings follow the table.
      - A block starts only while at most one encoded block is owed to the return port, and a
        start queue of 13 blocks lets the packer fill the free slots meanwhile. The header decode
        takes 23 cycles (29 with I_LBRM).
-     - ``workload`` (16.000, passes); ``rates_long`` and ``rates_paused``
+     - ``workload`` (16.000, passes); ``rates_long``, ``rates_paused`` and ``rates_qam64``
    * - C6
      - With the thirds of a column side by side in two rows of three pairs, each lane's shifters
        crossed every cut between thirds with about 770 wires, and global route overflowed by

@@ -244,8 +244,9 @@ S is 2, 10, 42 and 170 for QPSK, 16QAM, 64QAM and 256QAM.
 Rates
 ~~~~~
 
-With base graph 1, Z = 384, Qm = 8, E of 11,264 bits or more and six code blocks per transport
-block, each output delivers 16 symbols in every cycle in which its ``tready`` is high. Packets of a
+With base graph 1, Z = 384, at least 1,408 symbols per block (E of 11,264 bits or more at
+256QAM, 8,448 at 64QAM) and six code blocks per transport block, each output delivers 16 symbols
+in every cycle in which its ``tready`` is high. Packets of a
 single code block cost a header decode each, which limits each output to about 15 symbols per
 cycle when I_LBRM is 1. A partition encodes a block in at most 128 cycles
 from its first schedule step to its last parity write. Smaller lifting sizes take the same

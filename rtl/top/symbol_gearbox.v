@@ -166,11 +166,16 @@ module symbol_gearbox (
     assign beat_last  = tail_beat;
 
     wire beat_move = beat_valid & beat_ready;
-    wire [8:0] converter_shift = ~beat_move ? 9'd0 : tail_beat ? tail_span : beat_width;
+    wire [8:0] beat_span = tail_beat ? tail_span : beat_width;
+    wire [8:0] converter_shift = beat_move ? beat_span : 9'd0;
     wire [8:0] converter_kept  = (converter_fill > converter_shift) ? converter_fill - converter_shift : 9'd0;
     wire [8:0] converter_place = ((converter_fill + 9'd31) & 9'h1e0) - converter_shift;
 
-    assign converter_take = word_valid & (converter_fill <= 9'd128) & ~(converter_end & word_last);
+    // A word fits when at most 128 bits are kept after the beat that leaves in the same cycle.
+    // The test is made on the fill, so that the late beat_move only selects between two results.
+    wire converter_room = (converter_fill <= 9'd128) | (beat_move & (converter_fill <= beat_span + 9'd128));
+
+    assign converter_take = word_valid & converter_room & ~(converter_end & word_last);
 
     reg [255:0] converter_word;
     always @(*) begin
