@@ -73,9 +73,7 @@
       "+test=errors",
       "+test=limits_blocks",
       "+test=limits_hold",
-      "+test=rates_long",
-      "+test=rates_paused",
-      "+test=rates_qam64",
+      "+test=rates",
       "+test=reset_core",
       "+test=reset_ctl",
       "+test=reset_read",

@@ -920,16 +920,16 @@ module balsam_tb;
     // output's second codeword to the last beat of its second-to-last, on every output with at
     // least three codewords in the phase. The input is offered in every cycle, so codewords wait
     // for the output throughout that window, and it must give a beat in every cycle in which its
-    // tready is high. The data check holds every beat but a codeword's last to 16 symbols. A
-    // nonzero pause holds m0_axis_tready low in that percentage of cycles, at random.
-    task automatic run_rates(input integer phases, input integer pause);
+    // tready is high. The data check holds every beat but a codeword's last to 16 symbols. In
+    // the phase paused_phase, m0_axis_tready is held low in pause percent of cycles, at random.
+    task automatic run_rates(input integer phases, input integer paused_phase, input integer pause);
         integer first [0:1];
         integer idle;
         integer longest;
         reg [31:0] value;
-        ready_pause[0] = pause;
         pause_state[0] = 32'd2463534242;
         for (int phase = 0; phase < phases; phase++) begin
+            ready_pause[0] = (phase == paused_phase) ? pause : 0;
             for (int k = 0; k < 2; k++) begin
                 first[k] = expect_total[k];
                 codewords[k] = 0;
@@ -1359,9 +1359,7 @@ module balsam_tb;
             "short_packets": run_short;
             "row_starts":  run_row_starts;
             "single_blocks": run_single_blocks;
-            "rates_long":  run_rates(2, 0);
-            "rates_paused": run_rates(1, 3);
-            "rates_qam64": run_rates(1, 0);
+            "rates":       run_rates(4, 3, 3);
             default:       abort({"unknown test ", test_name});
         endcase
 
