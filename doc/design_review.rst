@@ -241,7 +241,7 @@ The review of C1 to C7 found no fault in C2, C4 and the start rule first given f
        redone for the measured partition and top. 42,500 top registers do not fit a 40 um spine.
      - medium
      - The outline script sizes the spine and die from the synthesized top and the partition
-       LEF (spine about 97 um, die about 612 x 523 um); the plan's floorplan section gives the
+       LEF (spine about 112 um, die about 628 x 528 um); the plan's floorplan section gives the
        measured sizes.
      - the cluster's floorplan check
    * - C-F4
@@ -250,10 +250,10 @@ The review of C1 to C7 found no fault in C2, C4 and the start rule first given f
        about 15 symbols per cycle.
      - medium
      - The rate statement of the interface now names six code blocks per transport block and
-       gives the single-block limit. Each dispatch port's staging buffer holds 29 rows, so the
+       gives the single-block limit. Each dispatch port's staging buffer holds 26 rows, so the
        rest of the block enters at a row a cycle once the decode ends, and a packet takes the
        47 cycles of this case (41 without I_LBRM). The decode is not shortened further.
-     - interface, "Rates"; testbench run ``single_blocks`` (input pace)
+     - interface, "Rates"; testbench run ``single_blocks`` (input pace and output rates)
    * - C-F5
      - No level holds a minimum-delay budget for the hops across the partition boundary, where
        the whole clock insertion is uncommon at FF.

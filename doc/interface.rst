@@ -246,9 +246,17 @@ Rates
 
 With base graph 1, Z = 384, at least 1,408 symbols per block (E of 11,264 bits or more at
 256QAM, 8,448 at 64QAM) and six code blocks per transport block, each output delivers 16 symbols
-in every cycle in which its ``tready`` is high. Packets of a
-single code block cost a header decode each, which limits each output to about 15 symbols per
-cycle when I_LBRM is 1. A partition encodes a block in at most 128 cycles
+in every cycle in which its ``tready`` is high.
+
+Packets of a single code block cost a header decode each. With base graph 1, Z = 384, Qm = 8,
+E = 11,264 and such packets alternating between the outputs, the input takes a packet every 47
+cycles when I_LBRM is 1, which limits each output to about 15 symbols per cycle (14.98), and
+every 41 cycles when I_LBRM is 0, so each output delivers 16 symbols per cycle. These two rates
+hold from each output's third codeword after the input has been idle. The first encodes after
+an idle input can run into a partition's own return turn, and the testbench saw up to 6 cycles
+without a beat in an output's second codeword.
+
+A partition encodes a block in at most 128 cycles
 from its first schedule step to its last parity write. Smaller lifting sizes take the same
 number of schedule steps for fewer bits, so the encode rate in bits falls in proportion to Z,
 and the rate matcher needs a circular-buffer word for every 128 or fewer bits that it returns,

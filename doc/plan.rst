@@ -366,15 +366,15 @@ The input must supply 192 bits per cycle for both outputs. A packet of six maxim
 header beat and 198 data beats. The header's 23 cycles of decode (29 with I_LBRM) overlap the
 first 16 rows of its first block. Those rows cannot leave the staging buffer before the block's
 descriptor exists, and the buffer then drains at 128 bits per cycle. Each dispatch port's buffer
-holds 29 rows of 256 bits, which lets the other 17 rows of a 33-row block in at one a cycle while
-the first ones drain. A packet of a single such block then costs its header beat, the decode and
-17 cycles: 41 cycles, or 47 with I_LBRM, against the 44 cycles per packet that two outputs need
-at 16 symbols per cycle. With I_LBRM the input therefore feeds each output about 15 symbols per
-cycle from such packets. 26 rows are the least for this pace. With 26 to 28 rows the workload lost about 25
-output cycles at start-up through the encoder start rule, which 29 rows do not.
+holds 26 rows of 256 bits, which lets the other 17 rows of a 33-row block in at one a cycle while
+the first ones drain (16 rows staged during the decode, plus 17, less the 8 that drain meanwhile,
+plus the row being written). A packet of a single such block then costs its header beat, the
+decode and 17 cycles: 41 cycles, or 47 with I_LBRM, against the 44 cycles per packet that two
+outputs need at 16 symbols per cycle. With I_LBRM the input therefore feeds each output about 15
+symbols per cycle from such packets.
 
-With partitions that take every beat, a pair of six-block packets (one for each output) took 412
-cycles in the input unit test, against 529 cycles in which both outputs together send 12 blocks.
+With partitions that take every beat, a pair of six-block packets (one for each output) took 414
+cycles in the input unit test (20 pairs in 8,280 cycles), against 529 cycles in which both outputs together send 12 blocks.
 The staging buffers let two dispatch ports drain at once, so the 256-bit input is not throttled
 by a single 128-bit bus.
 
@@ -532,12 +532,10 @@ The cluster is a vertical spine between two pairs of partitions. ``u_part0`` (so
 so every partition's pins face the spine. The channel between the north and south partitions is
 at most 10 um. The top's planned 35,000 cells, with 17,000 flip-flops in the staging buffers,
 would take about 12,000 um2, and at 65% density over a 466 um spine that gives a spine about
-40 um wide. The top synthesizes to about 117,000 cells with 55,000 registers, 23,900 um2, or
-about 27,900 um2 once its flops are scan flops. The outline script sizes the spine from the
-synthesized top at 45% density, which gives about 120 um. With the 8.1 um channel and the
-measured partition outline the die is then about 635 x 523 um. The landed cluster layout was
-built from the top before its staging buffers grew from 17 to 29 rows (100,000 cells, 42,500
-registers), with a 97 um spine and a die of about 612 x 523 um.
+40 um wide. The top synthesizes to about 110,000 cells with 51,850 registers, 22,600 um2, or
+about 26,400 um2 once its flops are scan flops, so the outline script sizes the spine from the
+synthesized top at 45% density: about 112 um wide. With the 8.1 um channel and the measured
+partition outline the die is about 628 x 528 um.
 
 .. list-table::
    :header-rows: 1

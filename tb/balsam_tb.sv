@@ -856,8 +856,10 @@ module balsam_tb;
     // One code block per packet, with I_LBRM set in phase 0 and clear in phase 1. The input is
     // offered every cycle and both outputs are always ready. The input's steady pace, from the
     // first header of a phase to its last, is held to the symbol rate that it can feed to each
-    // output. The outputs' own rates over their steady windows are printed, not judged, because
-    // the partitions' encoder starts also set them.
+    // output. Each output must then give at least 16 symbols per cycle, or what the input feeds
+    // it if that is less, from the first beat of its third codeword in the phase to the last
+    // beat of its second-to-last. The window leaves out the first encodes after the phase's
+    // start, whose gap the start gate does not cover.
     task automatic run_single_blocks;
         real    floor_rate [0:1];
         real    pace;
@@ -871,7 +873,7 @@ module balsam_tb;
             load_phase(phase);
             for (int k = 0; k < 2; k++) begin
                 phase_symbols[k] = 0;
-                window_first[k] = codewords[k] + 1;
+                window_first[k] = codewords[k] + 2;
                 window_last[k] = codewords[k] - 2;
                 for (int i = got[k]; i < expect_total[k]; i++) begin
                     phase_symbols[k] = phase_symbols[k] + symbols_of(expect_mem[k * OUT_DEPTH + i][575:512]);
@@ -911,6 +913,10 @@ module balsam_tb;
                 rate[k] = window_symbols[k] * 1.0 / (window_end[k] - window_start[k] + 1);
                 $display("phase %0d m%0d: %0d symbols in cycles %0d to %0d, %0.3f per cycle",
                          phase, k, window_symbols[k], window_start[k], window_end[k], rate[k]);
+                if (rate[k] < ((fed[k] < 16.0) ? fed[k] : 16.0)) begin
+                    fail($sformatf("phase %0d: m%0d gives %0.3f symbols per cycle, below the %0.3f that the input feeds or 16",
+                                   phase, k, rate[k], fed[k]));
+                end
             end
             check_counters($sformatf("after single_blocks phase %0d", phase));
         end
