@@ -109,6 +109,10 @@ export GLOBAL_ROUTE_ARGS        = -congestion_iterations 15 -congestion_report_i
 export ROUTING_LAYER_ADJUSTMENT = 0.25
 export SKIP_INCREMENTAL_REPAIR  = 0
 export SKIP_REPORT_METRICS      = 1
+# Less capacity round the south pairs' inner corners (pre_grt.tcl).
+export PRE_GLOBAL_ROUTE_TCL     = $(PART_FLOW)/pre_grt.tcl
+export CORNER_ROUTE_REACH       = 15
+export CORNER_ROUTE_ADJUSTMENT  = 0.5
 export POST_GLOBAL_ROUTE_TCL    = $(COMMON_FLOW)/post_grt.tcl
 
 # DETAILED ROUTE
