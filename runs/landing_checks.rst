@@ -140,3 +140,20 @@ differ from sign-off's. Fed hand-written logs with the partition's row at setup 
      - pass
 
 A log without the timing line and a missing log fail as before.
+
+Trial at 88972ed
+----------------
+
+A fresh clone at 88972ed (the RTL repairs of ``runs/rtl_repairs.rst`` and the partition's inner
+corner capacity), with an empty HOME and 8 threads, passed all 33 steps in 27 min 44 s. The
+longest steps were the testbench, coverage and mutant groups of the two levels (755 and 896 s,
+beside the flows), the partition's flow (784 s) and its early sign-off run (540 s). The
+partition routed at -47.4 ps with hold +3.0 ps, the same figures as the trial from the earlier
+tree (part-corner-capacity), and the cluster at +2.2 ps with hold +5.1 ps:
+
+::
+
+    balsam_part after route: setup WNS -47.4 ps, hold WNS 3.0 ps
+    setup slack -47.4 ps is within the -49.1 ps of signoff/pending
+    balsam_cluster after route: setup WNS 2.2 ps, hold WNS 5.1 ps
+    33 passed, 0 failed

@@ -583,3 +583,58 @@ standard-cell area of the synthesized netlist (SRAMs, 19,663 um2, come on top). 
      - 0
      - 21,383 (partition, routed)
      - ``signoff_6a35e55.rst``
+   * - part-repairs
+     - ``balsam_part``
+     - RTL repairs (start gate, row starts, read data) on the landed flow
+     - detailed route (stopped: 40 to 350 violations at the south-west inner corner through every restart)
+     - -1,105.7 (global route)
+     - -66.18 (global route)
+     - -58.5 (global route)
+     - 12,072
+     - 351
+     - 17,416
+     - ``rtl_repairs.rst``
+   * - part-corner-capacity
+     - ``balsam_part``
+     - as part-repairs, global routing capacity halved within 15 um of each inner corner (from part-repairs' tree)
+     - GDS
+     - -47.4
+     - -2.11
+     - +3.0
+     - 48,998 (in the cut regions)
+     - 0
+     - 17,416
+     - ``rtl_repairs.rst``
+   * - part-density62
+     - ``balsam_part``
+     - as part-repairs, placement density 0.62 (not kept)
+     - detailed route (stopped at 67 violations)
+     - -262.8 (global route)
+     - -122.61 (global route)
+     - +2.6 (global route)
+     - 9,599
+     - 67
+     - 17,416
+     - ``rtl_repairs.rst``
+   * - cluster-staging29
+     - ``balsam_cluster``
+     - RTL repairs with 29-row staging buffers, on the landed partition's views
+     - GDS
+     - +0.7
+     - 0.0
+     - +6.8
+     - 85
+     - 0
+     - 23,951
+     - ``rtl_repairs.rst``
+   * - cluster-staging26
+     - ``balsam_cluster``
+     - RTL repairs with 26-row staging buffers, on the landed partition's views
+     - GDS
+     - +6.9
+     - 0.0
+     - +10.2
+     - 6
+     - 0
+     - 22,585
+     - ``rtl_repairs.rst``

@@ -1,0 +1,131 @@
+RTL repairs after the freeze
+============================
+
+Verification from the interface document and the requirements found six faults in the frozen
+RTL of 5f5a6ad. Each repair below has a testbench check that failed on the RTL before it and
+passes after it. The RTL stays frozen otherwise, and the partition keeps its outline.
+
+Faults and repairs
+------------------
+
+- **Bit-row starts.** The rate matcher's set-up (``rm_setup``) kept the row-start column in 7
+  bits, so two positions below M that add up to 128 columns or more wrapped, and the comparison
+  against M then kept the wrapped sum. Rows after the first that crossed 128 columns started 128
+  columns short (base graph 1, a buffer of more than 64 columns, Qm of 4 or more). The sum now
+  keeps its carry, and a carried sum is always reduced by M. No other position sum of the rate
+  matcher can overflow its field.
+- **Start gate.** A partition started an encode whenever its return port was held back, however
+  many encoded blocks it already owed, so encodes ran into its own return turn and the rate
+  matcher ran dry. A block now starts only while at most one encoded block is owed. The start
+  queue holds 13 blocks, so that a held output still fills all 15 slots.
+- **64QAM gearbox.** The width converter tested its fill before taking off the beat that leaves
+  in the same cycle, and with 96-bit beats passed four beats in five cycles. It now tests the
+  fill that stays.
+- **Single-block packets.** A packet's first block cannot leave its staging buffer before the
+  header decode ends, and the 17-row buffer then let the rest of the block in at half a row a
+  cycle. The buffers now hold 26 rows, the least that lets the block in at a row a cycle.
+- **Read data through a core reset.** The control slave and the cluster registers cleared their
+  read data on the core reset, while an acknowledge already in the control master's
+  synchronizer still completed the read, which then returned 0 without DROPPED. The read data
+  registers have no reset now.
+- **Acknowledge through a gate.** The cluster registers drove their acknowledge as
+  ``ack & ~hold`` into the control master's synchronizer. The acknowledge now comes straight
+  from its flop, and the crossing waivers say so.
+
+Checks before and after
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - check
+     - before
+     - after
+   * - bit-row starts
+     - run ``row_starts`` (11 blocks, Z = 32, 64, 352, Qm 4, 6, 8, rv 0 to 3); rate matcher
+       unit runs ``row_carry`` and ``row_carry_busy``
+     - m0 and m1 differ from beat 0; 0 of 48 unit cases pass
+     - pass; 48 of 48
+   * - start gate
+     - run ``rates``, phases E = 13,824 and 16,384, and m0 ready in 97% of cycles at E = 11,264:
+       cycles with ``tready`` high and no beat
+     - 214 of 2,158 (14.41 symbols per cycle); 127 of 2,431; 234 of 2,346
+     - none in any phase
+   * - 64QAM gearbox
+     - run ``rates``, phase Qm = 6, E = 8,448
+     - 816 of 3,984 cycles without a beat (12.72)
+     - none (16.000)
+   * - single-block packets
+     - run ``single_blocks``: input pace and output rates from each output's third codeword
+     - a packet every 63.95 and 57.95 cycles; outputs 11.45 and 12.52
+     - a packet every 47.00 and 41.00 cycles; outputs 15.12 (input feeds 14.98) and 16.000
+   * - read data through a core reset
+     - run ``reset_read``: ``rst_core_n`` falls 0 to 71 ns after a read request, 72 reads
+     - 19 reads return 0 without DROPPED (falls 18 to 36 ns)
+     - none
+   * - acknowledge through a gate
+     - control unit bench ``tb_top_control``: an acknowledge at the master's synchronizer may
+       fall only after its request or at the core reset
+     - 76 acknowledges fall with the request high
+     - pass
+
+The gearbox repair alone gave 15.26 symbols per cycle in the 64QAM phase and the start gate alone
+12.80, so that phase needs both. A run for each rate phase would have taken the bench past the
+12 runs that the sign-off command allows, so the three share the run ``rates``. The runs together now
+take about 68 s against the 40 s that the sign-off command advises, which lengthens gate-level
+simulation and mutants.
+
+The second fault cannot be shown at the cluster's ports in a zero-delay simulation: its glitch
+lasts for the skew between two flops. The unit bench's handshake check stands in for it.
+
+Layouts
+-------
+
+The partition was run again from synthesis on the repaired RTL with the landed flow
+(part-repairs). Its global route read -1,105.7 ps, against -245.4 ps for the landed RTL, with the
+overflow at both south pairs' inner corners, and detailed routing stayed between 40 and 350
+violations through every restart, all within x 35 to 61 um and y 86 to 105 um, the band just
+above the south-west pair's inner corner at (49.50, 87.24):
+
+::
+
+    violation type: Short        209
+    violation type: Metal Spacing 140
+    Layer M2 208, M3 97, M4 263, M5 41, V2 4, V3 50, V4 23
+
+The wires that turn round the corner had been given the corner's full capacity at global route,
+and the detailed router could not turn them all there. A step before global route now halves
+the capacity of M2 to M5 within 15 um of each south pair's inner corner, which it finds from the
+south-row SRAMs (``flow/balsam_part/pre_grt.tcl``). From the same clock tree, global route then
+reads far worse (-1,596.9 ps, since the wires detour round the cut regions) and detailed routing
+ends with no violation at -47.4 ps, hold +3.0 ps (part-corner-capacity). A placement density of
+0.62 instead of 0.66 left 67 violations at the same place and was stopped (part-density62).
+
+.. image:: images/balsam_part_repairs_congestion.png
+   :width: 45%
+.. image:: images/balsam_part_repairs_routed.png
+   :width: 45%
+
+The cluster synthesizes to 110,148 cells with 51,850 registers (97,245 and 42,562 before), and its
+outline script widens the spine to 112.1 um, so the die is 628.3 x 527.6 um. On the landed
+partition's views it routed at +6.9 ps (cluster-staging26), and with 29-row buffers at +0.7 ps
+(cluster-staging29). The clean checkout at 88972ed built both levels with the same figures for
+the partition and +2.2 ps, hold +5.1 ps for the cluster, 0 router violations at both levels
+(``runs/landing_checks.rst``).
+
+.. image:: images/balsam_cluster_repairs_routed.png
+   :width: 60%
+
+What was not repaired
+---------------------
+
+- After an idle input, the first encode of a partition can start late in the other partition's
+  turn and run into its own, since one owed block has not begun to return. In
+  ``single_blocks`` the second codeword of each output lost 6 cycles (15.87 symbols per cycle
+  over a window from the second codeword). The rates are therefore stated from the third
+  codeword after an idle input.
+- 64QAM at E = 6,144 gives 12.68 symbols per cycle on both outputs, below the 1,408 symbols per
+  block that the rate statement names.
+- Transport blocks of three code blocks still measure 15.97 over their window
+  (``runs/workload_rate.rst``).
