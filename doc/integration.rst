@@ -52,8 +52,8 @@ has one set of extraction rules, so the two SPEF files carry the same RC.
 Outline and pins
 ----------------
 
-The cluster's die is 611.496 x 527.580 um with its origin at the lower left, and its core is inset
-by 2.16 um. The spine runs from x 258.120 to 353.376 um. The channel between the south and north
+The cluster's die is 628.344 x 527.580 um with its origin at the lower left, and its core is inset
+by 2.16 um. The spine runs from x 258.120 to 370.224 um. The channel between the south and north
 partitions runs from y 259.740 to 267.840 um (8.10 um). The west pair of partitions is placed R0
 and the east pair MY, so that every partition's pins face the spine.
 
@@ -68,15 +68,15 @@ and the east pair MY, so that every partition's pins face the spine.
      - ``s_axis_*``, ``clk_core``, ``rst_core_n``, ``scan_en``, ``test_mode``, ``scan_in``,
        ``scan_out`` (408 pins)
      - M5 and M7 in turn
-     - x 258.62 to 352.88
+     - x 258.78 to 369.62
    * - north
      - ``m0_axis_*`` west of the spine's middle, ``m1_axis_*`` east of it (1,158 pins)
      - M7
-     - x 198.12 to 413.38, up to 60 um over ``u_part1`` and ``u_part3``
+     - x 198.22 to 430.10, up to 60 um over ``u_part1`` and ``u_part3``
    * - west, level with the west channel
      - ``ctl_*``, ``clk_ctl``, ``rst_ctl_n`` (101 pins)
      - M4 and M6 in turn
-     - y 260.24 to 267.34
+     - y 260.27 to 267.32
 
 On the south edge the ports run west to east as ``scan_in[39:8]`` and ``scan_out[39:8]`` (the west
 partitions' chains), ``s_axis_tdata[127:0]``, the clock, reset and test ports with the top's own
@@ -244,7 +244,7 @@ and the timer warns that the constant may switch logic inside the model that the
 show. We considered holding the constant to the cluster's own ports instead, but the timer
 propagates a constant along the net whatever is set on the partition's pin (a disabled pin and a
 logic value in place of case analysis both still warned), and a constant only on the top's own
-cells would take a line for each of its 42,500 scan flops and its clock gates. So each model
+cells would take a line for each of its 51,850 scan flops and its clock gates. So each model
 carries its mode: in func ``scan_en`` and ``test_mode`` are 0 inside the model, in shift both are
 1, and neither pin has an arc. The constant from above then meets a pin with nothing to switch,
 and both modes load without a warning. The accelerator must load the models of the mode it times.

@@ -563,7 +563,7 @@ partitions and the top's registers are clocked by two trees from the port:
   buffer stage takes 35 to 75 ps at SS, so no trunk we built came below 207 ps from its root.
 - Inside a partition the tree is the partition's own. Its views give 374 ps of insertion at SS
   and 192 ps at FF for 25,000 sinks.
-- The top's 42,500 registers hang on one register tree of about 400 ps. The flow adds delay
+- The top's 51,850 registers hang on one register tree of about 400 ps. The flow adds delay
   buffers at the root of whichever tree is earlier until the top's partition-facing registers are
   in step with the partitions' own registers (the trunk arrival at the pin plus the views'
   insertion), within 15 ps at SS and at FF. The partition insertion is read from the views, so a

@@ -80,7 +80,7 @@ synthesis, layout, simulation and equivalence tools named in `tools/README.rst`.
 
 | command | what it does |
 |---|---|
-| `make check` | the landing checks: model tests, table generator, lint, unit testbenches, the testbench, coverage and mutants at both levels through the sign-off command, both levels' flows to GDS with a clean router DRC report and route slack held to `signoff/pending`, the scan shift and four-state checks, the early sign-off runs, the floorplan check and the equivalence proof of each level's last netlist. It ends with a line `N passed, N failed` |
+| `make check` | the landing checks: model tests, table generator, lint, unit testbenches, the testbench, coverage and mutants at both levels through the sign-off command, both levels' flows to GDS with a clean router DRC report and route setup and hold slack held to the figures of their rows in `signoff/pending`, the scan shift and four-state checks, the early sign-off runs, the floorplan check and the equivalence proof of each level's last netlist. It ends with a line `N passed, N failed` |
 | `make model-test` | the reference model's tests |
 | `make vectors` | expected data for the testbench from `tests/cases` |
 | `make <level>-groute`, `-route`, `-final` | a level's flow to global route, detailed route, or the final GDS |
