@@ -339,31 +339,32 @@ so those are estimates. So are the drop figures, which take the plan's SRAM powe
      - figure
      - run
    * - partition setup at SS, func (estimate)
-     - -7.3 ps on two ``u_bank1.u_sram0`` read endpoints (the chain outputs now meet their
-       functional budget)
-     - slack group on part-eco-bounds, the flow of fb096bc, ``runs/balsam_part_grid_ports.rst``
+     - -53.5 ps on 16 read endpoints of ``u_bank0.u_sram0`` and ``u_bank1.u_sram0`` into the rate
+       matcher's fetch registers
+     - whole run of the layout of 88972ed, ``runs/rtl_repairs.rst``
    * - partition hold at FF, shift
-     - -0.1 ps on two endpoints from ``ctl_wdata[30]``
-     - slack group on part-eco-bounds
+     - -8.5 ps (-3.6 ps at TT) on one endpoint from ``ctl_req``
+     - whole run of 88972ed
+   * - partition clock slew at TT
+     - 23 register clock pins over 60 ps, worst 99.5 ps, in the south-east pair's pin channel
+     - whole run of 88972ed
    * - partition static drop (estimate)
-     - met: 0.81% on ``VDD``, 0.84% on ``VSS`` against 1.0%, on the landed layout of 6a35e55;
-       the current flow changes only its routed ECO
-     - whole run at 6a35e55, ``runs/signoff_6a35e55.rst``
+     - 1.10% on ``VDD`` (over 1.0%) beside the south-west pair's inner corner, 0.94% on ``VSS``
+     - whole run of 88972ed
+   * - cluster size
+     - 108,830 synthesized cells against the sign-off check's 105,000, from the 26-row staging
+       buffers
+     - whole run of 88972ed
    * - cluster slew at SS
-     - 20 pins over 0.32 ns, worst 0.411 ns, the first buffers of control inputs whose port nets
-       run about 265 um along the west channel (every timing check of the cluster met: setup
-       +5.9 ps, hold +4.7 ps, the partitions' minimum period +0.6 ps)
-     - slack and electrical groups on the landed cluster of 6a35e55, ``runs/signoff_6a35e55.rst``
-   * - cluster DRC
-     - M4.W.3, 4,401 markers inside the partitions at their M4-to-M5 vias on the SRAM supply
-       stripes of the GDS of b34eb5c; the partition's grid now trims those vias, not yet judged
-       at the cluster
-     - ``runs/balsam_cluster_signoff.rst``, ``runs/balsam_part_drc_windows.rst``
+     - 16 pins over 0.32 ns, worst 0.515 ns, the first buffers of control inputs whose port nets
+       run about 265 um along the west channel (every setup and hold check of the top met:
+       +6.8 ps, hold +2.2 ps; the partitions' minimum period -38.9 ps from their own setup miss)
+     - whole run of 88972ed
    * - top grid static drop (estimate)
-     - 1.76% on ``VDD`` and 1.73% on ``VSS`` against 2.0% with the grid and bumps of 462ed49
-       (M6 at 5.4 um, M7 at 10.8 um, edge rows of bumps), the partitions' current spread over
-       their M5 straps (``make ir-top``, cluster-grid); not yet read by the sign-off check
-     - ``runs/balsam_cluster_ir_top.rst``
+     - 1.74% on ``VDD`` and 1.83% on ``VSS`` against 2.0%, the partitions' current spread over
+       their M5 straps (``make ir-top``); the sign-off check, which loads each partition on its
+       centre line, reads 8.85% and 9.37%
+     - ``runs/rtl_repairs.rst``
    * - flat timing, func (estimate)
      - the inside of a partition over its derived budget at SS (dsp_data 0.6 ps, fti_data 6.5 ps
        on the layouts of b34eb5c)

@@ -638,3 +638,14 @@ standard-cell area of the synthesized netlist (SRAMs, 19,663 um2, come on top). 
      - 0
      - 22,585
      - ``rtl_repairs.rst``
+   * - clean-88972ed
+     - both
+     - RTL repairs; whole sign-off runs of both levels on the clean checkout at 88972ed
+     - GDS, sign-off
+     - partition -53.5 at sign-off (-47.4 route); cluster +6.8 at sign-off (+2.2 route)
+     - partition -0.25 at sign-off
+     - partition -8.5 (shift, FF), cluster +2.2 (FF)
+     - not read
+     - 0
+     - 21,497 (partition, routed); 30,957 (cluster, routed)
+     - ``rtl_repairs.rst``
