@@ -181,7 +181,7 @@ the interface document. Its findings follow the table.
      - high
      - A block starts only while at most one encoded block is owed to the return port, and a
        start queue of 13 blocks lets the packer fill the free slots meanwhile. The header decode
-       takes 23 cycles (29 with I_LBRM).
+       takes 12 cycles (14 with I_LBRM).
      - ``workload`` (16.000, passes); ``rates_long``, ``rates_paused`` and ``rates_qam64``
    * - C6
      - With the thirds of a column side by side in two rows of three pairs, each lane's shifters
@@ -241,7 +241,7 @@ The review of C1 to C7 found no fault in C2, C4 and the start rule first given f
        redone for the measured partition and top. 42,500 top registers do not fit a 40 um spine.
      - medium
      - The outline script sizes the spine and die from the synthesized top and the partition
-       LEF (spine about 112 um, die about 628 x 528 um); the plan's floorplan section gives the
+       LEF (spine about 102 um, die about 618 x 528 um); the plan's floorplan section gives the
        measured sizes.
      - the cluster's floorplan check
    * - C-F4
@@ -250,9 +250,10 @@ The review of C1 to C7 found no fault in C2, C4 and the start rule first given f
        about 15 symbols per cycle.
      - medium
      - The rate statement of the interface now names six code blocks per transport block and
-       gives the single-block limit. Each dispatch port's staging buffer holds 26 rows, so the
-       rest of the block enters at a row a cycle once the decode ends, and a packet takes the
-       47 cycles of this case (41 without I_LBRM). The decode is not shortened further.
+       gives the single-block figures. The header decode takes 14 cycles with I_LBRM (12
+       without), its divisions giving four quotient bits a cycle, and each dispatch port's
+       staging buffer holds 20 rows, so a packet of this case takes 43 cycles (41 without
+       I_LBRM).
      - interface, "Rates"; testbench run ``single_blocks`` (input pace and output rates)
    * - C-F5
      - No level holds a minimum-delay budget for the hops across the partition boundary, where

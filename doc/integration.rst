@@ -351,10 +351,6 @@ so those are estimates. So are the drop figures, which take the plan's SRAM powe
    * - partition static drop (estimate)
      - 1.10% on ``VDD`` (over 1.0%) beside the south-west pair's inner corner, 0.94% on ``VSS``
      - whole run of 88972ed
-   * - cluster size
-     - 108,830 synthesized cells against the sign-off check's 105,000, from the 26-row staging
-       buffers
-     - whole run of 88972ed
    * - cluster slew at SS
      - 16 pins over 0.32 ns, worst 0.515 ns, the first buffers of control inputs whose port nets
        run about 265 um along the west channel (every setup and hold check of the top met:

@@ -186,11 +186,10 @@ and BAD_HEADER_COUNT counts it. The beats of a rejected packet are not counted i
 Timing of the input
 ~~~~~~~~~~~~~~~~~~~
 
-The parameters of a header take 23 cycles to derive, or 29 when I_LBRM is 1. Meanwhile the
-cluster already takes up to
-min(floor(A/256), 16) beats of the first block (7 when R is at most 256), so ``s_axis_tready`` is
-low for at most 28 cycles per header on that account, or 29 when I_LBRM is 1 and A is below 256. Data beats are taken at up to one per
-cycle. ``s_axis_tready`` is also low while the cluster's ENABLE bit is 0, while the destination
+The parameters of a header take 12 cycles to derive, or 14 when I_LBRM is 1. Meanwhile the
+cluster already takes up to min(floor(A/256), 16) beats of the first block (7 when R is at most
+256), so ``s_axis_tready`` is low for at most 14 cycles per header on that account. Data beats are
+taken at up to one per cycle. ``s_axis_tready`` is also low while the cluster's ENABLE bit is 0, while the destination
 partition has no free slot, and while its staging buffer is full. The beats taken during the
 decode of a header that is then rejected are discarded with the rest of its packet.
 
@@ -249,10 +248,9 @@ With base graph 1, Z = 384, at least 1,408 symbols per block (E of 11,264 bits o
 in every cycle in which its ``tready`` is high.
 
 Packets of a single code block cost a header decode each. With base graph 1, Z = 384, Qm = 8,
-E = 11,264 and such packets alternating between the outputs, the input takes a packet every 47
-cycles when I_LBRM is 1, which limits each output to about 15 symbols per cycle (14.98), and
-every 41 cycles when I_LBRM is 0, so each output delivers 16 symbols per cycle. These two rates
-hold from each output's third codeword after the input has been idle. The first encodes after
+E = 11,264 and such packets alternating between the outputs, the input takes a packet every 43
+cycles when I_LBRM is 1 and every 41 cycles when I_LBRM is 0, and each output delivers 16 symbols
+per cycle. These rates hold from each output's third codeword after the input has been idle. The first encodes after
 an idle input can run into a partition's own return turn, and the testbench saw up to 6 cycles
 without a beat in an output's second codeword.
 

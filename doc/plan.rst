@@ -363,18 +363,20 @@ lost cycle, handing the gearbox the partial last beat of one block and the first
 together.
 
 The input must supply 192 bits per cycle for both outputs. A packet of six maximum blocks is one
-header beat and 198 data beats. The header's 23 cycles of decode (29 with I_LBRM) overlap the
-first 16 rows of its first block. Those rows cannot leave the staging buffer before the block's
-descriptor exists, and the buffer then drains at 128 bits per cycle. Each dispatch port's buffer
-holds 26 rows of 256 bits, which lets the other 17 rows of a 33-row block in at one a cycle while
-the first ones drain (16 rows staged during the decode, plus 17, less the 8 that drain meanwhile,
-plus the row being written). A packet of a single such block then costs its header beat, the
-decode and 17 cycles: 41 cycles, or 47 with I_LBRM, against the 44 cycles per packet that two
-outputs need at 16 symbols per cycle. With I_LBRM the input therefore feeds each output about 15
-symbols per cycle from such packets.
+header beat and 198 data beats. The header's decode of d cycles (12, or 14 with I_LBRM) overlaps
+the first rows of its first block, which enter at a row a cycle. Those rows cannot leave the
+staging buffer before the block's descriptor exists, and the buffer then drains at 128 bits, half
+a row, per cycle. After the decode the rest of a 33-row block still enters at a row a cycle, so
+the buffer gains half a row a cycle until it is full, and from then on a row enters every 2
+cycles. Each row that the buffer lacks therefore costs 2 cycles, and a packet of a single such
+block takes d + 69 - 2B cycles for a buffer of B rows, as the input unit test measures. This holds
+while the buffer fills before the block's last row, which with this decode means 22 rows or
+fewer. Each dispatch port's buffer holds 20 rows of 256 bits, so a packet takes 41 cycles, or 43
+with I_LBRM, against the 44 cycles per packet that two outputs need at 16 symbols per cycle. With
+19 rows it would take 43 and 45 cycles.
 
-With partitions that take every beat, a pair of six-block packets (one for each output) took 414
-cycles in the input unit test (20 pairs in 8,280 cycles), against 529 cycles in which both outputs together send 12 blocks.
+With partitions that take every beat, a pair of six-block packets (one for each output) took 416
+cycles in the input unit test (20 pairs in 8,320 cycles), against 529 cycles in which both outputs together send 12 blocks.
 The staging buffers let two dispatch ports drain at once, so the 256-bit input is not throttled
 by a single 128-bit bus.
 
@@ -532,10 +534,10 @@ The cluster is a vertical spine between two pairs of partitions. ``u_part0`` (so
 so every partition's pins face the spine. The channel between the north and south partitions is
 at most 10 um. The top's planned 35,000 cells, with 17,000 flip-flops in the staging buffers,
 would take about 12,000 um2, and at 65% density over a 466 um spine that gives a spine about
-40 um wide. The top synthesizes to about 110,000 cells with 51,850 registers, 22,600 um2, or
-about 26,400 um2 once its flops are scan flops, so the outline script sizes the spine from the
-synthesized top at 45% density: about 112 um wide. With the 8.1 um channel and the measured
-partition outline the die is about 628 x 528 um.
+40 um wide. The top synthesizes to about 104,000 cells with 45,575 registers, 20,600 um2, or
+about 23,900 um2 once its flops are scan flops, so the outline script sizes the spine from the
+synthesized top at 45% density: about 102 um wide. With the 8.1 um channel and the measured
+partition outline the die is about 618 x 528 um.
 
 .. list-table::
    :header-rows: 1

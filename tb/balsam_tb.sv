@@ -867,7 +867,7 @@ module balsam_tb;
         real    rate [0:1];
         integer phase_symbols [0:1];
         integer phase_waits;
-        floor_rate[0] = 14.9;
+        floor_rate[0] = 16.0;
         floor_rate[1] = 16.0;
         for (int phase = 0; phase < 2; phase++) begin
             load_phase(phase);

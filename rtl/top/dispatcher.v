@@ -357,7 +357,7 @@ module dispatcher (
     generate
         for (part = 0; part < 4; part = part + 1) begin : g_stage
             staging_buffer #(
-                .ROWS (26)
+                .ROWS (20)
             ) u_staging (
                 .clk         (clk),
                 .rst         (rst),

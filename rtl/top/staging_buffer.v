@@ -1,6 +1,6 @@
 // Staging buffer of one dispatch port, filled a 256-bit row at a time and drained a 128-bit beat at a time.
 module staging_buffer #(
-    parameter ROWS = 26
+    parameter ROWS = 20
 ) (
     input  wire         clk,
     input  wire         rst,

@@ -25,19 +25,18 @@ module tb_params (
     output reg          output_select
 );
 
-    localparam S_IDLE     = 4'd0;
-    localparam S_DECODE   = 4'd1;
-    localparam S_SEGMENT  = 4'd2;
-    localparam S_KPRIME   = 4'd3;
-    localparam S_Z_PICK   = 4'd4;
-    localparam S_NCB      = 4'd5;
-    localparam S_K0_PART  = 4'd6;
-    localparam S_K0_SET   = 4'd7;
-    localparam S_K0       = 4'd8;
-    localparam S_PRODUCTS = 4'd9;
-    localparam S_CHECK    = 4'd10;
+    // SCHEDULE
+    // Cycles after the header beat at which each step takes its operands. Every division has a
+    // fixed length, so the steps follow a count instead of the dividers' handshakes.
+    localparam [3:0] AT_SPLIT = 4'd3;    // C known: K' and N_ref start
+    localparam [3:0] AT_E     = 4'd4;    // G' known: E starts
+    localparam [3:0] AT_FITS  = 4'd8;    // K' and N_ref known
+    localparam [3:0] AT_PICK  = 4'd9;
+    localparam [3:0] AT_NCB   = 4'd10;   // E known
+    localparam [3:0] AT_CHECK = 4'd11;   // last step without I_LBRM
+    localparam [3:0] AT_K0    = 4'd13;   // k0 / Z known, last step with I_LBRM
 
-    reg [3:0] state;
+    reg [3:0] cycle;                     // 0 while idle
 
     // HEADER FIELDS
     reg [20:0] size_a;
@@ -53,20 +52,18 @@ module tb_params (
     reg        blocks_bad;
     reg [5:0]  symbol_bits;     // NL * Qm
     reg [20:0] size_b;
-    reg [20:0] segment_numerator;
-    reg [13:0] segment_divisor;
     reg        segmented;
     reg [4:0]  kb;
     reg [8:0]  block_count;
-    reg [20:0] size_b_prime;
+    reg        kprime_bad;
     reg [33:0] tbs_triple;
     reg [50:0] size_fits;
     reg [14:0] n_full;
     reg [13:0] k_info;
-    reg [17:0] k0_low;          // N_cb times the low three bits of the factor
-    reg [17:0] k0_high;         // N_cb times the high three bits
-    reg [5:0]  k0_multiple;     // k0 / Z
+    reg [17:0] k0_low;          // N_ref times the low three bits of the factor
+    reg [17:0] k0_high;         // N_ref times the high three bits
     reg [20:0] k0_numerator;
+    reg        ncb_limited;     // N_cb is N_ref
     reg [24:0] e_small_wide;
     reg        e_uneven;
     reg        none_fits;
@@ -150,160 +147,172 @@ module tb_params (
         end
     endfunction
 
+    // HEADER BEAT
+    // C and G' start from the header beat itself, so that the divisions that follow begin a
+    // cycle earlier.
+    wire [20:0] header_a      = header[20:0];
+    wire [9:0]  header_rate   = header[41:32];
+    wire [3:0]  header_qm     = header[59:56];
+    wire [2:0]  header_layers = header[62:60];
+    wire [23:0] header_g      = header[87:64];
+    wire        header_bg2    = (header_a <= 21'd292) | ((header_a <= 21'd3824) & (header_rate <= 10'd686))
+                              | (header_rate <= 10'd256);
+    wire        load          = start & (cycle == 4'd0);
+
+    reg  [20:0] segment_offset;   // CRC bits plus Kcb - 25, for the rounded-up division
+
+    always @(*) begin
+        case ({header_bg2, header_a > 21'd3824})
+        2'b00:   segment_offset = 21'd8439;
+        2'b01:   segment_offset = 21'd8447;
+        2'b10:   segment_offset = 21'd3831;
+        default: segment_offset = 21'd3839;
+        endcase
+    end
+
     // DIVIDERS
-    wire        c_done;
     wire        c_overflow;
-    wire [9:0]  c_quotient;
-    wire [13:0] c_remainder;
+    wire [7:0]  c_quotient;
 
-    wire        kprime_done;
     wire        kprime_overflow;
-    wire [13:0] kprime_quotient;
-    wire [8:0]  kprime_remainder;
+    wire [15:0] kprime_quotient;
 
-    wire        nref_done;
     wire        nref_overflow;
     wire [15:0] nref_quotient;
-    wire [9:0]  nref_remainder;
 
-    wire        e_done;
     wire        e_overflow;
     wire [19:0] e_quotient;
     wire [8:0]  e_remainder;
 
-    wire        k0_done;
-    wire        k0_overflow;
-    wire [5:0]  k0_quotient;
-    wire [14:0] k0_remainder;
+    wire [7:0]  k0_quotient;
 
-    reg segment_started;
-    reg kprime_started;
-    reg e_pending;
-    reg k0_started;
-
-    wire start_g      = (state == S_DECODE);
-    wire start_c      = (state == S_SEGMENT) & ~segment_started;
-    wire start_kprime = (state == S_KPRIME) & ~kprime_started;
-    wire start_k0     = (state == S_K0) & ~k0_started;
+    wire [8:0]  c_final = segmented ? {1'b0, c_quotient} : 9'd1;
 
     // G' = G / (NL * Qm)
     // For every valid NL and Qm the product is 2^a times 1, 3 or 9, so G is shifted right by a
-    // and then divided by the odd factor four quotient bits a cycle. Other NL and Qm values are
+    // and then divided by the odd factor eight quotient bits a cycle. Other NL and Qm values are
     // rejected, so their quotient does not matter.
-    wire [2:0]  qm_twos     = (qm == 4'd4) ? 3'd2 : (qm == 4'd8) ? 3'd3 : 3'd1;
-    wire [2:0]  layer_twos  = (layers == 3'd2) ? 3'd1 : (layers == 3'd4) ? 3'd2 : 3'd0;
-    wire        qm_three    = (qm == 4'd6);
-    wire        layer_three = (layers == 3'd3);
+    wire [2:0]  qm_twos     = (header_qm == 4'd4) ? 3'd2 : (header_qm == 4'd8) ? 3'd3 : 3'd1;
+    wire [2:0]  layer_twos  = (header_layers == 3'd2) ? 3'd1 : (header_layers == 3'd4) ? 3'd2 : 3'd0;
+    wire        qm_three    = (header_qm == 4'd6);
+    wire        layer_three = (header_layers == 3'd3);
     wire [3:0]  odd_factor  = (qm_three & layer_three) ? 4'd9 : (qm_three | layer_three) ? 4'd3 : 4'd1;
     wire [2:0]  g_shift     = qm_twos + layer_twos;
-    wire [23:0] g_shifted   = coded_bits[23:0] >> g_shift;
-    wire        g_dropped   = |(coded_bits[23:0] & ~({24{1'b1}} << g_shift));
+    wire [23:0] g_shifted   = header_g >> g_shift;
+    wire        g_dropped   = |(header_g & ~({24{1'b1}} << g_shift));
 
     reg  [23:0] g_quotient;   // numerator bits leave at the top, quotient digits enter below
     reg  [3:0]  g_partial;
     reg  [3:0]  g_divisor;
-    reg  [2:0]  g_steps;
+    reg  [1:0]  g_steps;
     reg         g_inexact;
 
-    wire [7:0]  g_trial = {g_partial, g_quotient[23:20]};
-    reg  [3:0]  g_digit;
-    reg  [7:0]  g_taken;
-    reg  [7:0]  g_multiple;
-    integer     digit;
-
-    always @(*) begin
-        g_digit = 4'd0;
-        g_taken = 8'd0;
-        for (digit = 1; digit < 16; digit = digit + 1) begin
-            case (g_divisor)
-            4'd9:    g_multiple = digit[7:0] * 8'd9;
-            4'd3:    g_multiple = digit[7:0] * 8'd3;
-            default: g_multiple = digit[7:0];
-            endcase
-            if (g_trial >= g_multiple) begin
-                g_digit = digit[3:0];
-                g_taken = g_multiple;
+    // Returns the digit above the new partial remainder.
+    function [7:0] odd_step;
+        input [3:0] partial;
+        input [3:0] bits;
+        input [3:0] divisor;
+        reg   [7:0] trial;
+        reg   [7:0] multiple;
+        reg   [7:0] taken;
+        reg   [3:0] digit;
+        integer     candidate;
+        begin
+            trial = {partial, bits};
+            digit = 4'd0;
+            taken = 8'd0;
+            for (candidate = 1; candidate < 16; candidate = candidate + 1) begin
+                case (divisor)
+                4'd9:    multiple = candidate[7:0] * 8'd9;
+                4'd3:    multiple = candidate[7:0] * 8'd3;
+                default: multiple = candidate[7:0];
+                endcase
+                if (trial >= multiple) begin
+                    digit = candidate[3:0];
+                    taken = multiple;
+                end
             end
+            odd_step = {digit, trial[3:0] - taken[3:0]};
         end
-    end
+    endfunction
 
-    wire [7:0] g_rest = g_trial - g_taken;
+    wire [7:0] g_first  = odd_step(g_partial, g_quotient[23:20], g_divisor);
+    wire [7:0] g_second = odd_step(g_first[3:0], g_quotient[19:16], g_divisor);
 
     always @(posedge clk) begin
         if (rst) begin
-            g_steps <= 3'd0;
-        end else if (start_g) begin
-            g_steps <= 3'd6;
-        end else if (g_steps != 3'd0) begin
-            g_steps <= g_steps - 3'd1;
+            g_steps <= 2'd0;
+        end else if (load) begin
+            g_steps <= 2'd3;
+        end else if (g_steps != 2'd0) begin
+            g_steps <= g_steps - 2'd1;
         end
     end
 
     always @(posedge clk) begin
-        if (start_g) begin
+        if (load) begin
             g_quotient <= g_shifted;
             g_partial  <= 4'd0;
             g_divisor  <= odd_factor;
             g_inexact  <= g_dropped;
-        end else if (g_steps != 3'd0) begin
-            g_quotient <= {g_quotient[19:0], g_digit};
-            g_partial  <= g_rest[3:0];
+        end else if (g_steps != 2'd0) begin
+            g_quotient <= {g_quotient[15:0], g_first[7:4], g_second[7:4]};
+            g_partial  <= g_second[3:0];
         end
     end
 
-    wire g_done      = (g_steps == 3'd0);
-    wire g_uneven    = g_inexact | (g_partial != 4'd0);
-    wire start_e     = e_pending & g_done;
+    wire g_uneven = g_inexact | (g_partial != 4'd0);
 
     // C = ceil(B / (Kcb - 24))
+    // Both divisors are 8 times an odd number, so the numerator is divided by 8 first. C above
+    // 255 is rejected, so eight quotient bits and the overflow flag are enough.
+    wire [20:0] segment_numerator = header_a + segment_offset;
+
     param_divider #(
-        .NUMERATOR_WIDTH (21),
-        .DIVISOR_WIDTH   (14),
-        .QUOTIENT_WIDTH  (10)
+        .NUMERATOR_WIDTH (18),
+        .DIVISOR_WIDTH   (11),
+        .QUOTIENT_WIDTH  (8)
     ) u_div_c (
         .clk       (clk),
         .rst       (rst),
-        .start     (start_c),
-        .numerator (segment_numerator),
-        .divisor   (segment_divisor),
-        .done      (c_done),
+        .start     (load),
+        .numerator (segment_numerator[20:3]),
+        .divisor   (header_bg2 ? 11'd477 : 11'd1053),
         .overflow  (c_overflow),
         .quotient  (c_quotient),
-        .remainder (c_remainder)
+        .remainder ()
     );
 
-    // K' = B' / C
+    // K' = B' / C, which is B / C + 24 for a segmented block
     param_divider #(
         .NUMERATOR_WIDTH (21),
         .DIVISOR_WIDTH   (9),
-        .QUOTIENT_WIDTH  (14)
+        .QUOTIENT_WIDTH  (16)
     ) u_div_kprime (
         .clk       (clk),
         .rst       (rst),
-        .start     (start_kprime),
-        .numerator (size_b_prime),
-        .divisor   (block_count),
-        .done      (kprime_done),
+        .start     (cycle == AT_SPLIT),
+        .numerator (size_b),
+        .divisor   (c_final),
         .overflow  (kprime_overflow),
         .quotient  (kprime_quotient),
-        .remainder (kprime_remainder)
+        .remainder ()
     );
 
-    // N_ref = 3 TBS_LBRM / 2C, saturated above 16 bits
+    // N_ref = 3 TBS_LBRM / 2C, taken as floor(3 TBS_LBRM / 2) / C and saturated above 16 bits
     param_divider #(
-        .NUMERATOR_WIDTH (34),
-        .DIVISOR_WIDTH   (10),
+        .NUMERATOR_WIDTH (33),
+        .DIVISOR_WIDTH   (9),
         .QUOTIENT_WIDTH  (16)
     ) u_div_nref (
         .clk       (clk),
         .rst       (rst),
-        .start     (start_kprime),
-        .numerator (tbs_triple),
-        .divisor   ({block_count, 1'b0}),
-        .done      (nref_done),
+        .start     (cycle == AT_SPLIT),
+        .numerator (tbs_triple[33:1]),
+        .divisor   (c_final),
         .overflow  (nref_overflow),
         .quotient  (nref_quotient),
-        .remainder (nref_remainder)
+        .remainder ()
     );
 
     // G' / C, quotient and remainder
@@ -314,30 +323,28 @@ module tb_params (
     ) u_div_e (
         .clk       (clk),
         .rst       (rst),
-        .start     (start_e),
+        .start     (cycle == AT_E),
         .numerator ({1'b0, g_quotient}),
         .divisor   (block_count),
-        .done      (e_done),
         .overflow  (e_overflow),
         .quotient  (e_quotient),
         .remainder (e_remainder)
     );
 
-    // floor(f N_cb / N)
+    // floor(f N_ref / N), used when N_ref is below N
     param_divider #(
         .NUMERATOR_WIDTH (21),
         .DIVISOR_WIDTH   (15),
-        .QUOTIENT_WIDTH  (6)
+        .QUOTIENT_WIDTH  (8)
     ) u_div_k0 (
         .clk       (clk),
         .rst       (rst),
-        .start     (start_k0),
+        .start     (cycle == AT_NCB),
         .numerator (k0_numerator),
         .divisor   (n_full),
-        .done      (k0_done),
-        .overflow  (k0_overflow),
+        .overflow  (),
         .quotient  (k0_quotient),
-        .remainder (k0_remainder)
+        .remainder ()
     );
 
     // SELECTED LIFTING SIZE
@@ -385,137 +392,61 @@ module tb_params (
         endcase
     end
 
-    wire [20:0] a_plus_crc = size_a + ((size_a > 21'd3824) ? 21'd24 : 21'd16);
-    wire        use_bg2    = (size_a <= 21'd292) | ((size_a <= 21'd3824) & (rate <= 10'd686)) | (rate <= 10'd256);
-    wire        qm_bad     = (qm != 4'd2) & (qm != 4'd4) & (qm != 4'd6) & (qm != 4'd8);
-    wire [9:0]  c_final    = segmented ? c_quotient : 10'd1;
-    wire [20:0] b_prime    = segmented ? (size_b + {7'd0, c_quotient, 4'b0000} + {8'd0, c_quotient, 3'b000}) : size_b;
+    wire [20:0] a_plus_crc   = size_a + ((size_a > 21'd3824) ? 21'd24 : 21'd16);
+    wire        qm_bad       = (qm != 4'd2) & (qm != 4'd4) & (qm != 4'd6) & (qm != 4'd8);
+    wire [16:0] kprime_wide  = {1'b0, kprime_quotient} + (segmented ? 17'd24 : 17'd0);
     wire [24:0] e_large_wide = e_small_wide + (e_uneven ? {19'd0, symbol_bits} : 25'd0);
-
-    reg  [20:0] segment_offset;   // CRC bits plus Kcb - 25, for the rounded-up division
-
-    always @(*) begin
-        case ({use_bg2, size_a > 21'd3824})
-        2'b00:   segment_offset = 21'd8439;
-        2'b01:   segment_offset = 21'd8447;
-        2'b10:   segment_offset = 21'd3831;
-        default: segment_offset = 21'd3839;
-        endcase
-    end
+    wire [5:0]  k0_multiple  = ncb_limited ? k0_quotient[5:0] : k0_factor;   // k0 / Z
+    wire [3:0]  last_cycle   = lbrm ? AT_K0 : AT_CHECK;
 
     // SEQUENCE
     always @(posedge clk) begin
         if (rst) begin
-            state           <= S_IDLE;
-            done            <= 1'b0;
-            segment_started <= 1'b0;
-            kprime_started  <= 1'b0;
-            e_pending       <= 1'b0;
-            k0_started      <= 1'b0;
+            cycle <= 4'd0;
+            done  <= 1'b0;
         end else begin
-            done <= 1'b0;
-            case (state)
-            S_IDLE: begin
-                if (start) begin
-                    state <= S_DECODE;
-                end
-            end
-            S_DECODE: begin
-                state           <= S_SEGMENT;
-                segment_started <= 1'b0;
-            end
-            S_SEGMENT: begin
-                segment_started <= 1'b1;
-                if (segment_started & c_done) begin
-                    state          <= S_KPRIME;
-                    kprime_started <= 1'b0;
-                    e_pending      <= 1'b1;
-                end
-            end
-            S_KPRIME: begin
-                kprime_started <= 1'b1;
-                if (kprime_started & kprime_done) begin
-                    state <= S_Z_PICK;
-                end
-            end
-            S_Z_PICK: begin
-                state <= S_NCB;
-            end
-            // Without limited buffer rate matching N_cb is N, so k0 / Z is the factor itself and
-            // the k0 division is skipped.
-            S_NCB: begin
-                if (lbrm) begin
-                    state <= S_K0_PART;
-                end else begin
-                    state      <= S_K0;
-                    k0_started <= 1'b1;
-                end
-            end
-            S_K0_PART: begin
-                state <= S_K0_SET;
-            end
-            S_K0_SET: begin
-                state      <= S_K0;
-                k0_started <= 1'b0;
-            end
-            S_K0: begin
-                k0_started <= 1'b1;
-                if (k0_started & k0_done & ~e_pending & e_done & nref_done) begin
-                    state <= S_PRODUCTS;
-                end
-            end
-            S_PRODUCTS: begin
-                state <= S_CHECK;
-            end
-            S_CHECK: begin
-                state <= S_IDLE;
-                done  <= 1'b1;
-            end
-            default: begin
-                state <= S_IDLE;
-            end
-            endcase
-
-            if (start_e) begin
-                e_pending <= 1'b0;
+            done <= (cycle == last_cycle);
+            if (load) begin
+                cycle <= 4'd1;
+            end else if (cycle == last_cycle) begin
+                cycle <= 4'd0;
+            end else if (cycle != 4'd0) begin
+                cycle <= cycle + 4'd1;
             end
         end
     end
 
     // DATA PATH
     always @(posedge clk) begin
-        case (state)
-        S_IDLE: begin
-            if (start) begin
-                size_a        <= header[20:0];
-                rate          <= header[41:32];
-                rv            <= header[49:48];
-                qm            <= header[59:56];
-                layers        <= header[62:60];
-                coded_bits    <= header[95:64];
-                lbrm          <= header[96];
-                output_select <= header[100];
-                tbs_lbrm      <= header[159:128];
-                symbol_bits   <= header[62:60] * header[59:56];
-                cinit         <= {header[175:160], header[188], 4'b0000, header[185:176]};
-            end
+        if (load) begin
+            size_a        <= header_a;
+            rate          <= header_rate;
+            rv            <= header[49:48];
+            qm            <= header_qm;
+            layers        <= header_layers;
+            coded_bits    <= header[95:64];
+            lbrm          <= header[96];
+            output_select <= header[100];
+            tbs_lbrm      <= header[159:128];
+            symbol_bits   <= header_layers * header_qm;
+            cinit         <= {header[175:160], header[188], 4'b0000, header[185:176]};
+            base_graph_2  <= header_bg2;
         end
-        S_DECODE: begin
-            base_graph_2 <= use_bg2;
-            size_b       <= a_plus_crc;
-            tbs_triple   <= {2'b00, tbs_lbrm} + {1'b0, tbs_lbrm, 1'b0};
-            range_bad    <= (size_a < 21'd24) | (size_a > 21'd1277992)
-                          | (rate < 10'd30) | (rate > 10'd948)
-                          | qm_bad | (layers == 3'd0) | (layers > 3'd4)
-                          | (coded_bits == 32'd0) | (coded_bits[31:24] != 8'd0)
-                          | (lbrm & (tbs_lbrm == 32'd0));
+
+        case (cycle)
+        4'd1: begin
+            size_b     <= a_plus_crc;
+            tbs_triple <= {2'b00, tbs_lbrm} + {1'b0, tbs_lbrm, 1'b0};
+            range_bad  <= (size_a < 21'd24) | (size_a > 21'd1277992)
+                        | (rate < 10'd30) | (rate > 10'd948)
+                        | qm_bad | (layers == 3'd0) | (layers > 3'd4)
+                        | (coded_bits == 32'd0) | (coded_bits[31:24] != 8'd0)
+                        | (lbrm & (tbs_lbrm == 32'd0));
 
             // B is A + 16 up to 3824 and A + 24 above, so the segmentation limits and the Kb
             // thresholds on B are applied to A directly.
-            segment_numerator <= size_a + segment_offset;
-            segment_divisor   <= use_bg2 ? 14'd3816 : 14'd8424;
-            segmented         <= size_a > (use_bg2 ? 21'd3824 : 21'd8424);
-            if (!use_bg2) begin
+            segmented <= size_a > (base_graph_2 ? 21'd3824 : 21'd8424);
+            if (!base_graph_2) begin
                 kb <= 5'd22;
             end else if (size_a > 21'd624) begin
                 kb <= 5'd10;
@@ -527,60 +458,53 @@ module tb_params (
                 kb <= 5'd6;
             end
         end
-        S_SEGMENT: begin
-            if (segment_started & c_done) begin
-                block_count  <= c_final[8:0];
-                blocks_bad   <= segmented & (c_overflow | (c_quotient > 10'd255));
-                size_b_prime <= b_prime;
+        AT_SPLIT: begin
+            block_count <= c_final;
+            blocks_bad  <= segmented & c_overflow;
+        end
+        AT_FITS: begin
+            kprime     <= kprime_wide[13:0];
+            kprime_bad <= kprime_overflow | (kprime_wide[16:14] != 3'd0);
+            for (index = 0; index < 51; index = index + 1) begin
+                size_fits[index] <= kb_times_size(kb, index[5:0]) >= kprime_wide[13:0];
             end
+            k0_low  <= k0_factor[2:0] * nref_quotient[14:0];
+            k0_high <= k0_factor[5:3] * nref_quotient[14:0];
         end
-        S_KPRIME: begin
-            if (kprime_started & kprime_done) begin
-                kprime <= kprime_quotient;
-                for (index = 0; index < 51; index = index + 1) begin
-                    size_fits[index] <= kb_times_size(kb, index[5:0]) >= kprime_quotient;
-                end
-            end
+        AT_PICK: begin
+            lift_z       <= picked[8:0];
+            set_index    <= picked[11:9];
+            none_fits    <= ~size_fits[50];
+            n_full       <= base_graph_2 ? picked_n50 : picked_n66;
+            k_info       <= base_graph_2 ? picked_k10 : picked_k22;
+            k0_numerator <= {3'd0, k0_low} + {k0_high, 3'b000};
         end
-        S_Z_PICK: begin
-            lift_z    <= picked[8:0];
-            set_index <= picked[11:9];
-            none_fits <= ~size_fits[50];
-            n_full    <= base_graph_2 ? picked_n50 : picked_n66;
-            k_info    <= base_graph_2 ? picked_k10 : picked_k22;
-        end
-        S_NCB: begin
-            fillers <= k_info - kprime;
+        AT_NCB: begin
+            fillers      <= k_info - kprime;
+            ncb_limited  <= lbrm & ~nref_overflow & ({1'b0, n_full} > nref_quotient);
             if (lbrm & ~nref_overflow & ({1'b0, n_full} > nref_quotient)) begin
                 ncb <= nref_quotient[14:0];
             end else begin
                 ncb <= n_full;
             end
-        end
-        S_K0_PART: begin
-            k0_low  <= k0_factor[2:0] * ncb;
-            k0_high <= k0_factor[5:3] * ncb;
-        end
-        S_K0_SET: begin
-            k0_numerator <= {3'd0, k0_low} + {k0_high, 3'b000};
-        end
-        S_K0: begin
-            k0_multiple <= lbrm ? k0_quotient : k0_factor;
-        end
-        S_PRODUCTS: begin
-            k0           <= k0_multiple * lift_z;
             e_small_wide <= symbol_bits * e_quotient;
             e_uneven     <= (e_remainder != 9'd0);
             small_blocks <= block_count[7:0] - e_remainder[7:0];
             blocks       <= block_count[7:0];
             input_beats  <= kprime[13:8] + {5'd0, (kprime[7:0] != 8'd0)};
         end
-        S_CHECK: begin
+        AT_CHECK: begin
             e_small <= e_small_wide[19:0];
             e_large <= e_large_wide[19:0];
-            reject  <= range_bad | blocks_bad | none_fits | kprime_overflow | (ncb == 15'd0)
+            reject  <= range_bad | blocks_bad | none_fits | kprime_bad | (ncb == 15'd0)
                      | g_uneven | e_overflow
                      | (e_small_wide == 25'd0) | (e_large_wide[24:20] != 5'd0);
+            if (!lbrm) begin
+                k0 <= k0_factor * lift_z;
+            end
+        end
+        AT_K0: begin
+            k0 <= k0_multiple * lift_z;
         end
         default: begin
         end
