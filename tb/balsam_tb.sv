@@ -144,7 +144,7 @@ module balsam_tb;
     integer in_stall;
     integer in_waits;                            // cycles with a beat offered and not taken
     integer first_stall;                         // first run of such cycles, after the first header
-    reg     header_check;                        // hold each header decode to 28 stalled cycles
+    reg     header_check;                        // hold each header decode to 14 stalled cycles
     reg     header_open;
     integer header_stall;
     integer header_beats;                        // beats of block 0 still to count after a header
@@ -582,8 +582,8 @@ module balsam_tb;
                 if (header_stall > header_worst) begin
                     header_worst = header_stall;
                 end
-                if (header_check && header_stall > 28) begin
-                    fail($sformatf("input held %0d cycles by a header decode, more than 28", header_stall));
+                if (header_check && header_stall > 14) begin
+                    fail($sformatf("input held %0d cycles by a header decode, more than 14", header_stall));
                 end
             end
         end
@@ -816,8 +816,8 @@ module balsam_tb;
         $display("input: %0d beats in %0d cycles, %0d of them with s_axis_tready low",
                  in_count, cycle - first_in_cycle, in_waits);
         $display("first header held the input for %0d cycles", first_stall);
-        if (first_stall > 28) begin
-            fail($sformatf("input held %0d cycles after the first header, more than 28", first_stall));
+        if (first_stall > 14) begin
+            fail($sformatf("input held %0d cycles after the first header, more than 14", first_stall));
         end
         wait_outputs("workload");
 
