@@ -29,6 +29,7 @@ build/tables/table.hex: model/schedule.py
 
 vectors:
 	$(PYTHON) model/make_vectors.py --cases tests/cases --out build/bench
+	$(PYTHON) model/make_vectors.py --cases tests/cases/open --out build/bench
 	$(PYTHON) tests/unit/part/make_smoke.py --idle --out build/bench/part_idle
 
 # RTL

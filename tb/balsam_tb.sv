@@ -375,6 +375,15 @@ module balsam_tb;
         phase_file = $sformatf("%s/%s/%s%0d.hex", vector_dir, test_name, kind, phase);
     endfunction
 
+    function automatic bit phase_present(input integer phase);
+        integer file;
+        file = $fopen(phase_file("len", phase), "r");
+        phase_present = (file != 0);
+        if (file != 0) begin
+            $fclose(file);
+        end
+    endfunction
+
     task automatic load_phase(input integer phase);
         string name;
         for (int i = 0; i < 3; i++) begin
@@ -853,23 +862,23 @@ module balsam_tb;
         check_counters("after the workload");
     endtask
 
-    // One code block per packet, with I_LBRM set in phase 0 and clear in phase 1. The input is
-    // offered every cycle and both outputs are always ready. The input's steady pace, from the
-    // first header of a phase to its last, is held to the symbol rate that it can feed to each
-    // output. Each output must then give at least 16 symbols per cycle, or what the input feeds
-    // it if that is less, from the first beat of its third codeword in the phase to the last
-    // beat of its second-to-last. The window leaves out the first encodes after the phase's
-    // start, whose gap the start gate does not cover.
+    // One code block per packet, with I_LBRM set or clear in each phase's first header, and as
+    // many phases as the vectors hold. The single_blocks_rv run takes its phases from
+    // tests/cases/open, with rv sequences other than 0. The input is offered every cycle and both
+    // outputs are always ready. The input's steady pace, from the first header of a phase to its
+    // last, must feed each output at least 16 symbols per cycle. Each output must then give at
+    // least 16 symbols per cycle, or what the input feeds it if that is less, from the first beat
+    // of its third codeword in the phase to the last beat of its second-to-last. The window leaves
+    // out the first encodes after the phase's start, whose gap the start gate does not cover.
     task automatic run_single_blocks;
-        real    floor_rate [0:1];
+        real    floor_rate;
         real    pace;
         real    fed [0:1];
         real    rate [0:1];
         integer phase_symbols [0:1];
         integer phase_waits;
-        floor_rate[0] = 16.0;
-        floor_rate[1] = 16.0;
-        for (int phase = 0; phase < 2; phase++) begin
+        floor_rate = 16.0;
+        for (int phase = 0; phase_present(phase); phase++) begin
             load_phase(phase);
             for (int k = 0; k < 2; k++) begin
                 phase_symbols[k] = 0;
@@ -902,9 +911,9 @@ module balsam_tb;
                      phase, headers_taken, pace, in_waits - phase_waits);
             $display("phase %0d input feeds %0.3f symbols per cycle to m0 and %0.3f to m1", phase, fed[0], fed[1]);
             for (int k = 0; k < 2; k++) begin
-                if (fed[k] < floor_rate[phase]) begin
+                if (fed[k] < floor_rate) begin
                     fail($sformatf("phase %0d: input feeds m%0d %0.3f symbols per cycle, below %0.1f",
-                                   phase, k, fed[k], floor_rate[phase]));
+                                   phase, k, fed[k], floor_rate));
                 end
             end
 
@@ -1365,6 +1374,7 @@ module balsam_tb;
             "short_packets": run_short;
             "row_starts":  run_row_starts;
             "single_blocks": run_single_blocks;
+            "single_blocks_rv": run_single_blocks;
             "rates":       run_rates(4, 3, 3);
             default:       abort({"unknown test ", test_name});
         endcase
