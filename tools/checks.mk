@@ -9,6 +9,19 @@ $(CHECK_TARGETS):
 scan-sim: $(addsuffix -scan-sim,$(LEVELS))
 xcheck: $(addsuffix -xcheck,$(LEVELS))
 
+# SINGLE-BLOCK RATES OVER RV
+# The testbench's single_blocks run on the phases of tests/cases/open, outside the
+# sign-off bench, whose runs must all pass for its gate-level and mutant checks.
+# It fails today and stands in signoff/pending as single-block-rv.
+.PHONY: single-block-rv
+RV_DIR := $(PROJECT_DIR)/build/single_block_rv
+single-block-rv: vectors
+	mkdir -p $(RV_DIR)
+	cd $(PROJECT_DIR) && $(POPPY) sim --threads 2 --timescale 1ns/1ps -DFUNCTIONAL $(RTL) $(KIT_CELLS) $(SRAM_MODELS) \
+		tb/balsam_tb.sv --top balsam_tb +test=single_blocks_rv +period_ns=0.714 > $(RV_DIR)/sim.log 2>&1; \
+		status=$$?; grep -E "^phase .* per cycle|ERROR|BENCH" $(RV_DIR)/sim.log; \
+		[ $$status -eq 0 ] && [ "$$(grep -E '^BENCH' $(RV_DIR)/sim.log | tail -1)" = "BENCH PASS" ]
+
 else
 
 OPENROAD    ?= openroad
