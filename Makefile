@@ -104,7 +104,7 @@ signoff: vectors
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/$$level || status=1; \
 	done; \
-	for check in check-floorplan scan-sim xcheck balsam_cluster-clock-report ir-top; do \
+	for check in check-floorplan scan-sim xcheck single-block-rv balsam_cluster-clock-report ir-top; do \
 	  $(MAKE) $$check || status=1; \
 	done; \
 	$(MAKE) -k targets || status=1; \
