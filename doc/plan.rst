@@ -511,9 +511,10 @@ directions:
   Placement puts the lanes in the band and the upper half of the open area, lane 0 over the
   south-west pair and lane 3 in the middle of the band. The packer and the rate matcher take the
   lower half of the open area, and the rate matcher also the east part under the table stack.
-- Keep-outs cover the pin channels with 8 um aprons in front of their mouths, 10 um pads at the
+- Keep-outs cover the pin channels with 8 um aprons in front of their mouths, 15 um pads at the
   inner top corners of the south pairs, a 2.16 um strip under the south row and the strips above
-  the north row and between the table stack and the feedthrough strip.
+  the north row and between the table stack and the feedthrough strip. Legalization also keeps
+  out of the channels themselves and the corner pads, so no cell is placed there.
 - The pins are on the east edge on M4, south to north ``fti_*``, ``dsp_*``, ``ctl_*`` and
   ``scan_*``, ``ret_*``, ``fto_*``. The 131 ``fti_*`` pins face the south row (y 3.6 to 84.7 um,
   0.624 um pitch), the 381 ``dsp_*``, control, scan and ``ret_*`` pins face the band in three groups

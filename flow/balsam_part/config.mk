@@ -61,7 +61,9 @@ export FT_STRIP_WIDTH     = 5.4
 export MACRO_PLACEMENT_TCL = $(PART_FLOW)/macros.tcl
 export SRAM_CHANNEL       = 15
 export CHANNEL_APRON      = 8
-export CORNER_PAD         = 10
+# The corner pads match the reach of the global routing capacity cut
+# (CORNER_ROUTE_REACH), and legalization keeps out of them too.
+export CORNER_PAD         = 15
 export SOUTH_ROW_GAP      = 2.0
 export TOP_STRIP          = 1.8
 export TABLE_CHANNEL      = 10
@@ -88,6 +90,8 @@ export PLACE_DENSITY            = 0.66
 export GPL_TIMING_DRIVEN        = 1
 export GPL_ROUTABILITY_DRIVEN   = 1
 export POST_GLOBAL_PLACE_TCL    = $(COMMON_FLOW)/scan_stitch.tcl
+# Legalization keeps out of the pin channels and inner corners (pre_detail_place.tcl).
+export PRE_DETAIL_PLACE_TCL     = $(PART_FLOW)/pre_detail_place.tcl
 export POST_DETAIL_PLACE_TCL    = $(COMMON_FLOW)/place_repair.tcl
 export SCAN_CHAINS              = 16
 export SCAN_CHAIN_CLOCKS        = clk_core
@@ -98,7 +102,7 @@ export TNS_END_PERCENT          = 100
 
 # CLOCK TREE
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(COMMON_FLOW)/post_cts.tcl
+export POST_CTS_TCL = $(PART_FLOW)/post_cts.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 
 # GLOBAL ROUTE

@@ -41,3 +41,22 @@ foreach x $corners {
     }
     puts [format "inner corner: global routing capacity cut by %s in {%s}" $::env(CORNER_ROUTE_ADJUSTMENT) [join [lmap v $region {format %.2f $v}]]]
 }
+
+# PORT BUFFERS
+# Sign-off wants a buffer between every switching port and the logic. The
+# timing repair at global route once rebuilt the logic behind ret_ready and
+# took its input buffer into it, so each port's own buffer is kept from here
+# on, at the size the placement repairs gave it.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} continue
+    set inst [[lindex $iterms 0] getInst]
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        incr port_buffers
+    }
+}
+puts "port buffers kept: $port_buffers"

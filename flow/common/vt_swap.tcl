@@ -2,7 +2,8 @@
 # flavour (VT_SWAP_TO, SL in ASAP7) in place. The twins share the footprint and
 # pins, so no wire moves, and the extraction read before stays valid.
 # Clock buffers and clock gates keep their flavour, so that the tree's balance
-# and the hold it was built for stay as they are.
+# and the hold it was built for stay as they are, and cells kept from repair
+# are left alone.
 
 set block [ord::get_db_block]
 set swap_to $::env(VT_SWAP_TO)
@@ -75,7 +76,7 @@ for {set round 1} {$round <= $swap_rounds && $swap_budget > 0} {incr round} {
     dict for {inst_name sta_inst} $candidates {
         if {$swap_budget <= 0} break
         set inst [sta::sta_to_db_inst $sta_inst]
-        if {$inst eq "NULL" || [drives_clock $inst]} continue
+        if {$inst eq "NULL" || [$inst isDoNotTouch] || [drives_clock $inst]} continue
         set twin [vt_twin [[$inst getMaster] getName] $swap_to]
         if {$twin eq "" || [vt_dont_use $twin]} continue
         set twin_cell [get_lib_cells -quiet */$twin]
