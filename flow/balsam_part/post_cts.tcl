@@ -1,23 +1,37 @@
-# REQUEST SYNCHRONIZER HOLD
-# Shift mode times hold from ctl_req into the synchronizer's first stage at
-# every corner. The flow's session loads the slow and fast corners together,
-# and with both loaded this path reads met while the fast corner alone misses
-# it by up to 18 ps. A chain of four buffers in front of the stage adds about
-# 45 ps at the fast corner, which the request's 714 ps bound easily spares. The
-# buffers are kept from the setup repair, which removes buffers it finds idle.
-set request_pins {}
-foreach path_end [find_timing_paths -from [get_ports ctl_req] -path_delay max -group_path_count 10 -endpoint_path_count 1] {
-    lappend request_pins [lindex [[$path_end path] pins] 0]
-}
-if {[llength $request_pins] != 1} {
-    utl::error FLW 51 "ctl_req reaches [llength $request_pins] register inputs, expected the synchronizer alone"
-}
+# CONTROL INPUT HOLD
+# Shift mode times hold from the control inputs into the control slave at every
+# corner. The flow's session loads the slow and fast corners together, and with
+# both loaded these paths read met, while a session with the fast corner alone
+# reads ctl_req up to 18 ps short and ctl_wdata up to 4 ps short. No earlier
+# arrival in the flow constraints moved the flow's repair (30 ps changed
+# nothing), so each control input gets a chain of buffers behind its port
+# buffer: four on the request, which reaches the synchronizer's first stage,
+# and two on the others, about 45 ps and 23 ps at the fast corner. The inputs'
+# 714 ps bound easily spares them. The buffers are kept from the setup repair,
+# which removes buffers it finds idle.
+set block [ord::get_db_block]
 set hold_buffers {}
-for {set stage 0} {$stage < 4} {incr stage} {
-    lappend hold_buffers [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $request_pins \
-        -buffer_name req_hold -net_name req_hold]
+foreach port [get_ports {ctl_req ctl_we ctl_addr* ctl_wdata*}] {
+    set net [[$block findBTerm [get_full_name $port]] getNet]
+    set loads [$net getITerms]
+    if {[llength $loads] == 0} continue
+    if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        set output_net ""
+        foreach iterm [[[lindex $loads 0] getInst] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set output_net [$iterm getNet]
+            }
+        }
+        if {$output_net eq "NULL" || $output_net eq "" || [llength [$output_net getITerms]] < 2} continue
+        set net $output_net
+    }
+    set stages [expr {[get_full_name $port] eq "ctl_req" ? 4 : 2}]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        lappend hold_buffers [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$net getName]] \
+            -buffer_name control_hold -net_name control_hold]
+    }
 }
 set_dont_touch $hold_buffers
-puts "request synchronizer: [llength $hold_buffers] hold buffers at [get_full_name [lindex $request_pins 0]]"
+puts "control inputs: [llength $hold_buffers] hold buffers"
 
 source $::env(COMMON_FLOW)/post_cts.tcl
