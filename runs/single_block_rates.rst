@@ -74,8 +74,10 @@ with the new decode, with and without I_LBRM.
      - 28 cycles
      - 14 cycles
 
-The placed cluster (ideal clock) had +18.6 ps of setup at SS, worst on a tb_params path, and
-the routed cluster with the earlier partition's views +1.4 ps, hold +8.2 ps. The testbench now
+The placed cluster (ideal clock) had +18.6 ps of setup at SS, worst on a tb_params path. The
+routed cluster read +1.4 ps (hold +8.2 ps) on the views of the partition of 88972ed and -3.5 ps
+(hold +10.0 ps) on the views of the partition's new layout, on one endpoint of the G'
+division (``g_divisor[2]`` to ``g_partial[3]``), which takes eight quotient bits a cycle. The testbench now
 holds each header decode to the stated 14 cycles; the old RTL fails that in the errors run with
 holds of 23 and 28 cycles.
 
