@@ -52,8 +52,8 @@ has one set of extraction rules, so the two SPEF files carry the same RC.
 Outline and pins
 ----------------
 
-The cluster's die is 628.344 x 527.580 um with its origin at the lower left, and its core is inset
-by 2.16 um. The spine runs from x 258.120 to 370.224 um. The channel between the south and north
+The cluster's die is 617.976 x 527.580 um with its origin at the lower left, and its core is inset
+by 2.16 um. The spine runs from x 258.120 to 359.856 um. The channel between the south and north
 partitions runs from y 259.740 to 267.840 um (8.10 um). The west pair of partitions is placed R0
 and the east pair MY, so that every partition's pins face the spine.
 
@@ -339,36 +339,32 @@ so those are estimates. So are the drop figures, which take the plan's SRAM powe
      - figure
      - run
    * - partition setup at SS, func (estimate)
-     - -53.5 ps on 16 read endpoints of ``u_bank0.u_sram0`` and ``u_bank1.u_sram0`` into the rate
-       matcher's fetch registers
-     - whole run of the layout of 88972ed, ``runs/rtl_repairs.rst``
-   * - partition hold at FF, shift
-     - -8.5 ps (-3.6 ps at TT) on one endpoint from ``ctl_req``
-     - whole run of 88972ed
-   * - partition clock slew at TT
-     - 23 register clock pins over 60 ps, worst 99.5 ps, in the south-east pair's pin channel
-     - whole run of 88972ed
+     - -5.0 ps on 15 endpoints, ``dsp_valid`` into the enables of the clock gates behind it
+     - whole run of e193ed8, ``runs/balsam_part_keepouts.rst``
    * - partition static drop (estimate)
-     - 1.10% on ``VDD`` (over 1.0%) beside the south-west pair's inner corner, 0.94% on ``VSS``
-     - whole run of 88972ed
+     - 1.144% on ``VDD`` and on ``VSS`` (over 1.0%), by the ``ret_*`` pins on the east edge and
+       by the north edge
+     - whole run of e193ed8
+   * - single-block packets with rv other than 0
+     - 15.84 to 15.98 symbols per cycle against 16 (``make single-block-rv``)
+     - ``runs/single_block_rates.rst``
    * - cluster slew at SS
-     - 16 pins over 0.32 ns, worst 0.515 ns, the first buffers of control inputs whose port nets
-       run about 265 um along the west channel (every setup and hold check of the top met:
-       +6.8 ps, hold +2.2 ps; the partitions' minimum period -38.9 ps from their own setup miss)
-     - whole run of 88972ed
+     - 17 pins over 0.32 ns, worst 0.454 ns, the first buffers of control inputs whose port nets
+       run about 265 um along the west channel (every setup and hold check of the cluster met:
+       +0.5 ps, hold +9.3 ps)
+     - whole run of e193ed8
    * - top grid static drop (estimate)
-     - 1.74% on ``VDD`` and 1.83% on ``VSS`` against 2.0%, the partitions' current spread over
+     - 1.76% on ``VDD`` and 1.78% on ``VSS`` against 2.0%, the partitions' current spread over
        their M5 straps (``make ir-top``); the sign-off check, which loads each partition on its
-       centre line, reads 8.85% and 9.37%
-     - ``runs/rtl_repairs.rst``
+       centre line, reads 9.07% and 9.38%
+     - ``runs/balsam_cluster_ir_top.rst``
    * - flat timing, func (estimate)
      - the inside of a partition over its derived budget at SS (dsp_data 0.6 ps, fti_data 6.5 ps
        on the layouts of b34eb5c)
      - ``runs/bus_plan.rst``, ``runs/signoff_ee66c20.rst``
    * - whole sign-off runs
-     - the partition's whole run from a clean checkout at 6a35e55 (3 h 42 min) ended with slack,
-       electrical and record open, every other group passing; the cluster has had no whole run
-       since e826f33
-     - ``runs/signoff_6a35e55.rst``
+     - the partition's whole run of e193ed8 ended OPEN (slack and ir listed); the cluster's ended
+       FAIL on a stale pending row for the partitions' minimum period, which it showed met
+     - ``runs/signoff.csv``
 
 The hand-off views of this delivery and their checks are recorded in ``runs/handoff_views.rst``.

@@ -649,3 +649,25 @@ standard-cell area of the synthesized netlist (SRAMs, 19,663 um2, come on top). 
      - 0
      - 21,497 (partition, routed); 30,957 (cluster, routed)
      - ``rtl_repairs.rst``
+   * - part-keepouts
+     - ``balsam_part``
+     - RTL of 88972ed; keep-outs for legalization and kept buffers (26669b2, def1f3a); whole sign-off run of e193ed8
+     - GDS, sign-off
+     - -5.0 at sign-off (-4.8 route)
+     - -0.03 at sign-off
+     - met at sign-off (+3.2 route)
+     - not read
+     - 0
+     - 21,556 (routed)
+     - ``balsam_part_keepouts.rst``
+   * - cluster-e193ed8
+     - ``balsam_cluster``
+     - 12-cycle header decode, 20-row staging buffers; whole sign-off run of e193ed8 on the partition's new layout
+     - GDS, sign-off
+     - +0.5 at sign-off (-3.5 route)
+     - 0.0 at sign-off
+     - +9.3 (FF) at sign-off
+     - not read
+     - 0
+     - synthesized 102,619 cells without buffers and ties
+     - ``single_block_rates.rst``

@@ -1,20 +1,20 @@
 name,figure,value
-balsam_cluster,bench_cycles,3716
+balsam_cluster,bench_cycles,3706
 balsam_cluster,bench_encode_cycles,108
 balsam_cluster,bench_symbols_per_cycle,16
-balsam_cluster,cell_area_um2,30957.1
-balsam_cluster,core_area_um2,57529.3
-balsam_cluster,die_area_um2,331502
-balsam_cluster,excepted_endpoints,977
+balsam_cluster,cell_area_um2,28565.9
+balsam_cluster,core_area_um2,52104.1
+balsam_cluster,die_area_um2,326032
+balsam_cluster,excepted_endpoints,975
 balsam_cluster,exceptions,14
-balsam_cluster,hold_slack_ns,0.002235
+balsam_cluster,hold_slack_ns,0.009318
 balsam_cluster,max_delays_ns,0.714
 balsam_cluster,period_ns,0.714
-balsam_cluster,power_mw,720.335
-balsam_cluster,setup_slack_ns,0.006766
-balsam_cluster,synth_cells,110144
-balsam_cluster,timed_endpoints,217864
-balsam_cluster,wire_length_um,1.61717e+06
+balsam_cluster,power_mw,719.584
+balsam_cluster,setup_slack_ns,0.000506
+balsam_cluster,synth_cells,104002
+balsam_cluster,timed_endpoints,192661
+balsam_cluster,wire_length_um,1.45487e+06
 balsam_part,bench_cycles,3706
 balsam_part,bench_encode_cycles,108
 balsam_part,bench_symbols_per_cycle,16

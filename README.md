@@ -7,19 +7,23 @@ rate matches and interleaves it, concatenates, scrambles and maps each codeword,
 512-bit symbol streams of 16 symbols per cycle. One partition (`balsam_part`, 16 SRAMs) is
 placed four times around a spine that holds the top (`balsam_cluster`).
 
-![routed partition](runs/images/balsam_part_repairs_routed.png)
+![routed partition](runs/images/balsam_part_keepouts_routed.png)
 
-The design is **not signed off**, and release 1.0 is not tagged. Six faults that verification
-found in the frozen RTL are repaired, each with a testbench check that failed before and passes
-now (`runs/rtl_repairs.rst`): the rate matcher's bit-row starts, the encoder start gate that let
-the output rate fall for long blocks and a pausing consumer, the 64QAM gearbox, the staging
-buffers that held back single-block packets, and two faults of the control port around a core
-reset. Both levels were laid out again from a clean checkout at 88972ed and route with no router
-violation. The partition's whole sign-off run on that layout passes 25 groups, DRC, LVS,
-electrical, gate-level simulation and mutants among them, and misses setup on 16 SRAM read
-endpoints (-53.5 ps), shift hold on `ctl_req` (-8.5 ps), the static drop on VDD (1.10%) and the
-clock slew of 23 registers. The cluster's whole run on the same layout meets every setup and hold check of the top (+6.8 ps, hold +2.2 ps at FF) and passes DRC on its whole GDS, LVS, gate-level simulation and mutants. It leaves 16 slew pins on control-input port nets, carries the partitions' minimum period from their own setup miss, and its IR check still loads each partition on its centre line (8.9%), so the top grid's drop is judged by our own check, `make ir-top` (1.74% and 1.83% against 2.0%). The misses stand in `signoff/pending` with their figures and causes. The cluster as synthesized now, with a 12-cycle header decode (14 with I_LBRM) and staging buffers of 20 rows, passes the size check (102,619 cells against 105,000), and its layout has not been redone since. The views for chip
-integration are built by `make handoff` and described in `doc/integration.rst`.
+The design is **not signed off**, and release 1.0 is not tagged. Since the RTL freeze, faults
+that verification found have been repaired, each with a testbench check that failed before and
+passes now (`runs/rtl_repairs.rst`, `runs/single_block_rates.rst`). The latest shortened the
+header decode to 12 cycles (14 with I_LBRM) and cut the staging buffers to 20 rows, so
+single-block packets reach 16 symbols per cycle with rv 0 and the top passes its size check
+again (102,619 cells against 105,000). With other rv sequences single-block packets still fall
+short by up to 1% (`make single-block-rv`), a miss that no start rule of the encoder mends
+without more read bandwidth in the rate matcher.
+
+Both levels were laid out again from commit e193ed8 and route with no router violation. The
+partition's whole sign-off run ends OPEN with 26 groups passing, clocks and every hold check
+among them, and two listed misses: setup of -5.0 ps on `dsp_valid` into clock-gate enables and
+a static drop of 1.144% on both rails against the partition's 1.0% share. The cluster's whole run on the same layout meets every setup and hold check (+0.5 ps at SS, hold +9.3 ps at FF), the partitions' minimum period included, and passes DRC, LVS, gate-level simulation, mutants and the size check. It ended FAIL on one stale pending row for that minimum period, which the run showed met, and its slack group passes alone with the row removed. It leaves 17 slew pins on control-input port nets, and its IR check still loads each partition on its centre line (9.1% and 9.4%), so the top grid's drop is judged by our own check, `make ir-top` (1.76% and 1.78% against 2.0%). The
+misses stand in `signoff/pending` with their figures and causes. The views for chip integration
+are built by `make handoff` and described in `doc/integration.rst`.
 
 The RTL was frozen at commit 5f5a6ad (`runs/rtl_freeze.rst`). Later RTL changes need a reason from
 a report, a review or a failing test, and the repairs above are the only ones so far. The
@@ -32,22 +36,22 @@ Each row names the run and layout that its figures come from.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C with OCV and 20 ps uncertainty | 714 ps, WNS >= 0 | partition: -53.5 ps on 16 SRAM read endpoints (0.247 ns in all) in its whole run of the layout of 88972ed; -47.4 ps on the router's extraction; cluster: every check of the top met (+6.8 ps at SS, whole run of 88972ed), and the partitions' minimum period from their views -38.9 ps, which follows the partition's own miss | `runs/rtl_repairs.rst`, `runs/landing_checks.rst` |
-| hold at SS and FF, 8 ps uncertainty | met | partition: met in func; in shift -8.5 ps at FF and -3.6 ps at TT on one endpoint from `ctl_req` (88972ed); cluster: met in func and shift (+2.2 ps at FF, whole run of 88972ed) | `runs/rtl_repairs.rst` |
-| slew at SS, FF and TT | at most 0.32 ns | partition: none over (88972ed); cluster: 16 pins over at SS, worst 0.515 ns, the first buffers of control inputs about 265 um from their pins (88972ed) | `runs/rtl_repairs.rst`, `runs/balsam_cluster_eco.rst` |
-| routing | no router violation | 0 at both levels, no antenna violation; sign-off DRC on the GDS of 88972ed: partition passes (0 beyond the stock blocks' markers), cluster passes on its whole GDS (668 of 3,339 windows, 0 beyond the stock blocks' markers) | `runs/rtl_repairs.rst`, `runs/landing_checks.rst` |
+| core clock, setup at SS 0.63 V 100 C with OCV and 20 ps uncertainty | 714 ps, WNS >= 0 | partition: -5.0 ps on 15 endpoints (34.6 ps in all), `dsp_valid` into clock-gate enables, in its whole run of e193ed8; -4.8 ps on the router's extraction; cluster: every check met, +0.5 ps at SS in its whole run of e193ed8, the partitions' minimum period included; -3.5 ps on the router's extraction | `runs/balsam_part_keepouts.rst`, `runs/landing_checks.rst` |
+| hold at SS and FF, 8 ps uncertainty | met | partition: met in func and shift (whole run of e193ed8); cluster: met in func and shift (+9.3 ps at FF, whole run of e193ed8) | `runs/balsam_part_keepouts.rst` |
+| slew at SS, FF and TT | at most 0.32 ns | partition: none over (e193ed8); cluster: 17 pins over at SS, worst 0.454 ns, the first buffers of control inputs about 265 um from their pins (e193ed8) | `runs/balsam_part_keepouts.rst`, `runs/balsam_cluster_eco.rst` |
+| routing | no router violation | 0 at both levels, no antenna violation; sign-off DRC on the GDS of e193ed8: partition passes (0 beyond the stock blocks' markers), cluster passes on its whole GDS (658 of 3,286 windows, 0 beyond the stock blocks' markers) | `runs/balsam_part_keepouts.rst`, `runs/landing_checks.rst` |
 | encode time, base graph 1, Z = 384 | at most 128 cycles | 108 cycles (`FIGURE encode_cycles`) | bench `workload` |
-| symbols per output | at least 16 per cycle | 16.000 in the workload; a beat in every cycle with tready high in the rates run (E = 13,824 and 16,384, 64QAM, m0 ready 97% of cycles); single-block packets 16.000 with and without I_LBRM (a packet every 43 and 41 cycles) | bench `workload`, `rates`, `single_blocks`; `runs/rtl_repairs.rst` |
-| testbench runs | all pass | 12 of 12 pass at both levels at 88972ed, 51 s together in the partition's whole run; the partition's idle bench, an extra bench for mutants and coverage, passes | sign-off bench group; `runs/rtl_repairs.rst` |
-| coverage | 90% of lines and branches | partition 99.54% of lines, 98.98% of branches; cluster 99.41% of lines, 99.10% of branches, in the whole runs of 88972ed | sign-off coverage group; `runs/rtl_repairs.rst` |
-| mutants | as the sign-off command requires | pass at both levels in the whole runs of 88972ed: partition 29 of 30 and 20 of 20 in control logic, one survivor, cluster 29 of 30 and 16 of 20 in control logic, five survivors listed in `runs/rtl_repairs.rst` | `runs/rtl_repairs.rst`, `runs/mutants.rst` |
-| equivalence of the netlist with the RTL | proved | synthesized and routed netlists proved in both whole runs of 88972ed; both routed netlists proved by the equivalence checker in the landing checks | sign-off equiv group; `runs/landing_checks.rst` |
+| symbols per output | at least 16 per cycle | 16.000 in the workload; a beat in every cycle with tready high in the rates run (E = 13,824 and 16,384, 64QAM, m0 ready 97% of cycles); single-block packets with rv 0 16.000 with and without I_LBRM (a packet every 43 and 41 cycles); with other rv 15.84 to 15.98, a miss (`make single-block-rv`) | bench `workload`, `rates`, `single_blocks`; `runs/single_block_rates.rst` |
+| testbench runs | all pass | 12 of 12 pass at both levels at e193ed8, 53 s together in the partition's whole run; the partition's idle bench, an extra bench for mutants and coverage, passes; the single_blocks_rv run outside the sign-off bench fails (above) | sign-off bench group; `runs/single_block_rates.rst` |
+| coverage | 90% of lines and branches | partition 99.54% of lines, 98.98% of branches; cluster 99.54% of lines, 99.24% of branches, in the whole runs of e193ed8 | sign-off coverage group |
+| mutants | as the sign-off command requires | pass at both levels in the whole runs of e193ed8: partition 29 of 30 and 20 of 20 in control logic; cluster 29 of 30 and 17 of 20 in control logic | sign-off mutants group, `runs/mutants.rst` |
+| equivalence of the netlist with the RTL | proved | synthesized and routed netlists proved in both whole runs of e193ed8; both routed netlists proved by the equivalence checker in the landing checks | sign-off equiv group; `runs/landing_checks.rst` |
 | partition utilization | 58% | 57.6% synthesized (17,707 um2 of cells, 19,663 um2 of SRAM over 64,826 um2), 64% routed | `doc/plan.rst` |
-| SLVT share | at most 25% of cells | partition 2,553 of 137,568 cells (1.9%) after the routed ECO; cluster none | routed partition netlist at aedd4a1 |
-| static IR drop | 1.0% partition, 2.0% top, 3% together | partition: 1.10% (VDD, over) and 0.94% (VSS) in its whole run of 88972ed; top: `make ir-top`, which stands in for the sign-off check, reads 1.74% and 1.83% on the cluster of 88972ed, so 2.84% and 2.77% together; the sign-off check, which loads each partition on its centre line, reads 8.85% and 9.37% on that cluster | `runs/rtl_repairs.rst`, `runs/balsam_cluster_ir_top.rst` |
+| SLVT share | at most 25% of cells | partition 3.27% of 136,348 cells after the routed ECO; cluster none; 2.53% over the whole cluster | `make vt-share` on the routed netlists of e193ed8 |
+| static IR drop | 1.0% partition, 2.0% top, 3% together | partition: 1.144% on VDD and on VSS (over) in its whole run of e193ed8; top: `make ir-top`, which stands in for the sign-off check, reads 1.76% and 1.78% on the cluster of e193ed8, so 2.90% and 2.92% together; the sign-off check, which loads each partition on its centre line, reads 9.07% and 9.38% on that cluster | `runs/balsam_part_keepouts.rst`, `runs/balsam_cluster_ir_top.rst` |
 | clock insertion | partition-facing registers in step with the partitions | trunk 260 ps, partitions' registers 634 ps, facing registers 646 ps, port registers within 11.4 ps of the mean (limit 35.7), at 2edc3b5 | `runs/balsam_cluster_clock_tree.rst` |
 | channel between partitions | at most 10 um | 8.1 um | cluster floorplan |
-| planned size | about 72,000 cells per partition, 35,000 top; sign-off size check at most 105,000 in the top | 114,356 cells per partition, 104,002 in the top (102,619 without buffers and ties) | sign-off size group; `runs/rtl_repairs.rst` for the partition |
+| planned size | about 72,000 cells per partition, 35,000 top; sign-off size check at most 105,000 in the top | 114,340 cells per partition, 102,619 in the top without buffers and ties (size check passes) | sign-off size group, whole runs of e193ed8 |
 | bus latency | two register hops each way, equal for all partitions | two hops on every loaded bit of all eight buses | `make bus-latency` on the sign-off netlists of 5f5a6ad and on the final netlists of b34eb5c |
 | flat timing across both levels | meets the bus plan's budgets | on the layouts of b34eb5c with the router's extraction, against the bus budgets derived from them: the outside meets every budget in func and shift at SS and FF; the inside, on a partition not yet built with them, is over by up to 7.5 ps at SS and 18.7 ps short of one minimum at FF; setup inside the top -4.0 ps at SS, hold +3.2 ps at FF | `doc/bus_plan.rst`, `runs/bus_plan.rst` |
 | scan | 16 chains per partition, 8 in the top | 16 chains of 1,619 to 1,620 flops; 7 of 6,064 to 6,065 and one of 95 on `clk_ctl`; every chain shifts in simulation | `make scan-sim` |
