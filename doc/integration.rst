@@ -345,9 +345,6 @@ so those are estimates. So are the drop figures, which take the plan's SRAM powe
      - 1.144% on ``VDD`` and on ``VSS`` (over 1.0%), by the ``ret_*`` pins on the east edge and
        by the north edge
      - whole run of e193ed8
-   * - single-block packets with rv other than 0
-     - 15.84 to 15.98 symbols per cycle against 16 (``make single-block-rv``)
-     - ``runs/single_block_rates.rst``
    * - cluster slew at SS
      - 17 pins over 0.32 ns, worst 0.454 ns, the first buffers of control inputs whose port nets
        run about 265 um along the west channel (every setup and hold check of the cluster met:

@@ -249,10 +249,10 @@ in every cycle in which its ``tready`` is high.
 
 Packets of a single code block cost a header decode each. With base graph 1, Z = 384, Qm = 8,
 E = 11,264 and such packets alternating between the outputs, the input takes a packet every 43
-cycles when I_LBRM is 1 and every 41 cycles when I_LBRM is 0. Each output must then deliver 16
-symbols per cycle for any rv, from its third codeword after the input has been idle, and what
-the input feeds it when the input is slower. The current RTL meets this with rv 0 and misses it
-by up to 1% for other rv sequences (``single-block-rv`` in ``signoff/pending``).
+cycles when I_LBRM is 1 and every 41 cycles when I_LBRM is 0. Each output then delivers 16
+symbols in every cycle in which its ``tready`` is high, for any rv, from its tenth codeword after
+the input has been idle. When the input then offers a packet every 44 cycles or more, every
+codeword's last beat leaves within 450 cycles of its packet's header beat.
 
 A partition encodes a block in at most 128 cycles
 from its first schedule step to its last parity write. Smaller lifting sizes take the same

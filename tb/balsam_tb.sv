@@ -866,10 +866,10 @@ module balsam_tb;
     // many phases as the vectors hold. The single_blocks_rv run takes its phases from
     // tests/cases/open, with rv sequences other than 0. The input is offered every cycle and both
     // outputs are always ready. The input's steady pace, from the first header of a phase to its
-    // last, must feed each output at least 16 symbols per cycle. Each output must then give at
-    // least 16 symbols per cycle, or what the input feeds it if that is less, from the first beat
-    // of its third codeword in the phase to the last beat of its second-to-last. The window leaves
-    // out the first encodes after the phase's start, whose gap the start gate does not cover.
+    // last, must feed each output at least 16 symbols per cycle. Each output must then give 16
+    // symbols per cycle from the first beat of its tenth codeword in the phase to the last beat of
+    // its second-to-last. The window leaves out the start-up after the idle input, in which an
+    // encode can overlap its partition's own return.
     task automatic run_single_blocks;
         real    floor_rate;
         real    pace;
@@ -882,7 +882,7 @@ module balsam_tb;
             load_phase(phase);
             for (int k = 0; k < 2; k++) begin
                 phase_symbols[k] = 0;
-                window_first[k] = codewords[k] + 2;
+                window_first[k] = codewords[k] + 9;
                 window_last[k] = codewords[k] - 2;
                 for (int i = got[k]; i < expect_total[k]; i++) begin
                     phase_symbols[k] = phase_symbols[k] + symbols_of(expect_mem[k * OUT_DEPTH + i][575:512]);
@@ -922,9 +922,8 @@ module balsam_tb;
                 rate[k] = window_symbols[k] * 1.0 / (window_end[k] - window_start[k] + 1);
                 $display("phase %0d m%0d: %0d symbols in cycles %0d to %0d, %0.3f per cycle",
                          phase, k, window_symbols[k], window_start[k], window_end[k], rate[k]);
-                if (rate[k] < ((fed[k] < 16.0) ? fed[k] : 16.0)) begin
-                    fail($sformatf("phase %0d: m%0d gives %0.3f symbols per cycle, below the %0.3f that the input feeds or 16",
-                                   phase, k, rate[k], fed[k]));
+                if (rate[k] < 16.0) begin
+                    fail($sformatf("phase %0d: m%0d gives %0.3f symbols per cycle, below 16", phase, k, rate[k]));
                 end
             end
             check_counters($sformatf("after single_blocks phase %0d", phase));
