@@ -671,3 +671,27 @@ standard-cell area of the synthesized netlist (SRAMs, 19,663 um2, come on top). 
      - 0
      - synthesized 102,619 cells without buffers and ties
      - ``single_block_rates.rst``
+   * - part-grid-trials
+     - ``balsam_part``
+     - RTL of 88972ed; denser M3 pairs, two-cut M3 to M5 vias, channel edge pairs, every clock
+       buffer moved under the pairs (seven layout runs, none kept)
+     - detailed route or stopped earlier
+     - -103 to -19.0 (route), where read
+     - -1.09 (route, all clock buffers moved)
+     - +2.7 to +2.9 (route), where read
+     - not read
+     - 0 to 7,378 (two-cut vias' markers)
+     - not read
+     - ``balsam_part_clock_drop.rst``
+   * - part-clock-leaves
+     - ``balsam_part``
+     - RTL of 88972ed; clock leaf buffers centred under the M3 pairs (0fe19b2, reverted); whole
+       sign-off run stopped at the landing (VDD drop 0.61%, clock slew 213.5 ps at TT on 4 pins)
+     - GDS, sign-off (part)
+     - -2.3 at sign-off (+1.4 route)
+     - -0.01 at sign-off
+     - met at sign-off (+2.8 route)
+     - not read
+     - 0
+     - 41,577 with the SRAMs, 64% of the core (routed)
+     - ``balsam_part_clock_drop.rst``
