@@ -603,7 +603,10 @@ Power
 -----
 
 Partitions have M1 and M2 rails and M3 and M5 straps, with their supply pins on M5; the M5
-straps cross the SRAMs' M4 stripes. The top joins the partitions' pins from M6 and M7 and
+straps cross the SRAMs' M4 stripes. A partition's M5 pairs stand every 5.4 um and its M3 pairs
+under every other one, and under each one in the pin channels. A cell's current reaches an M3
+pair along 18 nm rails, so the clock leaf buffers, the largest draws of current, are
+centred under M3 pairs after the clock tree is built. The top joins the partitions' pins from M6 and M7 and
 carries a mesh on M8 and M9, fed at bump sites. The bumps of each rail stand at a 50 um pitch, the
 two rails in a checkerboard, each a 16 um pad over the M9 straps of its rail, with one more row
 of each rail along the mesh edge that its last checkerboard row leaves open (``VDD`` north,
