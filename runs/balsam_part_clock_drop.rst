@@ -25,48 +25,94 @@ power set to the sign-off run's, SRAMs included) on the same layout. It reads 1.
 with its worst points at the same two places. Its figures below are scaled by 0.87 to compare
 with sign-off, and are estimates.
 
-Leaf buffers under the pairs (0fe19b2, reverted)
-------------------------------------------------
+Leaf buffers under the pairs
+----------------------------
 
-Commit 0fe19b2 made the partition's post-tree hook centre each clock leaf buffer under an M3
-pair that has an M5 strap over it, before the repair and legalization that follow, one buffer
-to a pair in each band of eight rows (a buffer with no free pair within 6 um goes to the
-nearest one all the same). The grid did not change. It moved 946 leaf buffers by 2,321 um in
-all, and the layout routed with no router violation.
+The partition's post-tree hook centres each clock leaf buffer under an M3 pair that has an M5
+strap over it, before the repair and legalization that follow, one buffer to a pair in each
+band of eight rows (a buffer with no free pair within 6 um goes to the nearest one all the
+same). The grid does not change. The step moves 946 leaf buffers by 2,321 um in all. It was
+first landed as 0fe19b2 and reverted, because its whole sign-off run failed clock slew at TT on
+4 register clock pins; it stands again from a0a970a.
+
+The slew came from routing, not from the moves. The 4 pins are the far registers of one leaf
+net, ``clknet_leaf_184_clk_core``, with 4 registers at x 36 to 41, y 88 to 93 um and 9 at x 51
+to 58, y 64 to 72 um, on both sides of the south-west pair's inner corner, which is the most
+crowded place of the global route (146% of what detailed routing can fill near (46.7, 88.9)).
+Its buffer moved 3.3 um. On the layout of e193ed8 the same net has 62 um of wire and 11.2 fF;
+on that of 0fe19b2 it had 229 um and 34.3 fF, 162 um of it on M5, because the global router had
+sent it round by the core's south edge (its guides reach y = 0) while clearing the overflow.
+Our own timing with the flow's extraction read 198.8 ps at TT on the 4 pins (sign-off 213.5).
+Of all the clock nets of the three routed layouts we read (the partition of e193ed8 and of
+0fe19b2, the cluster of 0fe19b2), only two of 0fe19b2 have a wire longer than 1.5 times the
+rectilinear spanning tree of their pins plus 10 um: this one (2.34 of the bound) and
+``clknet_0__028209_`` (1.12); every other lies within 0.76. Setting a length bound on the clock
+nets before global routing changed nothing in the global route (same wirelength to the micron).
+Routing the net again on the routed design, after its wire is destroyed, gives a direct guide
+(105 um of guide boxes instead of 314), since the global router then sees the congestion that
+the detailed wires leave.
+
+So the route stage now finds every clock net over that bound after detailed routing, routes it
+again from new guides, and checks the bound once more (3b5e962). On the partition it found the
+same two nets, routed them again with no router violation left, and found none after. The
+routed ECO then started with hold at -1.6 ps instead of -40.7 ps (the far registers had been
+clocked late). The cluster's flow found none.
 
 .. list-table::
    :header-rows: 1
 
    * - check
      - e193ed8
-     - 0fe19b2
+     - 0fe19b2 (stopped)
+     - a0a970a
    * - drop, router's analysis with the sign-off's powers (unscaled)
      - 1.31%, 1.29%
      - 0.69%, 0.67%
-   * - sign-off drop, VDD
-     - 1.1439%
-     - 0.61% (``ir/VDD.log`` of the whole run; VSS not read when the run was stopped)
+     - 0.69%, 0.68%
+   * - sign-off drop, VDD and VSS (limit 1.0%)
+     - 1.1439%, 1.144%
+     - 0.61%, not read
+     - 0.61%, 0.59%
    * - sign-off setup, SS func
      - -5.0 ps, 15 endpoints (``dsp_valid`` into clock-gate enables)
      - -2.3 ps, 10 endpoints (the same paths)
-   * - sign-off clock slew at TT
+     - -1.4 ps, 2 endpoints, 1.8 ps in all (``dsp_data[65]`` into its skid register)
+   * - sign-off hold, every mode and corner
+     - met
+     - met
+     - met
+   * - sign-off clock slew at TT (limit 60 ps)
      - passes
-     - 213.5 ps on 4 register clock pins against 60 ps (``u_encoder.g_lane[2].u_shift_lane.lane_in[73]``)
+     - 213.5 ps on 4 register clock pins
+     - passes
    * - route (router's extraction)
      - -4.8 ps (TNS -33 ps), hold +3.2 ps
      - +1.4 ps (TNS 0), hold +2.8 ps
+     - -3.0 ps (TNS -6.8 ps, 3 endpoints), hold +3.0 ps
    * - cluster route on the partition's views
      - -3.5 ps, hold +10.0 ps
      - -0.6 ps, hold +11.2 ps
+     - +6.7 ps, hold +8.9 ps
 
-The whole sign-off run of 0fe19b2 passed 18 groups (LVS, power, coverage with 99.5% of lines
-and 99.0% of branches, electrical, equiv among them) and failed slack and clocks before it was
-stopped for the landing, with DRC, gate-level simulation, mutants and the VSS drop still
-running. A fresh-clone landing trial of 0fe19b2 with the cluster's route row at -0.6 ps passed
-33 of 33 steps in 72 minutes beside that run. The layout mends the drop, but it loses the
-clock slew that the run of e193ed8 recovered: a moved leaf buffer now drives register clock
-pins over a longer wire. The change was therefore reverted, and the next layout run keeps the
-leaf buffers by the pairs while bounding each move by its sinks' spread.
+The worst points of the sign-off drop of a0a970a lie at the east edge by the ``ret_*`` pins again,
+4.27 mV at ``clkbuf_0__028186_`` (245.78, 145.53) on VDD and 4.15 mV at ``clockgate$_319``
+(244.57, 145.26) on VSS, at 172 mW. The route row's -3.0 ps is at
+``u_encoder.u_core_solve.row1_n[102]`` into ``total_top`` and at ``dsp_data[65]`` and ``[68]``;
+sign-off reads the encoder path met and ``dsp_data[65]`` at -1.4 ps, behind a BUFx3 port buffer
+whose output has 121 ps of slew. A fresh-clone landing trial at b04e702, with the partition's route
+row at -3.0 ps and no cluster route row, passed 33 of 33 steps in 68 minutes beside the
+partition's whole run; its partition flow gave the same route figures as the run above.
+
+The whole sign-off run of a0a970a passed 25 groups, among them clocks, DRC (136 of 676 windows,
+0 beyond the stock blocks' markers), LVS, electrical, gate-level simulation (24 of 24), power
+(171.8 mW), coverage (99.54% of lines, 98.98% of branches) and mutants (29 of 30, 20 of 20 in
+control logic). Its drop passed both rails; the ir group read FAIL only on the pending row for
+the drop, which the run showed met and which is removed. Slack stays open on the 1.4 ps above.
+The run took 186 minutes at eight jobs beside the landing trial and the cluster flow; gate-level
+simulation ended last, with 44 minutes for each of its four table runs.
+
+.. image:: images/balsam_part_leaf_buffers_routed.png
+   :width: 60%
 
 Moving every clock buffer (2,271, 5,709 um in all) read 0.60% and 0.55% (estimate) on its own
 layout, but its route read -46.5 ps (the north-west SRAMs' read data into the rate matcher's
@@ -116,9 +162,34 @@ The grid changes leave the drop to where the tree puts its leaf buffers, and wit
 them side by side every such layout read over 1.0%. The two-cut vias as drawn break the
 router's rules.
 
+Cluster on the partition's views of a0a970a
+-------------------------------------------
+
+The cluster's flow on the partition's views routed at +6.7 ps with hold +8.9 ps and no router
+violation; its route stage found no clock net over the length bound. Its whole sign-off run at
+12 jobs ran out of memory after 38 minutes (the run's own process held 19.4 GB when it was
+killed), with 14 groups judged:
+
+- size, placement, structure, bench, design, crossings, coverage, equiv, grid, parasitics,
+  macros and corners pass;
+- electrical is open: 23 pins over the 0.32 ns slew limit at SS (9 at TT, 7 at FF), worst
+  0.406 ns at ``rebuffer4849/A`` on ``ctl_addr[2]`` and 0.404 ns at ``rebuffer4861/A`` on
+  ``ctl_wdata[13]``, port nets of about 266 um along the west channel (17 pins at e193ed8);
+- slack failed only on the partitions' minimum period, 717.2 ps against 714 on each of the
+  four copies, which had no pending row; every setup and hold check of the cluster's own paths
+  is met (+0.6 ps at SS in func, hold +8.3 ps at FF). A ``--only slack`` run with the row
+  reads it open.
+
+The partition views are written on the router's extraction, on which the partition's worst
+register path (``u_encoder.u_core_solve.row1_n[102]`` to ``total_top``) reads -3.0 ps; the
+partition's sign-off extraction reads that path met. Power, ir, DRC, LVS, gate-level
+simulation, mutants, clocks and the levels check were not reached, and ``make ir-top`` was not
+run on this cluster, whose power table the sign-off run had not yet written.
+
 Not checked
 -----------
 
-The estimates come from the router's analysis scaled to one sign-off run. The cluster was not
-signed off on the partition views of 0fe19b2, and ``make ir-top`` was not run on its power
-map. The layout runs were made at eight threads, as the landing checks make them.
+The router's drop analysis figures are estimates. The cluster is not signed off on the
+partition views of a0a970a (section above). The layout runs were made
+at eight threads, as the landing checks make them; the landing trial rebuilt the same
+partition from a clean clone.

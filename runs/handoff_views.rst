@@ -1,5 +1,34 @@
-Hand-off views of the layouts of b34eb5c
+Hand-off views of the layouts of a0a970a
 ========================================
+
+``make handoff LAYOUT_BUILD=...`` wrote both levels' views from the final databases of the
+layout runs of a0a970a (the partition's leaf buffers under its M3 pairs; partition finished
+04:04, cluster 04:20), which were only read. A clean run, with ``build/handoff`` removed first,
+took 10 min 7 s beside the cluster's whole sign-off run. Every one of the 16 checks passed:
+
+::
+
+    balsam_cluster lef-gds: PASS balsam_cluster: outline 617.976 x 527.580 um, 1669 pins with 41002 shapes against the GDS: 0 faults
+    balsam_cluster liberty: PASS 2 of 2 modes
+    balsam_cluster link-func: PASS LINK 239 masters over 157477 instances, 4 copies of balsam_part: 0 faults with 0 warnings (exit 0)
+    balsam_cluster link-shift: PASS LINK 239 masters over 157477 instances, 4 copies of balsam_part: 0 faults with 0 warnings (exit 0)
+    balsam_cluster netlists: PASS balsam_cluster: 343553 cells with supplies (186076 physical only), 1669 ports: 0 faults
+    balsam_cluster sdc-func: PASS balsam_cluster_func.sdc on balsam_cluster.v: 0 warnings (exit 0)
+    balsam_cluster sdc-shift: PASS balsam_cluster_shift.sdc on balsam_cluster.v: 0 warnings (exit 0)
+    balsam_cluster spef-fast: PASS balsam_cluster_fast.spef: 0 unannotated nets and 3070 drivers without a load with 0 warnings (exit 0)
+    balsam_cluster spef-slow: PASS balsam_cluster_slow.spef: 0 unannotated nets and 3070 drivers without a load with 0 warnings (exit 0)
+    balsam_part lef-gds: PASS balsam_part: outline 255.960 x 257.580 um, 645 pins with 734 shapes against the GDS: 0 faults
+    balsam_part liberty: PASS 2 of 2 modes
+    balsam_part netlists: PASS balsam_part: 273637 cells with supplies (134063 physical only), 645 ports: 0 faults
+    balsam_part sdc-func: PASS balsam_part_func.sdc on balsam_part.v: 0 warnings (exit 0)
+    balsam_part sdc-shift: PASS balsam_part_shift.sdc on balsam_part.v: 0 warnings (exit 0)
+    balsam_part spef-fast: PASS balsam_part_fast.spef: 0 unannotated nets and 1541 drivers without a load with 0 warnings (exit 0)
+    balsam_part spef-slow: PASS balsam_part_slow.spef: 0 unannotated nets and 1541 drivers without a load with 0 warnings (exit 0)
+
+The sections below are the record of the earlier hand-off, of b34eb5c.
+
+Hand-off views of the layouts of b34eb5c
+----------------------------------------
 
 ``make handoff LAYOUT_BUILD=...`` wrote both levels' views from the final databases of a build of
 b34eb5c (partition finished 19:59, cluster 20:12), with the hand-off scripts of 018639a. The

@@ -157,3 +157,20 @@ tree (part-corner-capacity), and the cluster at +2.2 ps with hold +5.1 ps:
     setup slack -47.4 ps is within the -49.1 ps of signoff/pending
     balsam_cluster after route: setup WNS 2.2 ps, hold WNS 5.1 ps
     33 passed, 0 failed
+
+Trial at b04e702
+----------------
+
+A fresh clone at b04e702 (the partition's leaf buffers under the M3 pairs and the route stage's
+step for clock nets over their length bound), with an empty HOME and 8 threads, passed all 33
+steps in 68 min 14 s, beside the partition's whole sign-off run and the cluster's flow. The
+testbench, coverage and mutant groups took 1,613 and 1,729 s, and the partition's flow 2,184 s.
+The partition routed at -3.0 ps with hold +3.0 ps, the figures of the run it was built to
+repeat, and the cluster at +6.7 ps with hold +8.9 ps on the partition's views:
+
+::
+
+    balsam_part after route: setup WNS -3.0 ps, hold WNS 3.0 ps
+    setup slack -3.0 ps is within the -3.0 ps of signoff/pending
+    balsam_cluster after route: setup WNS 6.7 ps, hold WNS 8.9 ps
+    33 passed, 0 failed

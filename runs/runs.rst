@@ -695,3 +695,15 @@ standard-cell area of the synthesized netlist (SRAMs, 19,663 um2, come on top). 
      - 0
      - 41,577 with the SRAMs, 64% of the core (routed)
      - ``balsam_part_clock_drop.rst``
+   * - part-leaf-buffers
+     - ``balsam_part``
+     - RTL of 88972ed; leaf buffers centred under the M3 pairs and clock nets over their length
+       bound routed again (a0a970a); whole sign-off run: drop 0.61% and 0.59%, clocks pass
+     - GDS, sign-off
+     - -1.4 at sign-off (-3.0 route)
+     - -0.002 at sign-off
+     - +4.9 at sign-off (+3.0 route)
+     - not read
+     - 0
+     - 41,282 with the SRAMs, 64% of the core (routed)
+     - ``balsam_part_clock_drop.rst``
