@@ -339,19 +339,20 @@ so those are estimates. So are the drop figures, which take the plan's SRAM powe
      - figure
      - run
    * - partition setup at SS, func (estimate)
-     - -5.0 ps on 15 endpoints, ``dsp_valid`` into the enables of the clock gates behind it
-     - whole run of e193ed8, ``runs/balsam_part_keepouts.rst``
-   * - partition static drop (estimate)
-     - 1.144% on ``VDD`` and on ``VSS`` (over 1.0%), by the ``ret_*`` pins on the east edge and
-       by the north edge
-     - whole run of e193ed8
+     - -1.4 ps on 2 endpoints, ``dsp_data[65]`` and ``dsp_data[68]`` into their skid buffer
+       registers
+     - whole run of a0a970a, ``runs/balsam_part_clock_drop.rst``
    * - cluster slew at SS
-     - 17 pins over 0.32 ns, worst 0.454 ns, the first buffers of control inputs whose port nets
-       run about 265 um along the west channel (every setup and hold check of the cluster met:
-       +0.5 ps, hold +9.3 ps)
-     - whole run of e193ed8
+     - 23 pins over 0.32 ns, worst 0.406 ns, the first buffers of control inputs whose port nets
+       run about 266 um along the west channel
+     - stopped whole run of a0a970a, ``runs/balsam_part_clock_drop.rst``
+   * - partitions' minimum period at SS, func (estimate)
+     - 717.2 ps against 714 in the partition views, which are written on the router's extraction
+       (every setup and hold check of the cluster's own paths met: +0.6 ps, hold +8.3 ps)
+     - stopped whole run of a0a970a, ``runs/balsam_part_clock_drop.rst``
    * - top grid static drop (estimate)
-     - 1.76% on ``VDD`` and 1.78% on ``VSS`` against 2.0%, the partitions' current spread over
+     - 1.76% on ``VDD`` and 1.78% on ``VSS`` against 2.0% on the cluster of e193ed8 (not yet run
+       on a0a970a), the partitions' current spread over
        their M5 straps (``make ir-top``); the sign-off check, which loads each partition on its
        centre line, reads 9.07% and 9.38%
      - ``runs/balsam_cluster_ir_top.rst``
@@ -360,8 +361,9 @@ so those are estimates. So are the drop figures, which take the plan's SRAM powe
        on the layouts of b34eb5c)
      - ``runs/bus_plan.rst``, ``runs/signoff_ee66c20.rst``
    * - whole sign-off runs
-     - the partition's whole run of e193ed8 ended OPEN (slack and ir listed); the cluster's ended
-       FAIL on a stale pending row for the partitions' minimum period, which it showed met
+     - the partition's whole run of a0a970a ended FAIL only on its stale pending row for the drop,
+       with slack open; the cluster's whole run on the partition's views of a0a970a ran out of
+       memory after 14 groups (slack open on the minimum period with its row, electrical open)
      - ``runs/signoff.csv``
 
 The hand-off views of this delivery and their checks are recorded in ``runs/handoff_views.rst``.
