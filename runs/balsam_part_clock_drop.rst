@@ -111,6 +111,19 @@ the drop, which the run showed met and which is removed. Slack stays open on the
 The run took 186 minutes at eight jobs beside the landing trial and the cluster flow; gate-level
 simulation ended last, with 44 minutes for each of its four table runs.
 
+Excerpt of the run's report and ``ir/VDD.log``, ``ir/VSS.log``:
+
+::
+
+    OPEN  slack        35 of 36 items passed, 2323 s
+            fail setup/func/SS: -0.001447 ns (at least 0), dsp_data[65] to u_dsp_port.u_skid.main_data[65]$_DFFE_PP_/D; 2 of 55459 endpoints miss, by 0.001828 ns in all
+    PASS  clocks       10 of 10 items passed, 6178 s
+    FAIL  ir           2 of 3 items passed, 6610 s
+            fail pending/*: nothing fails under the pending row balsam_part:ir: remove the row
+    SIGNOFF FAIL balsam_part (not signed off): 25 passed; failed: ir; open: slack; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    VDD  Worstcase IR drop: 4.27e-03 V  Percentage drop  : 0.61 %
+    VSS  Worstcase IR drop: 4.15e-03 V  Percentage drop  : 0.59 %
+
 .. image:: images/balsam_part_leaf_buffers_routed.png
    :width: 60%
 
