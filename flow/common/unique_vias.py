@@ -15,5 +15,9 @@ for cell in layout.each_cell():
 
 if renamed == 0:
     raise RuntimeError("no via cell found in " + input)
-layout.write(output)
+# Without timestamps, a rebuild from the same database gives the same bytes, and
+# sign-off runs keyed to the file still match it.
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(output, options)
 print("%d via cells renamed with the prefix %s" % (renamed, prefix))
