@@ -345,16 +345,17 @@ so those are estimates. So are the drop figures, which take the plan's SRAM powe
    * - cluster slew at SS
      - 23 pins over 0.32 ns, worst 0.406 ns, the first buffers of control inputs whose port nets
        run about 266 um along the west channel
-     - stopped whole run of a0a970a, ``runs/balsam_part_clock_drop.rst``
+     - sign-off run of a0a970a, ``runs/balsam_part_clock_drop.rst``
    * - partitions' minimum period at SS, func (estimate)
      - 717.2 ps against 714 in the partition views, which are written on the router's extraction
-       (every setup and hold check of the cluster's own paths met: +0.6 ps, hold +8.3 ps)
-     - stopped whole run of a0a970a, ``runs/balsam_part_clock_drop.rst``
+       (8.3% more net capacitance than the sign-off's, on which the partition's worst register
+       path reads 710.1 ps); every setup and hold check of the cluster's own paths is met
+       (+0.6 ps, hold +8.3 ps)
+     - sign-off run of a0a970a, ``runs/balsam_part_clock_drop.rst``
    * - top grid static drop (estimate)
-     - 1.76% on ``VDD`` and 1.78% on ``VSS`` against 2.0% on the cluster of e193ed8 (not yet run
-       on a0a970a), the partitions' current spread over
-       their M5 straps (``make ir-top``); the sign-off check, which loads each partition on its
-       centre line, reads 9.07% and 9.38%
+     - 1.74% on ``VDD`` and 1.79% on ``VSS`` against 2.0% on the cluster of a0a970a, the
+       partitions' current spread over their M5 straps (``make ir-top``); the sign-off check,
+       which loads each partition on its centre line, reads 9.07% and 9.38%
      - ``runs/balsam_cluster_ir_top.rst``
    * - flat timing, func (estimate)
      - the inside of a partition over its derived budget at SS (dsp_data 0.6 ps, fti_data 6.5 ps
@@ -362,8 +363,9 @@ so those are estimates. So are the drop figures, which take the plan's SRAM powe
      - ``runs/bus_plan.rst``, ``runs/signoff_ee66c20.rst``
    * - whole sign-off runs
      - the partition's whole run of a0a970a ended FAIL only on its stale pending row for the drop,
-       with slack open; the cluster's whole run on the partition's views of a0a970a ran out of
-       memory after 14 groups (slack open on the minimum period with its row, electrical open)
+       with slack open; the cluster's run on the partition's views of a0a970a did not end
+       (slack open on the minimum period, electrical open, DRC, gate-level simulation and
+       mutants not judged), and its levels check is open until the partition has a passing whole run
      - ``runs/signoff.csv``
 
 The hand-off views of this delivery and their checks are recorded in ``runs/handoff_views.rst``.

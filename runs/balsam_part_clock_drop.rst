@@ -179,30 +179,72 @@ Cluster on the partition's views of a0a970a
 -------------------------------------------
 
 The cluster's flow on the partition's views routed at +6.7 ps with hold +8.9 ps and no router
-violation; its route stage found no clock net over the length bound. Its whole sign-off run at
-12 jobs ran out of memory after 38 minutes (the run's own process held 19.4 GB when it was
-killed), with 14 groups judged:
+violation; its route stage found no clock net over the length bound.
 
-- size, placement, structure, bench, design, crossings, coverage, equiv, grid, parasitics,
-  macros and corners pass;
-- electrical is open: 23 pins over the 0.32 ns slew limit at SS (9 at TT, 7 at FF), worst
-  0.406 ns at ``rebuffer4849/A`` on ``ctl_addr[2]`` and 0.404 ns at ``rebuffer4861/A`` on
-  ``ctl_wdata[13]``, port nets of about 266 um along the west channel (17 pins at e193ed8);
-- slack failed only on the partitions' minimum period, 717.2 ps against 714 on each of the
-  four copies, which had no pending row; every setup and hold check of the cluster's own paths
-  is met (+0.6 ps at SS in func, hold +8.3 ps at FF). A ``--only slack`` run with the row
-  reads it open.
+Its whole sign-off run ran out of memory at 12 jobs after 38 minutes and at 8 jobs after 54
+minutes. Each time the run's own process held 19.4 to 19.7 GB, beside a routing-check session of
+16.5 GB. At four jobs it ran with nothing beside it but the group run and the check below, and
+it was stopped after more than 4.5 hours, still judging DRC, gate-level simulation and mutants.
+The groups it judged:
 
-The partition views are written on the router's extraction, on which the partition's worst
-register path (``u_encoder.u_core_solve.row1_n[102]`` to ``total_top``) reads -3.0 ps; the
-partition's sign-off extraction reads that path met. Power, ir, DRC, LVS, gate-level
-simulation, mutants, clocks and the levels check were not reached, and ``make ir-top`` was not
-run on this cluster, whose power table the sign-off run had not yet written.
+- size, placement, structure, design, crossings, grid, macros, equiv, parasitics, corners,
+  LVS, rtl, coverage, bench, exceptions, clocks, constrained, sdc and routing pass;
+- slack is open only on the partitions' minimum period, 717.2 ps against 714 on each of the
+  four copies (its pending row); every setup and hold check of the cluster's own paths is met
+  (+0.6 ps at SS in func, hold +8.3 ps at FF);
+- electrical is open on 23 pins over the 0.32 ns slew limit at SS (9 at TT, 7 at FF), worst
+  0.406 ns at ``rebuffer4849/A`` on ``ctl_addr[2]``, port nets of about 266 um along the west
+  channel (17 pins at e193ed8);
+- power and ir passed, but on the top alone: 32.1 mW, and a drop of 1.35% and 1.40%.
+
+Those two figures do not count. The partition's final GDS had been written again by a rebuild of
+the final step after the partition's run, from the same database, and only its timestamps
+changed. The run keys a block's own run to its GDS, so it found none and took each partition at
+0 W. We restored the file that the partition's run read (the same bytes with the timestamps of
+04:05:43, sha256 ``b74b92f8...``) and ran power, ir and levels again with ``--only``. The final
+GDS is now written without timestamps, so a rebuild gives the same file.
+
+With the partitions' own runs found, power passes at 719.4 mW (each partition with the 171.8
+mW of its own run). The sign-off drop reads 9.07% on VDD and 9.38% on VSS, worst at the middle
+of ``u_part3`` and ``u_part0``, the same figures as on the cluster of e193ed8, since the check
+still loads each partition on its centre line (the ``tool:`` row stays). Levels is open,
+because the partition's run ended FAIL on its stale drop row::
+
+    PASS  power        4 of 4 items passed, 3104 s
+            note: each balsam_part counts with the 171.8 mW of its own run
+    OPEN  ir           0 of 2 items passed, 4074 s
+            fail drop/VDD: 9.0717 % (at most 2), 63.5 mV at u_part3 (485.964, 396.63)
+            fail drop/VSS: 9.3813 % (at most 2), 65.7 mV at u_part0 (129.383, 130.95)
+    OPEN  levels       0 of 1 items passed, 0 s
+            fail balsam_part: build/signoff/balsam_part/report.json says FAIL
+
+``make ir-top`` on this cluster, with the partition's power map and 171.8 mW a copy, reads 1.74%
+on VDD and 1.79% on VSS against 2.0% (1.76% and 1.78% at e193ed8). With the partition's 0.61% and
+0.59% that gives 2.35% and 2.38% against 3%, both from layouts of a0a970a.
+
+The partitions' minimum period comes from the views, which are written on the router's
+extraction. That extraction gives the partition 398.4 pF on its nets where the sign-off's gives
+367.8 pF (8.3% more). In one timing session with the views' constraints, the path
+``u_encoder.u_core_solve.row1_n[102]`` to ``total_top`` reads -3.2 ps with the router's
+parasitics and +5.6 ps with the sign-off's. With the sign-off's, the worst register path is
++3.9 ps (710.1 ps), so the miss rests on the extraction used for the views. The views were not
+changed.
+
+Excerpt of the report of the run at four jobs::
+
+    OPEN  slack        35 of 36 items passed, 3259 s
+            fail min_period/func/SS: -0.003203 ns (at least 0), u_part0/clk_core; 4 of 4 endpoints miss, by 0.01281 ns in all
+    OPEN  electrical   7 of 13 items passed, 3210 s
+            fail slew/func/SS: 23 pins over; worst rebuffer4849/A 0.406 ns (at most 0.32), rebuffer4861/A 0.404 ns (at most 0.32)
+    PASS  lvs          7 of 7 items passed, 3959 s
+    PASS  routing      6 of 6 items passed, 13320 s
 
 Not checked
 -----------
 
-The router's drop analysis figures are estimates. The cluster is not signed off on the
-partition views of a0a970a (section above). The layout runs were made
+The router's drop analysis figures are estimates. The cluster's DRC, gate-level simulation and
+mutants were not judged on the layout of a0a970a, and its runs here were made in a second
+checkout, where the lock group found no locked limits to compare (the limits are the same
+files). The layout runs were made
 at eight threads, as the landing checks make them; the landing trial rebuilt the same
 partition from a clean clone.

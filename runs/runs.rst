@@ -707,3 +707,16 @@ standard-cell area of the synthesized netlist (SRAMs, 19,663 um2, come on top). 
      - 0
      - 41,282 with the SRAMs, 64% of the core (routed)
      - ``balsam_part_clock_drop.rst``
+   * - cluster-leaf-buffer-views
+     - ``balsam_cluster``
+     - RTL of ad3f313 on the partition views of a0a970a; sign-off run at four jobs that did not
+       end (DRC, gate-level simulation and mutants not judged), and power, ir and levels again
+       on the restored partition GDS
+     - GDS, sign-off
+     - +0.6 at sign-off (+6.7 route); partitions' minimum period -3.2
+     - 0.0 at sign-off
+     - +8.3 (FF) at sign-off (+8.9 route)
+     - not read
+     - 0
+     - synthesized 102,619 cells without buffers and ties
+     - ``balsam_part_clock_drop.rst``
