@@ -364,8 +364,7 @@ so those are estimates. So are the drop figures, which take the plan's SRAM powe
    * - whole sign-off runs
      - the partition's whole run of a0a970a ended FAIL only on its stale pending row for the drop,
        with slack open; the cluster's run on the partition's views of a0a970a did not end
-       (slack open on the minimum period, electrical open, DRC, gate-level simulation and
-       mutants not judged), and its levels check is open until the partition has a passing whole run
+       (slack open on the minimum period, electrical open, DRC and mutants not judged), and its levels check is open until the partition has a passing whole run
      - ``runs/signoff.csv``
 
 The hand-off views of this delivery and their checks are recorded in ``runs/handoff_views.rst``.

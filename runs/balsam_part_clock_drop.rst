@@ -184,11 +184,12 @@ violation; its route stage found no clock net over the length bound.
 Its whole sign-off run ran out of memory at 12 jobs after 38 minutes and at 8 jobs after 54
 minutes. Each time the run's own process held 19.4 to 19.7 GB, beside a routing-check session of
 16.5 GB. At four jobs it ran with nothing beside it but the group run and the check below, and
-it was stopped after more than 4.5 hours, still judging DRC, gate-level simulation and mutants.
+it was stopped after more than 4.5 hours, still judging DRC (80 of 658 windows) and mutants.
 The groups it judged:
 
 - size, placement, structure, design, crossings, grid, macros, equiv, parasitics, corners,
-  LVS, rtl, coverage, bench, exceptions, clocks, constrained, sdc and routing pass;
+  LVS, rtl, coverage, bench, exceptions, clocks, constrained, sdc, routing and gate-level
+  simulation (24 of 24) pass;
 - slack is open only on the partitions' minimum period, 717.2 ps against 714 on each of the
   four copies (its pending row); every setup and hold check of the cluster's own paths is met
   (+0.6 ps at SS in func, hold +8.3 ps at FF);
@@ -238,12 +239,12 @@ Excerpt of the report of the run at four jobs::
             fail slew/func/SS: 23 pins over; worst rebuffer4849/A 0.406 ns (at most 0.32), rebuffer4861/A 0.404 ns (at most 0.32)
     PASS  lvs          7 of 7 items passed, 3959 s
     PASS  routing      6 of 6 items passed, 13320 s
+    PASS  gatesim      24 of 24 items passed, 16298 s
 
 Not checked
 -----------
 
-The router's drop analysis figures are estimates. The cluster's DRC, gate-level simulation and
-mutants were not judged on the layout of a0a970a, and its runs here were made in a second
+The router's drop analysis figures are estimates. The cluster's DRC and mutants were not judged on the layout of a0a970a, and its runs here were made in a second
 checkout, where the lock group found no locked limits to compare (the limits are the same
 files). The layout runs were made
 at eight threads, as the landing checks make them; the landing trial rebuilt the same

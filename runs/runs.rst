@@ -710,7 +710,7 @@ standard-cell area of the synthesized netlist (SRAMs, 19,663 um2, come on top). 
    * - cluster-leaf-buffer-views
      - ``balsam_cluster``
      - RTL of ad3f313 on the partition views of a0a970a; sign-off run at four jobs that did not
-       end (DRC, gate-level simulation and mutants not judged), and power, ir and levels again
+       end (DRC and mutants not judged), and power, ir and levels again
        on the restored partition GDS
      - GDS, sign-off
      - +0.6 at sign-off (+6.7 route); partitions' minimum period -3.2

@@ -22,11 +22,11 @@ run passes its static drop (0.61% on VDD and 0.59% on VSS against its 1.0% share
 LVS and every hold check, and misses setup by 1.4 ps on two `dsp_data` inputs into their skid
 registers. The cluster on the partition's views routes at +6.7 ps. Its sign-off run meets every
 setup and hold check of its own paths (+0.6 ps at SS, hold +8.3 ps at FF) and passes LVS,
-routing, clocks, power, bench, coverage and equivalence. It misses the partitions' minimum
+routing, clocks, power, bench, coverage, equivalence and gate-level simulation. It misses the partitions' minimum
 period from their views, 717.2 ps against the 714 ps clock (the views are written on the
 router's extraction, which gives the partition 8.3% more net capacitance than the sign-off's),
-and has 23 slew pins on control-input port nets. Power reads 719.4 mW, and the levels check stays open until the partition has a passing whole run. The cluster's DRC,
-gate-level simulation and mutants were not judged on this layout, so those rows give the whole
+and has 23 slew pins on control-input port nets. Power reads 719.4 mW, and the levels check stays open until the partition has a passing whole run. The cluster's DRC
+and mutants were not judged on this layout, so those rows give the whole
 run of e193ed8. The top grid's drop is judged by our own check, `make ir-top` (1.74% and 1.79%
 against 2.0%), since the sign-off IR check loads each partition on its centre line
 (9.07% and 9.38%). The misses stand in `signoff/pending` with their figures and causes. The views
